@@ -1,0 +1,229 @@
+Herford-NVC interface
+=====================
+
+The block has one clock, ``clk``, and every interface is synchronous to its
+rising edge. Inputs are sampled at the edge and outputs change after it.
+Numbers are decimal unless written as hexadecimal (``0x``).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 1.125 GHz in operation, 100 MHz for scan shift
+   * - ``rst_n``
+     - in
+     - 1
+     - reset, active low, asynchronous assertion
+   * - ``feat_valid``, ``feat_ready``, ``feat_data``
+     - in, out, in
+     - 1, 1, 64
+     - feature words from the audio DSP
+   * - ``pcm_valid``, ``pcm_ready``, ``pcm_data``
+     - out, in, out
+     - 1, 1, 16
+     - PCM samples to the audio DSP, signed
+   * - ``wld_valid``, ``wld_ready``, ``wld_data``
+     - in, out, in
+     - 1, 1, 128
+     - weight load stream from the system DMA
+   * - ``reg_req``, ``reg_ack``, ``reg_we``, ``reg_addr``, ``reg_wdata``,
+       ``reg_rdata``
+     - in, out, in, in, in, out
+     - 1, 1, 1, 10, 32, 32
+     - register port
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 24, 24
+     - scan shift enable and chains; ``scan_en`` must be low in operation
+
+Streams
+-------
+
+The feature, PCM and weight-load interfaces are valid/ready streams. A word
+is transferred at a rising edge where valid and ready are both high. The
+sender must hold valid and the data stable until the transfer. The receiver
+may change ready in any cycle.
+
+Features
+~~~~~~~~
+
+A frame is 5 words. Word ``k`` holds features ``4k`` to ``4k + 3``, feature
+``4k + j`` in bits ``16j + 15 : 16j``, as signed 16-bit numbers. The front
+end has a one-frame input buffer. ``feat_ready`` is high while a run is in
+progress and the buffer is not full. A frame job takes the buffered frame as
+soon as all 5 words are in, and the buffer is then free for the next frame,
+so the DSP can deliver frame ``k + 1`` at any time during frame ``k``. Words
+offered before the start command, or after a run ends, wait with
+``feat_ready`` low. A frame job that finds the buffer incomplete waits for
+it, so late features delay the output and lose nothing. The buffer and the
+feature history are cleared by the start command.
+
+PCM
+~~~
+
+``pcm_data`` is the signed 16-bit PCM word of one sample. ``pcm_valid`` is
+high while the output register holds a word. A sample that is ready while the
+register is still full waits, so back-pressure on ``pcm_ready`` slows the
+engine and loses nothing.
+
+Weight load
+~~~~~~~~~~~
+
+A load is 4,352 words: the 4,096-word weight image (word ``w`` to bank
+``w[3:0]``, row ``w[11:4]``) followed by the 256 embedding rows. The load
+pointer counts accepted words. ``wld_ready`` is high while no run is in
+progress and the pointer is below 4,352. The pointer is cleared by reset and
+by CTRL.LOAD_RESTART, and STATUS.LOADED is set when it reaches 4,352. A
+weight load therefore never meets a running engine: words offered during a
+run wait with ``wld_ready`` low until the run ends.
+
+Register port
+-------------
+
+The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` (a register
+number) and, for a write, ``reg_wdata``, and holds them until
+``reg_ack``. The block raises ``reg_ack`` for exactly one cycle, in the cycle
+after it samples ``reg_req`` high with ``reg_ack`` low. The write takes
+effect at that edge, and for a read ``reg_rdata`` is valid while
+``reg_ack`` is high (it is zero otherwise). A request held high through the
+acknowledge cycle is a new request and is acknowledged two cycles after the
+first. An address that names no register reads as zero and ignores writes.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - read
+     - 0x4E564301
+     - block identifier and version
+   * - 0x001
+     - CTRL
+     - write
+     - 0
+     - bit 0 START, bit 1 STOP, bit 2 LOAD_RESTART; each acts when written
+       with 1 and reads as zero
+   * - 0x002
+     - STATUS
+     - read
+     - 0
+     - bit 0 RUNNING, bit 1 LOADED, bit 2 START_PENDING, bit 3 DONE, bit 4
+       FEAT_WAIT, bit 5 CFG_ERROR
+   * - 0x003
+     - FRAME_LEN
+     - read, write
+     - 240
+     - bits 15:0, samples a frame, 1 or more
+   * - 0x004
+     - NUM_SAMPLES
+     - read, write
+     - 0
+     - bits 23:0, samples in a run
+   * - 0x005
+     - SEED
+     - read, write
+     - 1
+     - generator seed
+   * - 0x006
+     - SCALE
+     - read, write
+     - 0
+     - bits 15:0 S1, bits 31:16 S2, signed Q3.12
+   * - 0x007
+     - SAMPLE_COUNT
+     - read
+     - 0
+     - bits 23:0, samples written to the output register in this run
+   * - 0x008
+     - LOAD_COUNT
+     - read
+     - 0
+     - bits 12:0, the load pointer
+   * - 0x009
+     - LAST_CODE
+     - read
+     - 128
+     - bits 7:0, the mu-law code of the last sample
+   * - 0x010 to 0x014
+     - BASE_CONV, BASE_CFC, BASE_GRUA, BASE_GRUB, BASE_DFC
+     - read, write
+     - 0
+     - bits 11:0 port 0 start word, bits 27:16 port 1 start word
+   * - 0x020 to 0x027
+     - HB0 to HB7
+     - read
+     - 0
+     - GRU B state: register ``k`` holds unit ``2k`` in bits 15:0 and unit
+       ``2k + 1`` in bits 31:16
+
+Commands
+~~~~~~~~
+
+START begins a run when no run is in progress. If the load is incomplete,
+the start is held (START_PENDING) and the run begins in the cycle after the
+last load word is accepted. The run first clears the recurrent state (see the
+specification, Sample sequence), then produces NUM_SAMPLES samples, then sets
+DONE and clears RUNNING. START clears DONE and CFG_ERROR. A run with
+NUM_SAMPLES zero ends at once after the clear.
+
+STOP ends a run after the sample in progress has written its PCM word, or
+clears a held start. LOAD_RESTART clears the load pointer and LOADED when no
+run is in progress.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - write to FRAME_LEN, NUM_SAMPLES, SEED, SCALE or a BASE register while
+       RUNNING or START_PENDING
+     - ignored, CFG_ERROR set
+   * - START while RUNNING or START_PENDING
+     - ignored, CFG_ERROR set
+   * - LOAD_RESTART while RUNNING or START_PENDING
+     - ignored, CFG_ERROR set
+   * - START, STOP and LOAD_RESTART in one write
+     - STOP and LOAD_RESTART act first, then START
+   * - weight load word offered during a run
+     - waits with ``wld_ready`` low until the run ends
+   * - START while the load is incomplete
+     - held until the load completes
+   * - features offered early
+     - accepted into the one-frame buffer; further words wait
+   * - PCM back-pressure
+     - the engine waits; no sample is lost
+   * - register reads during a run
+     - always served; values are those of the acknowledge cycle
+
+Reset
+-----
+
+The reset is asserted by ``rst_n`` low for at least 4 cycles of ``clk``. It
+reaches the logic through a two-flop synchronizer, so transfers can still
+complete on the first two rising edges after ``rst_n`` falls. From the third
+edge on, ``feat_ready``, ``pcm_valid``, ``wld_ready`` and ``reg_ack`` are
+low and stay low until the synchronized reset is released, two edges after
+``rst_n`` rises. No port accepts a transfer while the logic behind it is in
+reset. Words taken on those first two edges are cleared by the reset with
+the rest of the block's state. A reset ends any run, empties the feature buffer and the output
+register, clears the load pointer and sets every register to its reset
+value. Memory contents survive, but a full weight load is needed before the
+next start. After a scan shift the memories are undefined, so the block must
+be reset and loaded again.

@@ -1,0 +1,559 @@
+Herford-NVC vocoder engine specification
+========================================
+
+The engine runs the sample-rate part of a neural vocoder in the audio
+subsystem of a phone chip. Once per frame a conditioning network turns 20
+acoustic features into the frame-rate gate inputs of GRU A. Once per sample
+GRU A (256 units, block-sparse recurrent weights), GRU B (16 units) and a
+dual fully connected layer produce 256 mu-law logits, and a softmax with
+inverse-CDF sampling draws the next mu-law code. The code is expanded to a
+16-bit PCM word, and its embedding feeds the next sample.
+
+All weights stream from 16 single-port banks through a two-level crossbar
+into two MAC ports of 16 int8 lanes each, with 24-bit accumulators. The block
+is one flat level, ``nvc``, in ASAP7, on one clock ``clk`` at 1.125 GHz
+(888 ps). The ports and registers are specified in the interface document
+(Herford-NVC interface). This document is the plan of record. The targets
+are the block specification's, held in the locked limits.
+
+Number formats and arithmetic
+-----------------------------
+
+Every stage is defined on integers, so the reference model and the RTL agree
+bit for bit. ``sat_n(x)`` clamps ``x`` to the range of an n-bit two's
+complement number. ``>>>`` is an arithmetic shift right, which rounds toward
+minus infinity. ``>>`` is a logical shift of a non-negative value. Sums are
+formed at full width before any saturation.
+
+.. list-table:: Value formats
+   :header-rows: 1
+
+   * - quantity
+     - width
+     - format
+   * - input feature ``f``
+     - 16
+     - signed, Q4.11 (the DSP's format; only the high byte is used)
+   * - activation (``x8``, ``h8``, conv output, embedding)
+     - 8
+     - signed, Q0.7
+   * - weight
+     - 8
+     - signed, Q2.5
+   * - product
+     - 16
+     - signed, Q2.12
+   * - accumulator, bias, frame gate input
+     - 24, 16, 16
+     - signed, 12 fraction bits
+   * - pre-activation ``x``
+     - 16
+     - signed, Q3.12
+   * - gate value, state ``h``, activation output
+     - 16
+     - signed, Q0.15
+   * - logit
+     - 16
+     - signed, Q3.12
+   * - exponent ``e``
+     - 24
+     - unsigned, full scale 2^24 - 1 at the largest logit
+   * - cumulative sum
+     - 32
+     - unsigned
+
+Feature quantization
+~~~~~~~~~~~~~~~~~~~~
+
+``x8 = f >>> 8``, the high byte of the feature word.
+
+Multiply and accumulate
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane forms ``p = w * a`` (8 x 8 signed) and ``acc = acc + p`` in 24 bits.
+A segment starts either from a bias, ``acc = sign_extend(b)``, or from zero.
+The weight compiler guarantees that no layer can leave the 24-bit range
+(at most 80 blocks in a row-block, each at most 2^14 in magnitude, against
+2^23), so the accumulator never wraps.
+
+Activation functions
+~~~~~~~~~~~~~~~~~~~~
+
+Both functions take a 16-bit pre-activation ``x`` (Q3.12) and give a Q0.15
+result. The hyperbolic tangent is piecewise linear over 32 segments of 0.25
+on ``|x|``:
+
+.. code-block:: text
+
+   m     = min(|x|, 32767)
+   k     = m >> 10
+   frac  = m & 1023
+   y     = T[k] + (((T[k+1] - T[k]) * frac) >> 10)
+   tanh_q(x) = (x < 0) ? -y : y
+
+The table ``T[k] = round(32767 * tanh(k / 4))`` for ``k = 0 .. 32`` is:
+
+.. code-block:: text
+
+   0, 8025, 15142, 20812, 24955, 27796, 29659, 30846, 31588, 32047, 32328,
+   32500, 32605, 32669, 32707, 32731, 32745, 32754, 32759, 32762, 32764,
+   32765, 32766, 32766, 32767, 32767, 32767, 32767, 32767, 32767, 32767,
+   32767, 32767
+
+The sigmoid reuses the same unit: ``sig_q(x) = (tanh_q(x >>> 1) + 32768) >> 1``,
+which lies in 0 to 32767.
+
+Requantization of a Q0.15 value to int8 rounds to nearest:
+``q8(v) = sat_8((v + 128) >>> 8)``.
+
+GRU update
+~~~~~~~~~~
+
+Both GRUs use the gate order r (reset), z (update), n (candidate). For one
+unit, with the four accumulator results of its segments (``acc_nrec`` holds
+the recurrent part of the n row plus its bias, the others hold the input and
+recurrent parts of their rows), frame inputs ``fr``, ``fz``, ``fn`` and the
+old state ``h``:
+
+.. code-block:: text
+
+   hn  = sat_16(acc_nrec)
+   r   = sig_q(sat_16(acc_r + fr))
+   rhn = (r * hn) >>> 15
+   n   = tanh_q(sat_16(acc_nin + fn + rhn))
+   z   = sig_q(sat_16(acc_z + fz))
+   h'  = sat_16(n + ((z * (h - n)) >>> 15))
+   h8' = q8(h')
+
+GRU A takes its frame inputs from the state RAM. GRU B has none (zero), and
+its biases are preloaded into every segment. For GRU B each ``acc`` is the
+sum of the two ports' accumulators, because its columns are split between
+the ports.
+
+Conditioning network
+~~~~~~~~~~~~~~~~~~~~
+
+The convolution sees the int8 features of the newest three frames as 60
+columns, ``c = 20 * d + i``, where ``d = 0`` is the newest frame and ``i``
+the feature number. Each of its 128 outputs is ``q8(tanh_q(sat_16(acc)))``
+with a bias. The fully connected layer maps the 128 convolution outputs to
+768 frame gate inputs ``sat_16(acc)`` with a bias. Frame gate input ``j``
+belongs to gate ``j / 256`` (r, z, n) of GRU A unit ``j % 256``, so GRU A's
+r, z and n biases are folded into it by the weight compiler.
+
+Dual fully connected layer and logits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+FC1 and FC2 each map the 16 GRU B outputs to 256 values with a bias.
+With ``y1 = tanh_q(sat_16(acc1))`` and ``y2 = tanh_q(sat_16(acc2))``, logit
+``j`` is ``sat_16((S1 * y1 + S2 * y2) >>> 15)``. ``S1`` and ``S2`` are signed
+Q3.12 output scales in the SCALE register. The weight compiler refuses a
+network with ``|S1| + |S2| > 24576`` (6.0), so every logit lies within
+plus or minus 6.0 and the softmax needs no maximum pass.
+
+Softmax exponent
+~~~~~~~~~~~~~~~~
+
+The exponent maps a logit of 6.0 to full scale and is a table lookup and a
+shift:
+
+.. code-block:: text
+
+   u = 24576 - logit          (1 to 49152, always positive)
+   v = (u * 5909) >> 12       (5909 / 4096 is log2(e) to 12 bits)
+   e = E[(v >> 6) & 63] >> (v >> 12)   (zero when v >> 12 is 24 or more)
+
+``E[k] = round((2^24 - 1) * 2^(-k/64))`` for ``k = 0 .. 63``. The RTL's copy
+of ``E`` is generated by the model's table script and committed with it. The
+smallest exponent, at a logit of -6.0, is 104, so every code keeps a
+probability of at least 104 / 2^32 of the total and the total is never zero.
+
+Draw and search
+~~~~~~~~~~~~~~~
+
+The cumulative sums ``C[j] = e[0] + ... + e[j]`` fit in 32 bits
+(256 x (2^24 - 1) < 2^32) and are kept in the CDF RAM. Once per sample the
+generator state ``s`` advances by one xorshift step:
+
+.. code-block:: text
+
+   s = s ^ (s << 13)
+   s = s ^ (s >> 17)
+   s = s ^ (s << 5)          (all 32-bit)
+
+The draw is ``r = (s[31:8] * C[255]) >> 24``, which lies in 0 to C[255] - 1,
+and the code is the smallest ``j`` with ``C[j] > r``, found by an 8-step
+binary search of the CDF RAM. The start command loads ``s`` from the SEED
+register, or 1 where SEED is zero.
+
+Mu-law expansion
+~~~~~~~~~~~~~~~~
+
+Code 128 is the zero-amplitude code. For code ``j``, with
+``m = j - 128`` for ``j >= 128`` and ``m = 127 - j`` otherwise,
+``mag = (((m & 15) << 3) + 132) << (m >> 4)) - 132``, and the PCM word is
+``+mag`` for ``j >= 128`` and ``-mag`` otherwise (G.711 expansion, 0 to 32124).
+
+Embedding
+~~~~~~~~~
+
+Row ``j`` of the embedding RAM holds the 16 int8 embedding values of code
+``j`` (byte ``i`` is value ``i``). The sample after code ``j`` reads row
+``j`` into the embedding register. After a start the previous code is 128.
+
+Sample sequence
+---------------
+
+A run starts with the start command and produces NUM_SAMPLES samples. Sample
+``t`` does the following, in order:
+
+1. When ``t`` is a multiple of FRAME_LEN, a frame job. It waits until a
+   complete frame of 5 feature words is in the front end's input buffer,
+   shifts the feature history by one frame, takes the new frame as frame
+   ``d = 0``, runs the convolution into the free activation half and then the
+   conditioning FC into state RAM words 0 to 191.
+2. GRU A, which reads ``h8_A(t-1)`` from the current activation half, the
+   embedding register and the frame inputs, and writes ``h_A(t)`` to state
+   RAM words 192 to 255 and ``h8_A(t)`` to the free half of both activation
+   copies.
+3. GRU B, which reads ``h8_A(t)`` from the free half and ``h8_B(t-1)`` from
+   the GRU B register, and updates the GRU B state.
+4. The dual FC, whose logits become exponents and cumulative sums as they
+   arrive.
+5. The draw, the search, the PCM word to the output register, and the
+   embedding fetch for the next sample.
+
+The activation half ``P = t % 2`` is current during sample ``t`` and the
+other half is free. Each sample waits to write its PCM word until the
+output register is empty.
+
+The start command clears all recurrent state before the first sample: state
+RAM words 192 to 255, half 0 of both activation copies, the GRU B state
+(16-bit and int8), the feature history and the input buffer, and sets the
+previous code to 128, the generator to SEED and ``t`` to 0. A second start
+after a finished run therefore begins a new utterance that does not depend on
+the previous one.
+
+Weight image and streams
+------------------------
+
+The weight image is 4,096 words of 128 bits. Word ``w`` lies in bank
+``w[3:0]``, row ``w[11:4]``. The load stream is the image followed by the
+256 embedding rows (words 4,096 to 4,351).
+
+Every layer is compiled into one stream per port. The two streams have the
+same structure and length, and port 1's stream starts 8 banks after port
+0's, so in every cycle port 0 reads bank ``k`` and port 1 bank
+``(k + 8) % 16``. The layer base registers hold both start words.
+
+Word formats
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - layout
+   * - weight block
+     - byte ``l`` (bits ``8l+7:8l``) is the weight of lane ``l``, row
+       ``16 * rowblock + l``
+   * - index word
+     - byte ``i`` is the column of the ``i``-th block that follows it;
+       unused bytes are zero
+   * - bias word ``k`` (k = 0, 1)
+     - halfword ``i`` (bits ``16i+15:16i``) is the bias of lane ``8k + i``
+
+A segment is one accumulation of a row-block that ends in a dump of the 16
+lanes. It consists of, in order: 0 or 2 bias words, part A and part B. A
+sparse part of ``n`` blocks is a sequence of chunks of up to 16 blocks, each
+led by its index word, so it has ``n + ceil(n / 16)`` words. A dense part of
+``n`` blocks has no index words and its blocks are in column order from 0.
+
+Operand sources
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - source
+     - columns
+     - operand
+   * - FEAT
+     - 0 to 59
+     - feature ``c % 20`` of frame ``d = c / 20``
+   * - CUR
+     - 0 to 255
+     - ``h8_A(t-1)``, activation half ``P``
+   * - FREE
+     - 0 to 255
+     - activation half ``1 - P`` (convolution outputs, or ``h8_A(t)``)
+   * - EMB
+     - 0 to 15
+     - embedding register
+   * - GRUB
+     - 0 to 15
+     - GRU B register ``h8_B``
+
+Layer structures
+~~~~~~~~~~~~~~~~
+
+A layer is a number of groups per port, and a group is a fixed list of
+segments. In every segment the lanes of port ``p`` compute rows
+``base_row(p, g) + l``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - groups a port
+     - segments of a group (bias words, part A, part B, dump)
+     - rows of port p, group g
+     - words a port
+   * - CONV
+     - 4
+     - 2, FEAT dense 60, none, CONV
+     - outputs ``64p + 16g + l``
+     - 248
+   * - CFC
+     - 24
+     - 2, FREE sparse 12, none, FRAME
+     - frame inputs ``384p + 16g + l``
+     - 360
+   * - GRUA
+     - 8
+     - NREC: 2, CUR sparse 32, none. R: 0, CUR sparse 32, EMB sparse 4.
+       NIN: 0, none, EMB sparse 4. Z: 0, CUR sparse 32, EMB sparse 4
+     - units ``128p + 16g + l``
+     - 952
+   * - GRUB
+     - 1
+     - NREC: 2, GRUB sparse 8, none. R: 2, FREE sparse 32, GRUB sparse 8.
+       NIN: 2, FREE sparse 32, none. Z: 2, FREE sparse 32, GRUB sparse 8
+     - units ``l``, columns split between the ports
+     - 137
+   * - DFC
+     - 16
+     - 2, GRUB dense 16, none, LOGIT
+     - logits ``16g + l`` (port 0 FC1, port 1 FC2)
+     - 288
+
+In GRU A each segment dumps to the gate unit of its port. In GRU B the
+column split gives each port half of every row's blocks, and port 1's bias
+words are zero. The segment order n recurrent, r, n input, z lets the gate
+unit hold one group's partial results at a time.
+
+Compiler rules
+~~~~~~~~~~~~~~
+
+The weight compiler places the layers in the order CONV, CFC, GRUA, GRUB,
+DFC. Each layer's port 0 stream starts at a multiple of 16, and its port 1
+stream at the first word after port 0's stream whose bank is 8 higher. The
+next layer starts at the first multiple of 16 after that. This gives the
+bases 0/248, 496/856, 1216/2168, 3120/3272 and 3424/3720, and the image ends
+at word 4,008. Unused words are zero. The compiler checks the row-block
+counts above, the accumulator bound and the output scale bound, and refuses
+a network that breaks one.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - macro
+     - count
+     - contents
+   * - weight banks
+     - fakeram_256x128
+     - 16
+     - the weight image
+   * - embedding
+     - fakeram_256x128
+     - 1
+     - 16 int8 values for each code
+   * - state
+     - fakeram_256x64
+     - 1
+     - frame input ``j`` at word ``j >> 2``, halfword ``j & 3`` (words 0 to
+       191); GRU A unit ``u`` at word ``192 + (u >> 2)``, halfword ``u & 3``
+   * - activation copies
+     - fakeregfile_64x64
+     - 2
+     - column ``c`` of half ``H`` at word ``32H + (c >> 3)``, byte ``c & 7``;
+       one copy for each MAC port
+   * - CDF
+     - fakeram7_256x32
+     - 1
+     - ``C[j]`` at word ``j``
+
+Every SRAM sits behind a wrapper that gates the macro's clock with its
+registered chip enable (or read and write enables), so a macro that is not
+accessed in a cycle gets no clock edge, and that holds chip enable and write
+enable low while ``scan_en`` is high. All macro models are typical-only
+(218 ps clock to output, 50 ps setup and hold), so every timing or power
+figure that depends on them is an estimate. The fakeregfile and the
+256 x 32 RAM ship no usable behavioural model, so the project keeps its own
+in macros/.
+
+Fetch path
+----------
+
+The fetch latency is 5 cycles for every bank, with no bank-specific path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - place
+   * - 0
+     - port address issue
+     - sequencer, spine
+   * - 1
+     - bank address and chip enable
+     - group channel, beside the bank
+   * - 2
+     - SRAM address capture
+     - macro
+   * - 3
+     - group read register (4:1 of the group's banks)
+     - group channel
+   * - 4
+     - port read register (4:1 of the groups)
+     - spine
+   * - 5
+     - lane weight operand
+     - MAC lanes
+
+Because the two ports always read banks 8 apart, a group serves at most one
+port in a cycle and needs one read register. The activation operand is
+aligned to edge 5. An index word's first column is taken from the second
+crossbar level in parallel with the port read register, so the activation
+copy is addressed at edge 4 and the first block's operand is ready at edge 5
+with no lead.
+
+The multiplier has its own stage (edge 6) and the accumulator loop is a
+24-bit add with its load and hold select (edge 7). Each lane has two dump
+registers. A dump copies the 16 accumulators into a free dump register in
+one cycle, and the port drains one value a cycle to its gate unit, lane 0
+first. The sequencer delays the address issue of a segment's last word
+whenever the dump would find both registers full, so no dump register is
+overwritten before it is drained.
+
+Schedule and budgets
+--------------------
+
+Gate unit operations
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - dump
+     - operation for each drained value
+   * - NREC
+     - keep ``hn``
+   * - R
+     - ``r``, then keep ``rhn``
+   * - NIN
+     - keep ``n``
+   * - Z
+     - ``z`` and ``h'``; GRU A writes ``h'`` to the state RAM and ``h8'`` to
+       both activation copies, GRU B writes both forms to its registers
+   * - CONV
+     - ``q8(tanh_q)`` to both activation copies, free half
+   * - FRAME
+     - ``sat_16`` to the state RAM
+   * - LOGIT
+     - ``tanh_q`` to the sampler, which combines both ports' values
+
+The state RAM has one port, shared by the two gate units on alternate cycles
+(gate unit 0 on even cycles of a free-running counter, gate unit 1 on odd
+ones). A GRU A group needs 20 accesses a port: 4 reads each of ``fr``,
+``fz``, ``fn`` and ``h``, and 4 writes of ``h'``. The 16 reads start when the
+group's R segment is issued and take 32 cycles, inside the segment's 39, so
+the previous group's Z drain (during the NREC segment) has finished and the
+first value is needed only when R drains. The 4 writes fall in the Z drain,
+which runs during the next group's NREC segment of 36 cycles. Each
+activation copy has one write port. Gate unit 0 writes on even cycles and
+gate unit 1 on odd ones, so the two never write a copy in the same cycle.
+
+Between layers that depend on each other's outputs the sequencer waits until
+both gate units are idle: CONV before CFC, CFC before GRUA, GRUA before GRUB,
+GRUB before DFC.
+
+Cycle budget
+~~~~~~~~~~~~
+
+.. list-table:: Cycles a sample at 32 lanes (plan)
+   :header-rows: 1
+
+   * - work
+     - words a port
+     - cycles
+   * - GRU A
+     - 952
+     - 960
+   * - GRU B
+     - 137
+     - 160
+   * - dual FC
+     - 288
+     - 300
+   * - draw, search, embedding fetch, layer drains
+     -
+     - 110
+   * - one sample
+     -
+     - about 1,530
+   * - frame job (CONV 248, CFC 360, dump stalls, drains)
+     - 608
+     - 660
+   * - a sample that starts a frame
+     -
+     - about 2,190
+
+The specification allows 2,800 cycles a sample. The measured figure is the
+longest interval between successive PCM words in the bench's workload run,
+frame jobs included, with no back-pressure.
+
+Clocking, reset and scan
+------------------------
+
+One clock, ``clk``, at 888 ps in mode ``func`` and 10 ns in mode ``shift``.
+Each datapath unit has a root clock gate (``nvc_clock_gate`` around the kit's
+ICG, test enable ``scan_en``): the bank groups, the crossbar and operand
+path, each MAC port, each gate unit and the sampler. The sequencer raises
+each enable one cycle before the unit's first use from a flop placed beside
+the gate. The sequencer, the register port, the weight-load unit and the
+front end's port registers are on the ungated branch, because traffic from
+outside can start in any cycle. The sequencer opens the bank groups' gates
+while a weight load is in progress.
+
+``rst_n`` is asynchronous and active low. It is synchronized by two flops
+(``nvc_sync``) and applied synchronously to every register, since ASAP7 has
+no scan flop with an asynchronous reset. Every root gate's enable is ORed
+with the synchronized reset, so that every unit is clocked while in reset.
+Every ready and acknowledge output, and ``pcm_valid``, is its flop ANDed
+with the inverted synchronized reset.
+
+The minimum reset length is 4 cycles of ``clk`` with ``rst_n`` low: two for
+the synchronizer, one for the root gates' latches to open, and one edge with
+the synchronized reset applied to every register. Every pipeline register
+that carries control is reset in that one edge. Memory contents survive a
+reset, but the load pointer is cleared, so a full weight load is needed
+before the next start. After a scan shift the block must be reset and the
+weights loaded again, because the memory contents are undefined.
+
+Scan is full: every flop is in one of 24 chains of at most 700 flops,
+stitched by location after placement, on ``scan_in[23:0]`` and
+``scan_out[23:0]``, with ``scan_en`` as the shift enable.
+
+Sizing
+------
+
+``MAC_LANES`` is 32, built as two 16-lane ports with one activation copy
+each. 16 lanes miss the throughput target (about 3,000 cycles a sample) and
+48 lanes would need a third activation copy and port. The cell count of the
+first synthesis is recorded in the run records.
