@@ -181,7 +181,8 @@ generator state ``s`` advances by one xorshift step:
    s = s ^ (s >> 17)
    s = s ^ (s << 5)          (all 32-bit)
 
-The draw is ``r = (s[31:8] * C[255]) >> 24``, which lies in 0 to C[255] - 1,
+The step comes first, so the first draw of a run uses the state one step
+after SEED. The draw is ``r = (s[31:8] * C[255]) >> 24``, which lies in 0 to C[255] - 1,
 and the code is the smallest ``j`` with ``C[j] > r``, found by an 8-step
 binary search of the CDF RAM. The start command loads ``s`` from the SEED
 register, or 1 where SEED is zero.
@@ -199,7 +200,8 @@ Embedding
 
 Row ``j`` of the embedding RAM holds the 16 int8 embedding values of code
 ``j`` (byte ``i`` is value ``i``). The sample after code ``j`` reads row
-``j`` into the embedding register. After a start the previous code is 128.
+``j`` into the embedding register. After a start the previous code is 128,
+so the first sample reads row 128.
 
 Sample sequence
 ---------------
