@@ -80,9 +80,9 @@ module nvc_front
   end
 
   // invariants
-  assert property (@(posedge clk) disable iff (rst) frame_full == (word_count == 3'(FRAME_WORDS)));
-  assert property (@(posedge clk) disable iff (rst) !frame_take || frame_full);
-  assert property (@(posedge clk) disable iff (rst) !pcm_write || !pcm_full || pcm_accept);
-  assert property (@(posedge clk) disable iff (rst) !(frame_take && clear));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) frame_full == (word_count == 3'(FRAME_WORDS)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !frame_take || frame_full);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !pcm_write || !pcm_full || pcm_accept);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(frame_take && clear));
 
 endmodule

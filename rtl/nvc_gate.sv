@@ -236,8 +236,12 @@ module nvc_gate
         hb_state <= '0;
         grub_act <= '0;
       end else if (final_valid && final_op == OP_B_Z) begin
-        hb_state[16 * final_lane +: 16] <= final_value;
-        grub_act[8 * final_lane +: 8] <= final_byte;
+        for (int unit = 0; unit < 16; unit++) begin
+          if (final_lane == 4'(unit)) begin
+            hb_state[16 * unit +: 16] <= final_value;
+            grub_act[8 * unit +: 8] <= final_byte;
+          end
+        end
       end
     end
   end else begin : g_no_gru_b
@@ -299,7 +303,11 @@ module nvc_gate
         act_pending_address <= act_word_address;
         act_pending_data <= {final_byte, act_collect};
       end else begin
-        act_collect[8 * final_lane[2:0] +: 8] <= final_byte;
+        for (int column = 0; column < 7; column++) begin
+          if (final_lane[2:0] == 3'(column)) begin
+            act_collect[8 * column +: 8] <= final_byte;
+          end
+        end
       end
     end
   end

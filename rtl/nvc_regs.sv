@@ -224,12 +224,12 @@ module nvc_regs
   assign reg_rdata = reg_ack ? read_value : 32'd0;
 
   // invariants
-  assert property (@(posedge clk) disable iff (rst) !$past(reg_ack) || !reg_ack);
-  assert property (@(posedge clk) disable iff (rst) reg_ack || reg_rdata == 32'd0);
-  assert property (@(posedge clk) disable iff (rst) (read_select & (read_select - 1'b1)) == '0);
-  assert property (@(posedge clk) disable iff (rst) !cmd_start || (!running && !cmd_stop && !cmd_load_restart));
-  assert property (@(posedge clk) disable iff (rst) !cmd_load_restart || (!running && (!start_pending || cmd_stop)));
-  assert property (@(posedge clk) disable iff (rst) !$past(running || start_pending) || {frame_len, num_samples, seed, scale1, scale2} == $past({frame_len, num_samples, seed, scale1, scale2}));
-  assert property (@(posedge clk) disable iff (rst) frame_len != 16'd0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(reg_ack) || !reg_ack);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) reg_ack || reg_rdata == 32'd0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (read_select & (read_select - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !cmd_start || (!running && !cmd_stop && !cmd_load_restart));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !cmd_load_restart || (!running && (!start_pending || cmd_stop)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(running || start_pending) || {frame_len, num_samples, seed, scale1, scale2} == $past({frame_len, num_samples, seed, scale1, scale2}));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) frame_len != 16'd0);
 
 endmodule

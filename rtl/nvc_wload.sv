@@ -50,8 +50,8 @@ module nvc_wload
   end
 
   // invariants
-  assert property (@(posedge clk) disable iff (rst) loaded == (load_count == 13'(LOAD_WORDS)));
-  assert property (@(posedge clk) disable iff (rst) load_count <= 13'(LOAD_WORDS));
-  assert property (@(posedge clk) disable iff (rst) !wr_valid || wr_addr < 13'(LOAD_WORDS));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) loaded == (load_count == 13'(LOAD_WORDS)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) load_count <= 13'(LOAD_WORDS));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !wr_valid || wr_addr < 13'(LOAD_WORDS));
 
 endmodule
