@@ -96,7 +96,8 @@ after it samples ``reg_req`` high with ``reg_ack`` low. The write takes
 effect at that edge, and for a read ``reg_rdata`` is valid while
 ``reg_ack`` is high (it is zero otherwise). A request held high through the
 acknowledge cycle is a new request and is acknowledged two cycles after the
-first. An address that names no register reads as zero and ignores writes.
+first. An address that names no register reads as zero. Writes to it, or
+to a read-only register, are ignored and never set CFG_ERROR.
 
 .. list-table:: Registers
    :header-rows: 1

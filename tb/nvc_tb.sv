@@ -1018,6 +1018,19 @@ module nvc_tb;
     wait_cycles(150);
     read_every_register(WORKLOAD, "during a run");
 
+    // read-only and unmapped writes during a run
+    for (int k = 0; k < 6; k++) begin
+      case (k)
+        0: reg_write(ADDR_ID, $urandom);
+        1: reg_write(ADDR_STATUS, $urandom);
+        2: reg_write(ADDR_SAMPLE_COUNT, $urandom);
+        3: reg_write(ADDR_HB + 10'd5, $urandom);
+        4: reg_write(10'h00A, $urandom);
+        default: reg_write(10'h3FF, $urandom);
+      endcase
+    end
+    reg_expect(ADDR_ID, 32'h4E56_4301, "after writes to read-only addresses during a run");
+
     // ignored requests during a run
     status_expect(0, CFG_ERROR, "before any ignored request");
     violate(WORKLOAD, CONFIG_REGS, "during a run");
