@@ -1,0 +1,62 @@
+NVC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+NVC_BUILD ?= $(NVC_ROOT)/build/nvc
+
+export DESIGN_NAME = nvc
+export PLATFORM = asap7
+
+# netlist and constraints
+# The netlist comes from the project's own synthesis. The flow reads the functional constraints with scan_en left
+# free, so that shift paths get hold repair in the same run; the sign-off modes hold scan_en by case analysis.
+export SYNTH_NETLIST_FILES = $(NVC_BUILD)/synth/nvc.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(NVC_ROOT)/constraints/nvc_func.sdc
+export NVC_SDC_FILE = $(SDC_FILE)
+export NVC_SCAN_EN_FREE = 1
+
+# libraries
+# The first flavor gives the clock tree, tie and fill cells. SLVT stays available to repair, within the
+# specification's share.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+NVC_MACROS = fakeram_256x128 fakeram_256x64 fakeregfile_64x64 fakeram7_256x32
+NVC_MACRO_LIBS = $(foreach macro,$(NVC_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LEFS = $(foreach macro,$(NVC_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(NVC_MACRO_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(NVC_MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(NVC_MACRO_LIBS)
+
+# The regfile ships no layout, and fakeram ships none either.
+export GDS_ALLOW_EMPTY = fake.*
+
+# DFFHQx4, DFFLQx4 and DFFASRHQNx1 have no scan twin. The platform assigns this list outright, hence override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
+
+# floorplan
+# The flow needs a first outline to start from. The floorplan script then sets the real die and core from the
+# macro arrangement, places the macros, and the pin script fixes the pin order.
+export CORE_UTILIZATION = 53
+export CORE_ASPECT_RATIO = 1.5
+export FOOTPRINT_TCL = $(NVC_ROOT)/flow/floorplan.tcl
+export IO_CONSTRAINTS = $(NVC_ROOT)/flow/pins.tcl
+export PDN_TCL = $(NVC_ROOT)/flow/pdn.tcl
+export POST_FLOORPLAN_TCL = $(NVC_ROOT)/flow/post_floorplan.tcl
+export NVC_SCAN_SWAP_TCL = $(NVC_ROOT)/flow/scan_swap.tcl
+export NVC_CLOCK_GATE_TCL = $(NVC_ROOT)/tools/scan_clock_gates.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(NVC_ROOT)/flow/scan_stitch.tcl
+
+# clock tree
+# Timing repair after the tree runs in the hook, once the constraints have been read again against the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(NVC_ROOT)/flow/post_cts.tcl
+export NVC_SRAM_CLOCK_TCL = $(NVC_ROOT)/flow/cts_sram_clock.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+export NUM_CORES = 8
