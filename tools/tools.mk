@@ -55,3 +55,7 @@ define equivalence
 	  > $(1)/job.yaml
 	cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml
 endef
+
+# the four programs of the flow must be installed
+tool-check:
+	@test -x "$(GATESYN)" -a -x "$(LAYPNR)" -a -x "$(POPPY)" -a -x "$(EQCHECK)" || { echo "a program of the flow is not installed" >&2; exit 1; }
