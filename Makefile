@@ -22,7 +22,7 @@ FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/post_floor
 GLOBAL_PLACE_INPUTS = flow/scan_stitch.tcl
 CTS_INPUTS = flow/post_cts.tcl flow/cts_sram_clock.tcl
 
-.PHONY: all synth place ci-flow ci-checks ci-checks-bad-case floorplan-bad-case equivalence early bench route gds signoff clean FORCE
+.PHONY: all ci mutants model-tests synth place ci-flow ci-checks ci-checks-bad-case floorplan-bad-case equivalence early bench route gds signoff clean FORCE
 
 all: place
 
@@ -106,9 +106,18 @@ equivalence: $(STAMPS)/global_place.done
 early: $(STAMPS)/global_place.done
 	signoff run signoff/nvc.toml --early $(PLACED)/nvc.def --out build/signoff/nvc.early
 
+# testbench, design rules and mutants on the RTL
 bench:
-	@echo "bench: the workload runs are not defined yet" >&2
-	@exit 1
+	signoff run signoff/nvc.toml --only lock,design,bench --out build/signoff/nvc.bench
+
+mutants:
+	signoff run signoff/nvc.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/nvc.mutants
+
+model-tests:
+	OPENBLAS_NUM_THREADS=1 python3 tests/model/test_model.py
+
+# everything CI runs
+ci: model-tests mutants ci-flow ci-checks-bad-case floorplan-bad-case equivalence early
 
 # clock tree, routing and the final views
 $(STAMPS)/cts.sha: FORCE

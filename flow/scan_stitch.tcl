@@ -234,5 +234,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   incr stitched [llength $order]
   puts "scan chain $chain: [llength $order] flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"
 }
+global_connect
 puts "scan stitch: $stitched flops in $chain_count chains"
 
