@@ -178,12 +178,19 @@ START begins a run when no run is in progress. If the load is incomplete,
 the start is held (START_PENDING) and the run begins in the cycle after the
 last load word is accepted. The run first clears the recurrent state (see the
 specification, Sample sequence), then produces NUM_SAMPLES samples, then sets
-DONE and clears RUNNING. START clears DONE and CFG_ERROR. A run with
-NUM_SAMPLES zero ends at once after the clear.
+DONE and clears RUNNING. START clears DONE and CFG_ERROR and sets LAST_CODE
+to 128. A run with NUM_SAMPLES zero ends at once after the clear.
 
-STOP ends a run after the sample in progress has written its PCM word, or
-clears a held start. LOAD_RESTART clears the load pointer and LOADED when no
-run is in progress.
+STOP ends a run after the sample in progress has written its PCM word. A run
+that is waiting for features with no sample in progress ends at once. Every
+end of a run sets DONE, so DONE does not tell a stopped run from a finished
+one (SAMPLE_COUNT does). STOP also clears a held start. LOAD_RESTART clears
+the load pointer and LOADED when no run is in progress. A write of zero to
+FRAME_LEN is ignored and sets CFG_ERROR. START does not empty the PCM output
+register, so a word left from the previous run is still delivered first.
+
+FEAT_WAIT is set while a frame job waits for an incomplete feature frame,
+one cycle after the wait begins, and is cleared when the frame is taken.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -201,7 +208,7 @@ Requests that meet
    * - LOAD_RESTART while RUNNING or START_PENDING
      - ignored, CFG_ERROR set
    * - START, STOP and LOAD_RESTART in one write
-     - STOP and LOAD_RESTART act first, then START
+     - STOP acts first, then LOAD_RESTART, then START one cycle later
    * - weight load word offered during a run
      - waits with ``wld_ready`` low until the run ends
    * - START while the load is incomplete

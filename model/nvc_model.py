@@ -43,7 +43,7 @@ def quantize_features(words):
 
 
 def exponent(logit):
-    distance = 24576 - np.asarray(logit, dtype=np.int64)
+    distance = 24576 - np.minimum(np.asarray(logit, dtype=np.int64), 24576)
     scaled = (distance * 5909) >> 12
     shift = scaled >> 12
     mantissa = EXP_MANTISSAS[(scaled >> 6) & 63]
