@@ -22,7 +22,7 @@ FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/post_floor
 GLOBAL_PLACE_INPUTS = flow/scan_stitch.tcl
 CTS_INPUTS = flow/post_cts.tcl flow/cts_sram_clock.tcl
 
-.PHONY: all ci mutants model-tests synth place ci-flow ci-checks ci-checks-bad-case floorplan-bad-case equivalence early bench route gds signoff clean FORCE
+.PHONY: all ci picture mutants model-tests synth place ci-flow ci-checks ci-checks-bad-case floorplan-bad-case equivalence early bench route gds signoff clean FORCE
 
 all: place
 
@@ -141,6 +141,11 @@ $(STAMPS)/gds.done: $(STAMPS)/finish.done
 	$(call layout_flow,do-gds)
 	cp $(RESULTS)/6_final.gds $(FINAL)/
 	touch $@
+
+# layout picture for the documents
+picture: $(STAMPS)/gds.done
+	NVC_DEF=$(FINAL)/6_final.def NVC_PICTURE=$(abspath doc/nvc_layout.png) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init scripts/layout_picture.tcl > $(FINAL)/picture.log 2>&1 || { tail -20 $(FINAL)/picture.log; exit 1; }
 
 route: $(STAMPS)/route.done
 

@@ -72,8 +72,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/nvc_func.sdc",
-      "constraints/nvc_shift.sdc"
+      "constraints/nvc_func.sdc"
     ]
   },
   "goal": {

@@ -104,8 +104,9 @@ requirements. A row whose cover is marked as planned has no passing run yet.
      - medium
      - A bank flipped in y and abutted 84 um above another has its M4 pins
        0.024 um off the track grid.
-     - Stacked banks are 84.024 um apart, and the floorplan script checks
-       every macro's pin offset.
+     - Stacked banks are 84.072 um apart (84.024 keeps the pins on track
+       but breaks the M4 wide-metal spacing between the macros), and the
+       floorplan script checks every macro's pin offset.
      - floorplan check in CI, seen to fail on an off-track bank
    * - R12
      - medium

@@ -557,6 +557,149 @@ Sizing
 ------
 
 ``MAC_LANES`` is 32, built as two 16-lane ports with one activation copy
-each. 16 lanes miss the throughput target (about 3,000 cycles a sample) and
-48 lanes would need a third activation copy and port. The cell count of the
-first synthesis is recorded in the run records.
+each. The first synthesis of the full RTL gave 42,217 cells, 13,236 of them
+registers, with 6,673 um2 of standard cells and 25,398 um2 of macros. That is
+the nearest of the three lane counts to the specification's estimate of
+50,000 cells that also meets the throughput target. 16 lanes would save one
+MAC port but need about 3,000 cycles a sample, over the 2,800 allowed. 48
+lanes would add a third port and a third activation copy (a 22nd macro) for
+a throughput that is not needed. Neither was synthesized. The registers are a third of the cells. Most sit in the gate units'
+pipelines and buffers (5,748) and the MAC lanes (3,532).
+
+Floorplan
+---------
+
+The outline follows from the macros. The 16 weight banks and the embedding
+table are 16.72 x 84 um each, with every pin on one long edge on M4. A bank
+group is two columns of two banks facing each other across a 20 um channel,
+so it is 2 x 16.72 + 20 = 53.44 um wide. Four groups and a spine of at least
+85 um give a core of 303.804 um (whole sites), and a 1.5:1 die with a
+1.08 um margin gives 747 rows, a core height of 201.69 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 305.964 x 203.850 um (1.501:1), 62,371 um2
+   * - core
+     - 303.804 x 201.690 um, from (1.08, 1.08), 61,274 um2
+   * - macros
+     - 25,398 um2
+   * - standard cells at synthesis
+     - 6,673 um2
+   * - utilization at synthesis
+     - (6,673 + 25,398) / 61,274 = 52.3%
+   * - spine
+     - 90.044 um wide
+   * - north band
+     - 33.618 um high
+   * - bank pitch in a column
+     - 84.072 um
+
+The specification's starting utilization of 53% at 1.5:1 would give a core
+of about 301 x 201 um for the synthesized area. The bank groups need
+303.76 um across, so the core is set by the macros and the utilization comes
+out at 52.3%.
+
+Groups 0 and 1 stand west of the spine and groups 2 and 3 east of it, flush
+with the south edge, so each pair of groups that is active together has one
+outer and one inner group. Bank ``b`` of a group sits in column ``b / 2`` and
+row ``b % 2``. Each bank is turned so that its pins face the channel and its
+read data pins face the middle of the channel. A bank flipped in y has its
+M4 pins half a track off an unflipped one, and macros abutted with a gap
+under the M4 wide-metal spacing break that rule, so the upper bank of each
+column stands 84.072 um above the lower one, the first pitch that keeps both
+the pins on track and the spacing. The floorplan script checks the pin
+offset of every macro.
+
+The spine holds, from north to south, the register port and sequencer, the
+second crossbar level and the MAC ports with their activation copies, the
+gate units with the state RAM, and the sampler with the CDF and embedding
+RAMs. The embedding table and port 0's activation copy stand on the west
+side of the spine, and the CDF RAM, the state RAM and port 1's activation
+copy on the east side, with their pins toward the spine logic. Rows are cut
+2 um around every macro.
+
+The north band holds the weight-load and register-port logic and the write
+data distribution. The feature and PCM ports are on the west edge at the
+band's west end, the weight-load and register ports on the north edge, clock
+and reset at the centre of the north edge, and the scan ports on the south
+edge under the spine. The pin order is written out in the pin script and is
+the order delivered to integration.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width, pitch (um)
+   * - M1, M2
+     - rails on every row
+     - 0.018, 0.54
+   * - M5
+     - straps, and macro straps joined to the macros' M4 supply bars
+     - 0.12, 2.7
+   * - M6
+     - straps
+     - 0.288, 5.4
+   * - M7
+     - straps
+     - 0.544, 10.8
+   * - M8, M9
+     - straps; M9 carries the block's supply pins
+     - 1.6, 21.6
+
+M5 runs at half the kit's usual pitch, because at 5.4 um the M2 rails between
+straps dropped 3.5% under the dense spine logic in a trial placement. The
+M6 to M7 and M8 to M9 vias use a wider cut pitch, since the default arrays
+break the cut spacing rules. Signal routing uses M2 to M7.
+
+For the drop analysis each SRAM's Liberty charges 1.345 pJ on every clock
+edge that reaches it, which is 3 mW at 1.125 GHz, the specification's figure
+for a read every cycle. Each macro's clock is gated by its chip enable, so
+the Liberty gives the read power at each macro's real access rate. The
+Liberty's leakage is 0.1289 mW a macro, and the sign-off configuration adds
+0.4 - 0.1289 = 0.2711 mW to each macro to reach the specification's 0.4 mW
+idle figure. These figures rest on abstract, typical-only models and are
+estimates.
+
+Timing budgets
+--------------
+
+Timing is closed at the slow corner (SS, 0.63 V, 100 C) with 5% OCV derates
+on cells and nets, 10% on the typical-only macros, and 30 ps setup and 8 ps
+hold uncertainty, and hold also at the fast corner. The port budgets are
+counted from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - input and output delay (ps)
+     - left inside the block at 888 ps (ps)
+   * - features in
+     - 400
+     - 458
+   * - PCM out
+     - 360
+     - 498
+   * - weight load
+     - 445
+     - 413
+   * - register port
+     - 480
+     - 378
+
+The tight internal stages are the SRAM read into the group read register
+(218 ps clock to output, 240 ps derated, then the channel wire and a 4:1
+mux), the 8 x 8 multiply, the 24-bit accumulator loop, and the gate units'
+16-bit multiplies, each in its own stage. Every SRAM clock pin is clocked
+about 80 ps ahead of the registers that drive it, so that the 50 ps hold at
+the SRAM inputs is met by skew rather than by buffers. This costs the address
+and write-data paths 80 ps of their slack. RVT and LVT cells come first, and
+SLVT only where timing needs it, within the specification's 28% of cells.

@@ -1,0 +1,55 @@
+Runs
+====
+
+One row a run that decided something. Slacks are at the slow corner for
+setup and the fast corner for hold, from the flow's own reports unless the
+run is a sign-off run. Area is standard cells and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - r01 first synthesis
+     - 3cd6027
+     - synthesis
+     - -61 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 32,071
+   * - r02 bank pitch 84.024 um
+     - before 90da9f0
+     - detailed route
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - 23
+     - not kept
+   * - r03 group fences
+     - before 90da9f0
+     - clock tree
+     - -373
+     - not kept
+     - not kept
+     - n/a
+     - n/a
+     - not kept
+   * - r04 first layout
+     - 1ff7180
+     - GDS
+     - +8.5
+     - 0
+     - +10.1
+     - 1 track
+     - 0
+     - 34,791
