@@ -6,6 +6,7 @@ RESULTS = $(FLOW_WORK)/results/asap7/nvc/base
 EQUIVALENCE_SECONDS ?= 1800
 
 include tools/tools.mk
+include tools/checks.mk
 
 DESIGN_JSON ?= design.json
 RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
@@ -23,6 +24,7 @@ GLOBAL_PLACE_INPUTS = flow/scan_stitch.tcl
 CTS_INPUTS = flow/post_cts.tcl flow/cts_sram_clock.tcl
 
 .PHONY: all ci picture mutants model-tests synth place ci-flow ci-checks ci-checks-bad-case floorplan-bad-case equivalence early bench route gds signoff clean FORCE
+.PHONY: own-checks own-bad-cases scan-shift scan-shift-bad-case reset-x reset-x-bad-case vt-share vt-share-bad-case fetch-latency fetch-latency-bad-case idle-ratio idle-ratio-bad-case idle-ratio-windows clock-slew clock-slew-bad-case
 
 all: place
 
@@ -111,7 +113,7 @@ bench:
 	signoff run signoff/nvc.toml --only lock,design,bench --out build/signoff/nvc.bench
 
 mutants:
-	signoff run signoff/nvc.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/nvc.mutants
+	signoff run signoff/nvc.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/nvc.mutants
 
 model-tests:
 	OPENBLAS_NUM_THREADS=1 python3 tests/model/test_model.py
@@ -151,8 +153,157 @@ route: $(STAMPS)/route.done
 
 gds: $(STAMPS)/gds.done
 
+# own checks
+# The specification's targets that sign-off does not measure, on the layout of $(BUILD_DIR).
+OWN_CHECKS = scan-shift reset-x vt-share fetch-latency idle-ratio clock-slew
+OWN = $(BUILD_DIR)/own_checks
+CHECK_SECONDS ?= 1800
+MACROS = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' $(DESIGN_JSON))
+MACRO_MODELS = $(foreach macro,$(MACROS),macros/$(macro).v)
+CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CHECK_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_*.lef) \
+  $(foreach macro,$(MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
+WORKLOAD_PLUSARGS = $(shell python3 -c 'import json, sys; print(next(run for run in json.load(open(sys.argv[1]))["bench"]["plusargs"] if "test=workload" in run))' $(DESIGN_JSON))
+
+# Sign-off's parasitics and slack serve where sign-off has judged this build's present layout. Elsewhere the
+# parasitics come from the flow's final report. $(1) sign-off's file, $(2) the file to take in its place
+SIGNOFF_OUT ?= build/signoff/nvc
+signoff_file = $$(if [ "$(BUILD_DIR)" = build/nvc ] && [ $(1) -nt $(FINAL)/6_final.def ]; then echo $(1); else echo $(2); fi)
+
+# a check must fail on its bad case, with a line that names the fault: $(1) command, $(2) log, $(3) expected text
+expect_failure = if ( $(1) ) > $(2) 2>&1; then cat $(2); echo "the check passed its bad case" >&2; exit 1; fi; \
+  cat $(2); grep -q "$(3)" $(2) || { echo "the check failed on its bad case for another reason" >&2; exit 1; }; \
+  echo "the check failed on its bad case, as it must"
+
+own-checks:
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	  echo "$$check took $$(( $$(date +%s) - start )) s"; \
+	done; \
+	exit $$status
+
+own-bad-cases:
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check-bad-case || status=1; \
+	done; \
+	exit $$status
+
+# scan shift through every chain of the final netlist: $(1) netlist, $(2) folder
+scan_shift = rm -rf $(2) && mkdir -p $(2) && \
+  python3 scripts/cell_models.py $(CELL_MODELS) $(2)/cells && \
+  python3 scripts/check_scan_shift.py prepare $(1) $(2) $(CHECK_LEFS) && \
+  printf '%s\n' $(1) $(2)/cells/cells_R.v $(2)/cells/cells_L.v $(2)/cells/cells_SL.v $(MACRO_MODELS) tb/nvc_scan_tb.sv > $(2)/files.f && \
+  { timeout $(CHECK_SECONDS) $(call simulate_netlist,$(2)/files.f,nvc_scan_tb,-f $(2)/run.f) > $(2)/simulation.log 2>&1; \
+    python3 scripts/check_scan_shift.py judge $(2) $(2)/simulation.log $$?; }
+
+scan-shift: $(STAMPS)/finish.done
+	@$(call scan_shift,$(FINAL)/6_final.v,$(OWN)/scan_shift)
+
+scan-shift-bad-case: $(STAMPS)/finish.done
+	@mkdir -p $(OWN)/scan_shift_bad
+	python3 tests/cases/scan_chain_break.py $(FINAL)/6_final.v $(OWN)/scan_shift_bad/broken.v $(CHECK_LEFS)
+	@$(call expect_failure,$(call scan_shift,$(OWN)/scan_shift_bad/broken.v,$(OWN)/scan_shift_bad/run),$(OWN)/scan_shift_bad/check.log,^chain 5: ends after)
+
+# control outputs after a reset from an unknown state, four-state RTL: $(1) sources, $(2) folder
+reset_x = mkdir -p $(2) && \
+  printf '%s\n' $(1) $(MACRO_MODELS) tb/cells/ICGx1_ASAP7_75t_R.sv tb/nvc_reset_x_tb.sv > $(2)/files.f && \
+  { timeout $(CHECK_SECONDS) $(call simulate,$(2)/files.f,nvc_reset_x_tb,) > $(2)/simulation.log 2>&1; \
+    python3 scripts/check_reset_x.py $(2)/simulation.log $$?; }
+
+reset-x:
+	@rm -rf $(OWN)/reset_x
+	@$(call reset_x,$(RTL_FILES),$(OWN)/reset_x)
+
+reset-x-bad-case:
+	@rm -rf $(OWN)/reset_x_bad
+	@mkdir -p $(OWN)/reset_x_bad
+	cp -r rtl $(OWN)/reset_x_bad/
+	patch -s -p1 -d $(OWN)/reset_x_bad < tests/cases/reset_x_pcm_full.patch
+	@$(call expect_failure,$(call reset_x,$(patsubst rtl/%,$(OWN)/reset_x_bad/rtl/%,$(RTL_FILES)),$(OWN)/reset_x_bad),$(OWN)/reset_x_bad/check.log,pcm_valid x)
+
+# SLVT share of the standard cells
+vt-share: $(STAMPS)/finish.done
+	@python3 scripts/check_vt_share.py $(FINAL)/6_final.def
+
+vt-share-bad-case:
+	@mkdir -p $(OWN)
+	@$(call expect_failure,python3 scripts/check_vt_share.py tests/cases/vt_share_slvt_heavy.def,$(OWN)/vt_share_bad.log,FAIL SLVT share: 50)
+
+# fetch latency of every bank on the routed netlist, and the slack of its stages
+fetch_trace = rm -rf $(2) && mkdir -p $(2) && python3 scripts/check_fetch_latency.py trace $(1) $(2) $(CHECK_LEFS)
+
+fetch-latency: $(STAMPS)/finish.done
+	@$(call fetch_trace,$(FINAL)/6_final.v,$(OWN)/fetch_latency)
+	@table=$(call signoff_file,$(SIGNOFF_OUT)/timing/func/SS/sta.tsv,none); \
+	if [ $$table != none ]; then \
+	  python3 scripts/check_fetch_latency.py judge $(OWN)/fetch_latency $$table 0; \
+	else \
+	  NVC_ODB=$(RESULTS)/6_final.odb NVC_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" NVC_SDC=constraints/nvc_func.sdc \
+	    NVC_STAGES=$(OWN)/fetch_latency/stages.tcl NVC_SPEF=$(call signoff_file,$(SIGNOFF_OUT)/parasitics/SS.spef,$(RESULTS)/6_final.spef) \
+	    timeout $(CHECK_SECONDS) $(call layout_script,scripts/fetch_stage_slack.tcl,$(OWN)/fetch_latency/timing.log); \
+	  python3 scripts/check_fetch_latency.py judge $(OWN)/fetch_latency $(OWN)/fetch_latency/timing.log $$?; \
+	fi
+
+# The faulty netlist has no layout, so only its structure is judged.
+fetch-latency-bad-case: $(STAMPS)/finish.done
+	@mkdir -p $(OWN)/fetch_latency_bad
+	python3 tests/cases/fetch_extra_register.py $(FINAL)/6_final.v $(OWN)/fetch_latency_bad/faulty.v
+	@$(call expect_failure,$(call fetch_trace,$(OWN)/fetch_latency_bad/faulty.v,$(OWN)/fetch_latency_bad/trace) && \
+	  python3 scripts/check_fetch_latency.py judge $(OWN)/fetch_latency_bad/trace - 0,$(OWN)/fetch_latency_bad/check.log,not at edge 5 alone)
+
+# idle power ratio over the workload run's windows: $(1) file of FIGURE lines, $(2) folder
+define idle_ratio
+	rm -rf $(2)
+	mkdir -p $(2)
+	python3 scripts/cell_models.py $(CELL_MODELS) $(2)/cells
+	python3 scripts/check_idle_ratio.py windows $(1) $(2)
+	printf '%s\n' $(FINAL)/6_final.v $(2)/cells/cells_R.v $(2)/cells/cells_L.v $(2)/cells/cells_SL.v $(MACRO_MODELS) $(BENCH_FILES) > $(2)/netlist.f
+	for window in active idle; do \
+	  read start end < $(2)/$$window.window; \
+	  ( timeout $(CHECK_SECONDS) $(call simulate_window,$(2)/netlist.f,nvc_tb,$(2)/$$window,nvc_tb.dut,$$start,$$end,$(WORKLOAD_PLUSARGS)) ) & \
+	done; \
+	wait
+	python3 scripts/check_idle_ratio.py pins $(FINAL)/6_final.v $(2)/active.saif $(2)/active_pins.saif $(CHECK_LEFS)
+	python3 scripts/check_idle_ratio.py pins $(FINAL)/6_final.v $(2)/idle.saif $(2)/idle_pins.saif $(CHECK_LEFS)
+	NVC_ODB=$(RESULTS)/6_final.odb NVC_LIBS="$(TYPICAL_CELL_LIBS) $(MACRO_LIBS)" NVC_SDC=constraints/nvc_func.sdc \
+	  NVC_SCOPE=nvc_tb/dut NVC_WINDOWS="active $(2)/active_pins.saif idle $(2)/idle_pins.saif" \
+	  NVC_SPEF=$(call signoff_file,$(SIGNOFF_OUT)/parasitics/TT.spef,$(RESULTS)/6_final.spef) \
+	  timeout $(CHECK_SECONDS) $(call layout_script,scripts/window_power.tcl,$(2)/power.log); \
+	  python3 scripts/check_idle_ratio.py judge $(2) $(2)/power.log $$?
+endef
+
+# The windows are those that the workload run prints on the RTL, which keeps the netlist's cycle timing.
+idle-ratio: $(STAMPS)/finish.done
+	@mkdir -p $(OWN)/idle_ratio_rtl
+	@printf '%s\n' $(RTL_FILES) $(MACRO_MODELS) tb/cells/ICGx1_ASAP7_75t_R.sv $(BENCH_FILES) > $(OWN)/idle_ratio_rtl/files.f
+	@timeout $(CHECK_SECONDS) $(call simulate,$(OWN)/idle_ratio_rtl/files.f,nvc_tb,$(WORKLOAD_PLUSARGS)) > $(OWN)/idle_ratio_rtl/workload.log 2>&1 || \
+	  { tail -5 $(OWN)/idle_ratio_rtl/workload.log; echo "FAIL idle power ratio: the workload run failed on the RTL"; exit 1; }
+	@$(call idle_ratio,$(OWN)/idle_ratio_rtl/workload.log,$(OWN)/idle_ratio)
+
+idle-ratio-bad-case: $(STAMPS)/finish.done
+	@$(call expect_failure,$(MAKE) --no-print-directory idle-ratio-windows WINDOWS=tests/cases/idle_ratio_busy_windows.txt,$(OWN)/idle_ratio_bad.log,FAIL idle power ratio: [0-9.]*% )
+
+idle-ratio-windows: $(STAMPS)/finish.done
+	@$(call idle_ratio,$(WINDOWS),$(OWN)/idle_ratio_bad)
+
+# clock-pin slew, which only a limit in the constraints would call for
+clock-slew:
+	@scripts/check_clock_slew.sh constraints/*.sdc
+
+clock-slew-bad-case:
+	@mkdir -p $(OWN)
+	@$(call expect_failure,scripts/check_clock_slew.sh constraints/*.sdc tests/cases/sdc_clock_path_slew.sdc,$(OWN)/clock_slew_bad.log,FAIL clock-pin slew)
+
+# sign-off, then the own checks, which run even where sign-off fails
+# The command stands on a line of its own, so that make -n only prints it.
 signoff: $(STAMPS)/gds.done
-	signoff run signoff/nvc.toml
+	signoff run signoff/nvc.toml; echo $$? > $(BUILD_DIR)/signoff.status
+	@$(MAKE) --no-print-directory own-checks
+	@exit $$(cat $(BUILD_DIR)/signoff.status)
 
 clean:
 	rm -rf $(BUILD_DIR)
