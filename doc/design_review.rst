@@ -6,7 +6,7 @@ and who saw only the requirements and the plan. Each finding below is a
 failing case that was worked through the plan, with the fix now in the
 specification and the test or run that covers it. Rows R1 to R12 come from
 that review. Rows S1 to S5 come from a second reading of the plan against the
-requirements. A row whose cover is marked as planned has no passing run yet.
+requirements.
 
 .. list-table::
    :header-rows: 1
@@ -63,8 +63,9 @@ requirements. A row whose cover is marked as planned has no passing run yet.
        reset and leaves reset in a random state.
      - Each root gate's enable is ORed with the synchronized reset, and the
        minimum reset length counts the gate.
-     - bench reset runs; gate-level runs of sign-off from random starts;
-       four-state reset simulation (planned with the first full pass)
+     - bench reset runs; sign-off's gate-level runs from three random
+       starts and all ones (run r05); the four-state reset check, with no
+       unknown control output in 8,246 cycles after reset
    * - R7
      - high
      - GRU A and GRU B state are in memories and registers that neither
@@ -72,8 +73,8 @@ requirements. A row whose cover is marked as planned has no passing run yet.
        state.
      - The start command clears all recurrent state before the first
        sample.
-     - bench run workload (second utterance without a reset); gate-level
-       runs of sign-off, which fill memories at random
+     - bench run workload (second utterance without a reset); sign-off's
+       gate-level runs, which fill memories at random (run r05)
    * - R8
      - medium
      - With a synchronized reset, ready outputs stay high until the third
@@ -90,7 +91,7 @@ requirements. A row whose cover is marked as planned has no passing run yet.
      - Not adopted. The 50,000 is an estimate, and the ceiling is twice it
        because synthesis settings alone move the count by half. The first
        synthesis records the count and the lane count is chosen from it.
-     - run record of the first synthesis
+     - run record r01 (42,217 cells)
    * - R10
      - medium
      - The SRAM Liberty charges every clock edge whatever the chip enable,
@@ -98,8 +99,8 @@ requirements. A row whose cover is marked as planned has no passing run yet.
      - Each SRAM wrapper gates the macro's clock with its registered chip
        enable. The sign-off configuration adds only the idle power above the
        Liberty's leakage.
-     - sign-off power and ir checks on the routed block (planned with the
-       first full pass)
+     - sign-off power and ir checks on the routed block (run r05: 42.7 mW,
+       macros 18.8 mW, drop 0.64%)
    * - R11
      - medium
      - A bank flipped in y and abutted 84 um above another has its M4 pins
@@ -107,15 +108,17 @@ requirements. A row whose cover is marked as planned has no passing run yet.
      - Stacked banks are 84.072 um apart (84.024 keeps the pins on track
        but breaks the M4 wide-metal spacing between the macros), and the
        floorplan script checks every macro's pin offset.
-     - floorplan check in CI, seen to fail on an off-track bank
+     - floorplan check in CI, seen to fail on an off-track bank; router
+       pin access on all 21 macros with no violation (runs r04, r05)
    * - R12
      - medium
      - The small spine macros' input pins miss hold at the fast corner by
        about 18 ps at zero skew.
      - Every SRAM clock pin is clocked about 80 ps ahead of the registers
        that drive it.
-     - hold at the fast corner in the sign-off run, with the hold buffer
-       count in its run record (planned with the first full pass)
+     - hold at the fast corner in sign-off, +9.9 ps (run r05); 61 buffers
+       set the advance to 70 to 84 ps, and 2 of the final netlist's 4,921
+       hold buffers drive an SRAM input (run r04)
    * - S1
      - high
      - A weight load during a run, or a start with the load incomplete,
@@ -145,7 +148,9 @@ requirements. A row whose cover is marked as planned has no passing run yet.
        random row in the first edge after ``scan_en`` falls.
      - Memory contents are undefined after a scan shift. The load pointer
        is cleared by reset, so a start waits for a full weight load.
-     - scan shift simulation (planned with the first full pass)
+     - bench reset runs (the load pointer and LOADED read zero after
+       reset) and run load_overlap (a start waits for the load); the scan
+       shift check covers the chains only
    * - S5
      - medium
      - The state RAM fetches do not fit in the n-recurrent segment, and

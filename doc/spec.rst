@@ -566,6 +566,15 @@ lanes would add a third port and a third activation copy (a 22nd macro) for
 a throughput that is not needed. Neither was synthesized. The registers are a third of the cells. Most sit in the gate units'
 pipelines and buffers (5,748) and the MAC lanes (3,532).
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit df1fe5f, the last RTL change before the bench
+reached 99.1% of lines and 98.0% of branches. The outline below is derived
+from the cell area at that commit and fixed in the floorplan script. After
+the freeze an RTL change needs a reason from a report, a review or a failing
+test, named in its commit.
+
 Floorplan
 ---------
 
@@ -581,7 +590,7 @@ so it is 2 x 16.72 + 20 = 53.44 um wide. Four groups and a spine of at least
 
    * - item
      - value
-   * - die
+   * - die (``die_area_um2``)
      - 305.964 x 203.850 um (1.501:1), 62,371 um2
    * - core
      - 303.804 x 201.690 um, from (1.08, 1.08), 61,274 um2

@@ -1,8 +1,8 @@
 # outline
 # The core is four bank groups of 53.44 um and a spine of about 90 um across,
 # rounded up to whole sites, and as many whole rows tall as a 1.5:1 die with
-# 1.08 um margins allows. With about 7,000 um2 of cells and 25,398 um2 of
-# macros that is 53% utilization. Re-derive both at RTL freeze.
+# 1.08 um margins allows. With the 6,673 um2 of cells synthesized at RTL
+# freeze and 25,398 um2 of macros that is 52.3% utilization.
 set die_area {0 0 305.964 203.85}
 set core_area {1.08 1.08 304.884 202.77}
 

@@ -68,7 +68,10 @@ planned, without moving any register on a port path. About 1,340 of the
 2,948 hold buffers sit on scan inputs: the chains are ordered by place and
 cross gated branches whose insertion delays differ by up to 366 ps (the
 setup skew from the root to the group gates). Ordering the chains by clock
-branch was not tried.
+branch was not tried. The final netlist holds 4,921 instances named as
+hold buffers, of which the repair after the tree reported 2,948, and 2 of
+them drive an SRAM input pin, so the clock advance, not buffering, meets the
+hold at the SRAMs.
 
 Not checked in this run: sign-off (r05), the project's own routed-netlist
 scripts.

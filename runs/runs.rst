@@ -53,3 +53,21 @@ run is a sign-off run. Area is standard cells and macros.
      - 1 track
      - 0
      - 34,791
+   * - r05 first sign-off
+     - f3357bb
+     - sign-off, SIGNOFF FAIL on record only
+     - +14.6
+     - 0
+     - +9.9
+     - 1 track
+     - 0
+     - 34,558
+   * - r06 sign-off with record
+     - 3a3073b
+     - SIGNOFF PASS, own checks pass
+     - +14.6
+     - 0
+     - +9.9
+     - 1 track
+     - 0
+     - 34,558
