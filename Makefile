@@ -7,6 +7,7 @@ EQUIVALENCE_SECONDS ?= 1800
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/handoff.mk
 
 DESIGN_JSON ?= design.json
 RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
@@ -24,6 +25,7 @@ GLOBAL_PLACE_INPUTS = flow/scan_stitch.tcl
 CTS_INPUTS = flow/post_cts.tcl flow/cts_sram_clock.tcl
 
 .PHONY: all ci picture mutants model-tests synth place ci-flow ci-checks ci-checks-bad-case floorplan-bad-case equivalence early bench route gds signoff clean FORCE
+.PHONY: handoff handoff-bad-case
 .PHONY: own-checks own-bad-cases scan-shift scan-shift-bad-case reset-x reset-x-bad-case vt-share vt-share-bad-case fetch-latency fetch-latency-bad-case idle-ratio idle-ratio-bad-case idle-ratio-windows clock-slew clock-slew-bad-case
 
 all: place
@@ -297,6 +299,52 @@ clock-slew:
 clock-slew-bad-case:
 	@mkdir -p $(OWN)
 	@$(call expect_failure,scripts/check_clock_slew.sh constraints/*.sdc tests/cases/sdc_clock_path_slew.sdc,$(OWN)/clock_slew_bad.log,FAIL clock-pin slew)
+
+# hand-off views for chip integration
+HANDOFF = $(BUILD_DIR)/handoff
+HANDOFF_WORK = $(BUILD_DIR)/handoff_work
+
+# a timing view in a session of its own corner: $(1) corner, $(2) cell libraries
+# With several corners loaded, every view would get the slow corner's clock to output. scan_en stays free, as in
+# the layout flow, so that the scan ports get arcs too.
+timing_view = NVC_SCAN_EN_FREE=1 NVC_LIBS="$(2) $(MACRO_LIBS)" NVC_ODB=$(RESULTS)/6_final.odb NVC_SDC=$(HANDOFF_WORK)/nvc_func_model.sdc \
+  NVC_SPEF=$(call signoff_file,$(SIGNOFF_OUT)/parasitics/$(1).spef,$(RESULTS)/6_final.spef) NVC_LIBRARY=nvc_$(1) NVC_OUT=$(HANDOFF)/nvc_$(1).lib \
+  $(call layout_script,scripts/handoff_timing.tcl,$(HANDOFF_WORK)/timing_$(1).log) || { tail -30 $(HANDOFF_WORK)/timing_$(1).log; exit 1; }
+
+# The timing model would count the clock port's driving cell into every arc, so its constraints have none. Only
+# outputs that drive nothing and the unread feature bits go without parasitics, 45 drivers with sign-off's
+# extraction, so a view with more than 100 was made from a file that does not fit the layout.
+handoff: $(STAMPS)/gds.done
+	@test $(words $(TYPICAL_CELL_LIBS)) -eq $(words $(SLOW_CELL_LIBS)) -a $(words $(FAST_CELL_LIBS)) -eq $(words $(SLOW_CELL_LIBS)) || \
+	  { echo "hand-off: a corner lacks some of the cell libraries" >&2; exit 1; }
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	@date +%s > $(HANDOFF_WORK)/start
+	cp $(FINAL)/6_final.gds $(HANDOFF)/nvc.gds
+	cp $(FINAL)/6_final.v $(HANDOFF)/nvc.v
+	cp $(MODE_SDCS) $(HANDOFF)/
+	cp $(call signoff_file,$(SIGNOFF_OUT)/parasitics/SS.spef,$(RESULTS)/6_final.spef) $(HANDOFF)/nvc.spef
+	NVC_ODB=$(RESULTS)/6_final.odb NVC_LEF=$(HANDOFF)/nvc.lef \
+	  $(call layout_script,scripts/handoff_lef.tcl,$(HANDOFF_WORK)/lef.log) || { tail -30 $(HANDOFF_WORK)/lef.log; exit 1; }
+	sed '/^set_driving_cell/d' constraints/nvc_func.sdc > $(HANDOFF_WORK)/nvc_func_model.sdc
+	@! grep -n set_driving_cell $(HANDOFF_WORK)/nvc_func_model.sdc || { echo "hand-off: a driving cell is left in the model's constraints" >&2; exit 1; }
+	@$(call timing_view,SS,$(SLOW_CELL_LIBS))
+	@$(call timing_view,TT,$(TYPICAL_CELL_LIBS))
+	@$(call timing_view,FF,$(FAST_CELL_LIBS))
+	@grep -h "^PARASITICS\|unannotated drivers" $(HANDOFF_WORK)/timing_*.log
+	@awk 'FNR == 1 { files++ } /^Found [0-9]+ unannotated drivers/ { found++; if ($$2 > 100) bad = 1 } END { exit bad || found != files }' \
+	  $(HANDOFF_WORK)/timing_*.log || { echo "hand-off: a timing view lacks the parasitics of some nets" >&2; exit 1; }
+	@python3 scripts/check_handoff.py nvc rtl/nvc.sv $(HANDOFF)
+	@echo "hand-off views took $$(( $$(date +%s) - $$(cat $(HANDOFF_WORK)/start) )) s"
+
+# The hand-off check must fail on an abstract that lacks a port.
+handoff-bad-case: handoff
+	rm -rf $(HANDOFF_WORK)/bad
+	mkdir -p $(HANDOFF_WORK)/bad
+	ln -s $(abspath $(HANDOFF))/* $(HANDOFF_WORK)/bad/
+	rm $(HANDOFF_WORK)/bad/nvc.lef
+	python3 tests/cases/lef_drop_pin.py $(HANDOFF)/nvc.lef $(HANDOFF_WORK)/bad/nvc.lef
+	@$(call expect_failure,python3 scripts/check_handoff.py nvc rtl/nvc.sv $(HANDOFF_WORK)/bad,$(HANDOFF_WORK)/bad_case.log,FAIL nvc.lef pins: missing reg_ack$$)
 
 # sign-off, then the own checks, which run even where sign-off fails
 # The command stands on a line of its own, so that make -n only prints it.

@@ -13,26 +13,47 @@ Views
 -----
 
 ``make handoff`` writes the views below into ``build/nvc/handoff`` from the
-signed-off layout. They are built, not committed.
+signed-off layout. They are built, not committed. With ``BUILD_DIR`` set,
+they come from the layout of that build folder, which is first built to GDS
+where it is not yet. The logs of the layout sessions and the constraints that
+the timing views were made from are kept in ``handoff_work`` beside the
+views.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
+     - source
    * - layout
      - ``nvc.gds``
+     - the final GDS of the layout flow, copied
    * - abstract
      - ``nvc.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the routed database
    * - timing, slow, typical and fast corners
      - ``nvc_SS.lib``, ``nvc_TT.lib``, ``nvc_FF.lib``
+     - ``write_timing_model`` on the routed database, one corner a session
    * - netlist with scan
      - ``nvc.v``
+     - the final netlist of the layout flow, copied
    * - parasitics
      - ``nvc.spef``
+     - an extraction with the platform's RC rules
    * - constraints, functional and scan shift
      - ``nvc_func.sdc``, ``nvc_shift.sdc``
+     - the block's constraints, copied
 
+The target ends with a check of the views. Every file must exist and hold
+data. The pins of the abstract, of the netlist and of each timing view must
+equal the ports of the RTL in name and direction. The abstract must have a
+power pin ``VDD`` and a ground pin ``VSS``, and the outline of the GDS must
+equal the abstract's size. The latest clock to output must fall from the
+slow view to the typical view to the fast view, which it would not if the
+corners had been loaded together. ``make handoff-bad-case`` runs the check on
+an abstract without the pin ``reg_ack``, where it must fail.
+
+The netlist holds no fill, tap or decap cells and no supply connections.
 The SRAM macros inside the block are the kit's abstract fakeram models,
 with typical-only timing and no layout. The block's GDS places them as
 references with nothing drawn inside, so a chip-level DRC or LVS sees them as
@@ -66,6 +87,11 @@ north and south pins are on M5 and the west pins on M4.
      - M5
 
 The east edge has no signal pins. Signals inside the block use M2 to M7.
+
+The abstract obstructs every layer from M1 to M9 over the whole outline,
+because the block's supply grid uses all of them, so nothing of the chip is
+routed across the block. The obstruction covers the signal pins as well, and
+a router reaches each pin from outside the edge on the pin's own layer.
 
 Power
 -----
@@ -118,6 +144,87 @@ counts from the clock pin must add this insertion delay.
 ``rst_n`` is asynchronous, is synchronized inside the block by two flops,
 and must be held low for at least 4 clock cycles. It has a 400 ps maximum
 delay and no hold requirement.
+
+Timing views
+------------
+
+Each timing view is made in a session that holds only its corner's cell
+libraries, the routed database and its parasitics. With several corners
+loaded, every view would get the slow corner's clock to output. The
+constraints are those of mode ``func`` without their ``set_driving_cell``
+line, since the model would otherwise count the clock port's driving cell
+into every arc. As in the layout flow, ``scan_en`` is left free, so the scan
+ports have arcs too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - corner
+   * - ``nvc_SS.lib``
+     - SS, 0.63 V, 100 C
+   * - ``nvc_TT.lib``
+     - TT, 0.70 V, 25 C
+   * - ``nvc_FF.lib``
+     - FF, 0.77 V, 0 C
+
+Each view holds the setup and hold arcs of every input against the rising
+edge of ``clk``, the clock to output arc of every output, the shortest and
+longest path of the block's clock tree, the minimum period and pulse width of
+``clk``, and the capacitance and limits of every pin. Each clock to output
+arc has two groups. The one with ``sdf_cond`` holds the early times and the
+other the late times.
+
+The arcs include the insertion delay of the block's clock tree, so the chip
+must time the block with a propagated clock. With an ideal clock, OpenSTA
+takes the block's tree off the arcs.
+
+The setup and hold arcs of the inputs carry the derates of the block's
+constraints (0.95 and 1.05 on cells and nets, 0.90 and 1.10 on the memory
+macros). The clock to output arcs and the clock tree paths carry none. The
+chip applies its own on-chip variation to these with ``set_timing_derate
+-cell_delay`` on the block, which leaves the check arcs as they are.
+
+The views leave out the following:
+
+- clock uncertainty, port delays, loads and driving cells, which are the
+  chip's
+- a hold arc on ``rst_n``, and the 400 ps bound on its wire to the reset
+  synchronizer
+- case analysis, so ``scan_en`` has setup and hold arcs although the block's
+  constraints hold it low in mode ``func`` and high in mode ``shift``
+- power and leakage
+- any difference between the corners inside the memories, whose models are
+  characterized at the typical corner only
+- the outline, since the area of 34,041.9 um\ :sup:`2` is the sum of the
+  block's cells
+
+The low byte of each feature word is unread, so those 32 bits of
+``feat_data`` have a capacitance and no arc.
+
+Parasitics
+----------
+
+ASAP7 has one set of RC rules, so one extraction serves every corner. Where
+sign-off has judged the present layout of ``build/nvc``, ``nvc.spef`` and the
+timing views take sign-off's extraction. Elsewhere they take the extraction
+that the layout flow writes in its final report with the same rules. The
+flow's extraction gives somewhat more net capacitance than sign-off's, so
+views made from it are a little pessimistic. The timing sessions' logs name
+the file that was read.
+
+Constraints
+-----------
+
+``nvc_func.sdc`` and ``nvc_shift.sdc`` are the block's constraints as
+sign-off reads them. They source ``/opt/signoff/sdc.tcl``, the sign-off
+command's file, for ``at_mean_arrival``, and do not read without it. The
+procedure gives the words ``-clock clk``, and once ``::clock_tree_built`` is
+set to 1 also ``-reference_pin`` with the clock pin of the register nearest
+the mean clock arrival, so the port delays count from the mean arrival at the
+block's registers. Mode ``func`` holds ``scan_en`` low unless the environment
+variable ``NVC_SCAN_EN_FREE`` is set, as the layout flow and the timing views
+set it.
 
 Bring-up
 --------

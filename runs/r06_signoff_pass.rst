@@ -16,7 +16,11 @@ r05.
    SIGNOFF PASS nvc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The project's own checks then ran on the same layout (``make own-checks``,
-4 minutes):
+4 minutes). A comment edit in the floorplan script made the flow rebuild the
+layout first, and the rebuilt DEF and GDS are byte for byte the ones that
+sign-off judged (the same SHA-256 as in its report).
+
+
 
 .. code-block:: text
 
@@ -27,8 +31,8 @@ The project's own checks then ran on the same layout (``make own-checks``,
    PASS idle power ratio: 6.14% (1.488 mW idle against 24.243 mW active, standard cells at the typical corner), limit 15%
    N/A clock-pin slew: no constraint file sets set_max_transition -clock_path, so no own measurement is required
 
-Worst setup slack in ps of each fetch stage, at SS with sign-off's
-parasitics, for the banks of group 0 (the other groups lie within the same
+Worst setup slack in ps of each fetch stage, at SS with the flow's own
+extraction of the same layout (``6_final.spef``), for the banks of group 0 (the other groups lie within the same
 range, 148 ps at the least):
 
 .. list-table::
@@ -68,7 +72,8 @@ range, 148 ps at the least):
 The slack of a stage is the worst at its endpoint registers over all paths,
 so a stage's figure can be set by another path that ends there. The idle
 window is the bench workload's 2,000 idle cycles after the last PCM word, and
-the active window its whole run of 32 samples. In the idle window the
+the active window its whole run of 32 samples, with the flow's own
+extraction, at the typical corner. In the idle window the
 standard cells draw 1.49 mW, of which 1.03 mW is the clock on the ungated
 branch (sequencer, register port, weight load, front end) and the root
 gates.

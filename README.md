@@ -76,6 +76,7 @@ program runs each step.
 | `make synth`, `make place`, `make route`, `make gds` | the flow to each stage, into `build/nvc`; a stage reruns only when its inputs' content changes |
 | `make signoff` | the flow to GDS, then `signoff run signoff/nvc.toml` and the project's own checks |
 | `make picture` | the layout picture above |
+| `make handoff` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) into `build/nvc/handoff`, checked against the RTL's ports |
 
 `build/` is best made a link to a folder outside the checkout.
 
@@ -93,5 +94,5 @@ program runs each step.
 | `scripts/` | the project's own checks and exports |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `tools/` | everything that names the flow's programs |
-| `doc/` | the specification, the interface, the design review |
+| `doc/` | the specification, the interface, the integration notes, the design review |
 | `runs/` | the table of runs and a record of each run that decided something |
