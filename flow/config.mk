@@ -54,6 +54,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(NVC_ROOT)/flow/post_cts.tcl
 export NVC_SRAM_CLOCK_TCL = $(NVC_ROOT)/flow/cts_sram_clock.tcl
 export HOLD_SLACK_MARGIN = 10
+# The repair aims 20 ps past zero, because the accumulator loops came out of
+# it a few picoseconds short by the flow's estimate once the scan chains
+# followed the clock branches.
+export SETUP_SLACK_MARGIN = 20
 
 # routing
 export MIN_ROUTING_LAYER = M2

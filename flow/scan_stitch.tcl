@@ -109,6 +109,57 @@ proc output_net {inst} {
   return $net
 }
 
+# clock gate that drives an instance's clock pin, through buffers, or "" on
+# the ungated branch
+proc clock_gate_of {inst} {
+  set pin [$inst findITerm CLK]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    return ""
+  }
+  set source [driver [$pin getNet]]
+  while {$source ne "NULL" && [is_buffer [$source getInst]]} {
+    set source [driver [[signal_input [$source getInst]] getNet]]
+  }
+  if {$source ne "NULL" && [string match ICG* [[[$source getInst] getMaster] getName]]} {
+    return [$source getInst]
+  }
+  return ""
+}
+
+# order of one half strip
+# Flops of one root clock gate stay together, and inside it flops of one
+# register clock gate, so that few shift paths cross between clock branches
+# whose insertion delays differ; every such crossing costs hold buffers.
+proc branch_order {entries decreasing} {
+  set direction [expr {$decreasing ? "-decreasing" : "-increasing"}]
+  set leaf_sum {}
+  set leaf_count {}
+  set root_sum {}
+  set root_count {}
+  foreach entry $entries {
+    lassign $entry inst x y leaf root
+    dict incr leaf_count $leaf
+    dict incr leaf_sum $leaf $y
+    dict incr root_count $root
+    dict incr root_sum $root $y
+  }
+  set keyed {}
+  foreach entry $entries {
+    lassign $entry inst x y leaf root
+    set leaf_y [expr {double([dict get $leaf_sum $leaf]) / [dict get $leaf_count $leaf]}]
+    set root_y [expr {double([dict get $root_sum $root]) / [dict get $root_count $root]}]
+    lappend keyed [list $inst $y $leaf_y $leaf $root_y $root]
+  }
+
+  # stable sorts, the first key last
+  set keyed [lsort $direction -real -index 1 $keyed]
+  set keyed [lsort -index 3 $keyed]
+  set keyed [lsort $direction -real -index 2 $keyed]
+  set keyed [lsort -index 5 $keyed]
+  set keyed [lsort $direction -real -index 4 $keyed]
+  return [lmap entry $keyed {lindex $entry 0}]
+}
+
 # scan flops
 set flops {}
 foreach inst [$block getInsts] {
@@ -118,7 +169,13 @@ foreach inst [$block getInsts] {
       error "scan flop [$inst getName] is not placed"
     }
     set box [$inst getBBox]
-    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set leaf [clock_gate_of $inst]
+    set root $leaf
+    while {$root ne "" && [set upper [clock_gate_of $root]] ne ""} {
+      set root $upper
+    }
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+      [expr {$leaf eq "" ? "clk" : [$leaf getName]}] [expr {$root eq "" ? "clk" : [$root getName]}]]
   }
 }
 set flop_count [llength $flops]
@@ -164,9 +221,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set last [expr {(($chain + 1) * $flop_count) / $chain_count - 1}]
   set strip [lrange $flops $first $last]
   set half [expr {[llength $strip] / 2}]
-  set climb [lsort -real -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-  set descend [lsort -real -decreasing -index 2 [lrange $strip $half end]]
-  lappend orders [lmap entry [concat $climb $descend] {lindex $entry 0}]
+  set climb [branch_order [lrange $strip 0 [expr {$half - 1}]] 0]
+  set descend [branch_order [lrange $strip $half end] 1]
+  lappend orders [concat $climb $descend]
 }
 
 dict for {first_stage second_stage} $second_stages {

@@ -1,10 +1,14 @@
 include = "signoff/nvc.limits.toml"
 design = "design.json"
 
+# the build folder, which a trial layout replaces with -D build=FOLDER
+[vars]
+build = "build/nvc"
+
 [files]
-synth = "build/nvc/synth/nvc.v"
-def = "build/nvc/final/6_final.def"
-gds = "build/nvc/final/6_final.gds"
+synth = "$build/synth/nvc.v"
+def = "$build/final/6_final.def"
+gds = "$build/final/6_final.gds"
 
 [[mode]]
 name = "func"
