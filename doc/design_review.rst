@@ -64,8 +64,8 @@ requirements.
      - Each root gate's enable is ORed with the synchronized reset, and the
        minimum reset length counts the gate.
      - bench reset runs; sign-off's gate-level runs from three random
-       starts and all ones (run r05); the four-state reset check, with no
-       unknown control output in 8,246 cycles after reset
+       starts and all ones (runs r05 to r09); the four-state reset check,
+       with no unknown control output in 8,246 cycles after reset
    * - R7
      - high
      - GRU A and GRU B state are in memories and registers that neither
@@ -74,7 +74,7 @@ requirements.
      - The start command clears all recurrent state before the first
        sample.
      - bench run workload (second utterance without a reset); sign-off's
-       gate-level runs, which fill memories at random (run r05)
+       gate-level runs, which fill memories at random (runs r05 to r09)
    * - R8
      - medium
      - With a synchronized reset, ready outputs stay high until the third
@@ -99,8 +99,8 @@ requirements.
      - Each SRAM wrapper gates the macro's clock with its registered chip
        enable. The sign-off configuration adds only the idle power above the
        Liberty's leakage.
-     - sign-off power and ir checks on the routed block (run r05: 42.7 mW,
-       macros 18.8 mW, drop 0.64%)
+     - sign-off power and ir checks on the routed block (run r09: 42.7 mW,
+       macros 18.7 mW, drop 0.63%)
    * - R11
      - medium
      - A bank flipped in y and abutted 84 um above another has its M4 pins
@@ -109,16 +109,16 @@ requirements.
        but breaks the M4 wide-metal spacing between the macros), and the
        floorplan script checks every macro's pin offset.
      - floorplan check in CI, seen to fail on an off-track bank; router
-       pin access on all 21 macros with no violation (runs r04, r05)
+       pin access on all 21 macros with no violation (runs r04 to r09)
    * - R12
      - medium
      - The small spine macros' input pins miss hold at the fast corner by
        about 18 ps at zero skew.
      - Every SRAM clock pin is clocked about 80 ps ahead of the registers
        that drive it.
-     - hold at the fast corner in sign-off, +9.9 ps (run r05); 61 buffers
-       set the advance to 70 to 84 ps, and 2 of the final netlist's 4,921
-       hold buffers drive an SRAM input (run r04)
+     - hold at the fast corner in sign-off, +10.4 ps (run r09); 72 buffers
+       set the advance to 70.5 to 83.7 ps, and 3 of the final netlist's
+       2,650 hold buffers drive an SRAM input (run r09)
    * - S1
      - high
      - A weight load during a run, or a start with the load incomplete,

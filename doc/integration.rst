@@ -6,7 +6,7 @@ rectangle of 305.964 x 203.850 um with signal pins on three edges, supply
 pins on M9, and one clock. The ports and registers are specified in the
 interface document (Herford-NVC interface), and the function, the budgets
 and the floorplan in the specification (Herford-NVC vocoder engine
-specification). Figures here come from sign-off run r06 unless another run
+specification). Figures here come from sign-off run r09 unless another run
 is named.
 
 Views
@@ -98,19 +98,19 @@ Power
 
 ``VDD`` and ``VSS`` are M9 straps 1.6 um wide at a 21.6 um pitch, which are
 the block's supply pins. The chip's M8 and M9 grid joins them from above.
-The block's own static drop is 0.64% (4.5 mV) at the workload's power with
+The block's own static drop is 0.63% (4.4 mV) at the workload's power with
 every M9 pin held at the supply, so the chip's own drop down to M9 adds to
 it within the specification's 3% a rail.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure, typical corner, workload of run r06
+   * - figure, typical corner, workload of run r09
      - value
    * - total power while generating samples (sign-off)
-     - 42.7 mW, of which macros 18.8 mW
+     - 42.7 mW, of which macros 18.7 mW
    * - standard-cell power, generating samples and idle (own check)
-     - 24.2 mW and 1.49 mW, a ratio of 6.1%
+     - 24.0 mW and 1.46 mW, a ratio of 6.1%
    * - leakage
      - 2.8 mW
 
@@ -121,9 +121,9 @@ Clock and reset
 ---------------
 
 ``clk`` runs at 1.125 GHz (888 ps) in operation and at up to 100 MHz for
-scan shift. The insertion delay to the registers is 442 ps at the slow
-corner, 316 ps at the typical and 244 ps at the fast one, and the skew at
-the registers is 52 ps. The block's input and output delays are counted
+scan shift. The insertion delay to the registers is 431 ps at the slow
+corner, 304 ps at the typical and 232 ps at the fast one, and the skew at
+the registers is 47 ps. The block's input and output delays are counted
 from the mean clock arrival at its registers, so a chip-level budget that
 counts from the clock pin must add this insertion delay.
 
@@ -240,8 +240,8 @@ clears the load pointer, so a full load is needed after every reset.
 Scan
 ----
 
-Every flop is a scan flop in one of 24 chains of 551 or 552 flops, stitched
-by place, from ``scan_in[c]`` to ``scan_out[c]``, with ``scan_en`` high to
+Every flop is a scan flop in one of 24 chains of 550 to 552 flops, stitched
+by place and clock branch, from ``scan_in[c]`` to ``scan_out[c]``, with ``scan_en`` high to
 shift. The kit's scan flop shifts through its inverting output, so each flop
 inverts the shifted bit, and the netlist gives each chain's order. The clock
 gates pass the clock while ``scan_en`` is high, and the SRAM wrappers hold

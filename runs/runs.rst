@@ -71,3 +71,30 @@ run is a sign-off run. Area is standard cells and macros.
      - 1 track
      - 0
      - 34,558
+   * - r07 chains by clock branch
+     - f137a26 without the margin
+     - GDS, sign-off timing only
+     - +1.2 (sign-off), -2.6 (flow)
+     - -2.6 (flow)
+     - +10.5
+     - 0
+     - 0
+     - 34,647
+   * - r08 repair margin 20 ps
+     - f137a26
+     - GDS, sign-off timing only
+     - +34.0 (sign-off), +26.4 (flow)
+     - 0
+     - +10.4
+     - 1 track
+     - 0
+     - 34,675
+   * - r09 sign-off with record
+     - f137a26
+     - SIGNOFF PASS, own checks pass
+     - +34.0
+     - 0
+     - +10.4
+     - 1 track
+     - 0
+     - 34,442

@@ -10,14 +10,14 @@ block in ASAP7: about 42,000 standard cells and 21 SRAM macros on a
 
 ![routed layout](doc/nvc_layout.png)
 
-The picture is the routed block of run r04 (commit 1ff7180): the four bank
+The picture is the routed block of run r09 (commit f137a26): the four bank
 groups of four banks each stand west and east of the central spine, which
 holds the sequencer, crossbar, MAC ports, gate units and sampler.
 
 ## Status
 
-The block is closed at sign-off on the layout of run r06 (commit
-3a3073b): `signoff run signoff/nvc.toml` gave SIGNOFF PASS, with
+The block is closed at sign-off on the layout of run r09 (commit
+f137a26): `signoff run signoff/nvc.toml` gave SIGNOFF PASS, with
 every check passed or not applicable, and the project's own checks pass.
 Nothing stands in `signoff/pending`. The RTL is frozen at commit df1fe5f
 (see the specification, RTL freeze).
@@ -33,33 +33,33 @@ Open points, none of which fails a check:
   512 of 42,557 compare points on random simulation.
 - Four mutants of clock-gate enables survive, because no port can show them
   (run r05).
-- About 1,340 hold buffers sit on scan inputs, where chains cross gated clock
-  branches (run r04).
+- About 1,360 hold buffers still sit on scan inputs, where chains cross
+  clock branches (runs r07 to r09).
 
 ## Targets
 
-Figures are from the sign-off run r06 on commit 3a3073b unless
+Figures are from the sign-off run r09 on commit f137a26 unless
 the run column says otherwise; runs are recorded in [runs/](runs/runs.rst).
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 888 ps, setup slack 0 or more | +14.6 ps | r06 |
-| hold at FF (and SS, TT) | 0 or more | +9.9 ps | r06 |
-| uncertainty | setup 30 ps, hold 8 ps | as stated in both modes | r06 |
-| modes | functional and scan shift | both timed at SS, TT and FF | r06 |
-| scan shift | 100 MHz, full scan | 13,236 flops in 24 chains of 551 to 552, every chain shifts intact | r06 |
-| clock gating | root gates and register gates | 10 root gates, 1,577 register gates, 23 SRAM clock gates | r06 |
-| input and output delays | 400, 360, 445, 480 ps | met, port skew 15 ps | r06 |
-| outline | rectangle, 1.5:1, 53% at start | 305.964 x 203.850 um (1.501:1), 52.3% at synthesis, 56.8% placed | r06 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 888 ps, setup slack 0 or more | +34.0 ps | r09 |
+| hold at FF (and SS, TT) | 0 or more | +10.4 ps | r09 |
+| uncertainty | setup 30 ps, hold 8 ps | as stated in both modes | r09 |
+| modes | functional and scan shift | both timed at SS, TT and FF | r09 |
+| scan shift | 100 MHz, full scan | 13,236 flops in 24 chains of 550 to 552, every chain shifts intact | r09 |
+| clock gating | root gates and register gates | 10 root gates, 1,577 register gates, 23 SRAM clock gates | r09 |
+| input and output delays | 400, 360, 445, 480 ps | met, port skew 22 ps | r09 |
+| outline | rectangle, 1.5:1, 53% at start | 305.964 x 203.850 um (1.501:1), 52.3% at synthesis, 56.6% placed | r09 |
 | pin edges | features and PCM west, load and registers north | all 342 ports on their edges | r04 |
-| routing layers | signals M1 to M7 | M2 to M7, supply pins on M9 | r06 |
-| static IR drop | 3% a rail | 0.64% (4.5 mV) | r06 |
-| SLVT share | 28% of cells at most | 8.2% | r06 |
-| weight fetch | 5 cycles for every bank | 5 edges for all 16 banks, one path structure, worst stage slack 148 ps | r06 |
-| idle power | 15% of full load at most | 6.1% (1.49 mW against 24.2 mW, standard cells) | r06 |
-| throughput | 2,800 cycles a sample at most | 2,250 (a sample that starts a frame), 1,534 otherwise | r06 |
-| size | about 50,000 cells, 100,000 at most | 42,084 | r06 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | r06 |
+| routing layers | signals M1 to M7 | M2 to M7, supply pins on M9 | r09 |
+| static IR drop | 3% a rail | 0.63% (4.4 mV) | r09 |
+| SLVT share | 28% of cells at most | 9.0% | r09 |
+| weight fetch | 5 cycles for every bank | 5 edges for all 16 banks, one path structure, worst stage slack 141 ps | r09 |
+| idle power | 15% of full load at most | 6.1% (1.46 mW against 24.0 mW, standard cells) | r09 |
+| throughput | 2,800 cycles a sample at most | 2,250 (a sample that starts a frame), 1,534 otherwise | r09 |
+| size | about 50,000 cells, 100,000 at most | 42,084 | r09 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | r09 |
 
 ## Building and testing
 
