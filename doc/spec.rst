@@ -519,7 +519,11 @@ Cycle budget
 
 The specification allows 2,800 cycles a sample. The measured figure is the
 longest interval between successive PCM words in the bench's workload run,
-frame jobs included, with no back-pressure.
+frame jobs included, with no back-pressure. The RTL takes 1,534 cycles for an
+ordinary sample and 2,250 for one that starts a frame. The frame job runs
+about 60 cycles over the plan. About 24 of them come from the sequencer,
+which frees a dump register one edge later than the MAC port allows and so
+stalls about once in each conditioning FC segment.
 
 Clocking, reset and scan
 ------------------------
