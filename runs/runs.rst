@@ -98,3 +98,12 @@ run is a sign-off run. Area is standard cells and macros.
      - 1 track
      - 0
      - 34,442
+   * - r10 DRC, two more draws
+     - f137a26
+     - DRC of the r09 layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 34,442

@@ -29,8 +29,9 @@ Open points, none of which fails a check:
   specification's estimates), so those figures are estimates.
 - The static IR drop is fed over the M9 supply pins as the plan states, with
   no bump positions from the chip.
-- Sign-off's DRC ran on 131 of the die's 651 windows, and its rtl check rests
-  512 of 42,557 compare points on random simulation.
+- Sign-off's DRC samples 131 of the die's 651 windows a run; three draws
+  found nothing (runs r09, r10), and the rest of the die was not checked.
+  Its rtl check rests 512 of 42,557 compare points on random simulation.
 - Four mutants of clock-gate enables survive, because no port can show them
   (run r05).
 - About 1,360 hold buffers still sit on scan inputs, where chains cross
