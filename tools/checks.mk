@@ -16,3 +16,6 @@ simulate_window = $(POPPY) sim -f $(1) --top $(2) -nospecify --threads $(WINDOW_
   if grep -q "^timeout [0-9]*$$" $(3).status; then sed -n 's/^timeout /reached /p' $(3).status > $(3).end; \
   else echo "ended early" > $(3).end; fi
 
+
+# a bench run whose design starts from a random state in two states: $(1) file list, $(2) seed of the state, $(3) plusargs
+simulate_random_start = $(POPPY) sim -f $(1) --top nvc_tb --two-state=random:$(2) --two-state-module nvc $(3)
