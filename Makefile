@@ -26,7 +26,7 @@ CTS_INPUTS = flow/post_cts.tcl flow/cts_sram_clock.tcl
 
 .PHONY: all ci picture mutants model-tests synth place ci-flow ci-checks ci-checks-bad-case floorplan-bad-case equivalence early bench route gds signoff clean FORCE
 .PHONY: handoff handoff-bad-case
-.PHONY: own-checks own-bad-cases scan-shift scan-shift-bad-case reset-x reset-x-bad-case vt-share vt-share-bad-case fetch-latency fetch-latency-bad-case idle-ratio idle-ratio-bad-case idle-ratio-windows clock-slew clock-slew-bad-case
+.PHONY: own-checks own-bad-cases scan-shift scan-shift-bad-case reset-x reset-x-bad-case reset-random reset-random-bad-case vt-share vt-share-bad-case fetch-latency fetch-latency-bad-case idle-ratio idle-ratio-bad-case idle-ratio-windows clock-slew clock-slew-bad-case
 
 all: place
 
@@ -157,7 +157,7 @@ gds: $(STAMPS)/gds.done
 
 # own checks
 # The specification's targets that sign-off does not measure, on the layout of $(BUILD_DIR).
-OWN_CHECKS = scan-shift reset-x vt-share fetch-latency idle-ratio clock-slew
+OWN_CHECKS = scan-shift reset-x reset-random vt-share fetch-latency idle-ratio clock-slew
 OWN = $(BUILD_DIR)/own_checks
 CHECK_SECONDS ?= 1800
 MACROS = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' $(DESIGN_JSON))
@@ -226,6 +226,37 @@ reset-x-bad-case:
 	cp -r rtl $(OWN)/reset_x_bad/
 	patch -s -p1 -d $(OWN)/reset_x_bad < tests/cases/reset_x_pcm_full.patch
 	@$(call expect_failure,$(call reset_x,$(patsubst rtl/%,$(OWN)/reset_x_bad/rtl/%,$(RTL_FILES)),$(OWN)/reset_x_bad),$(OWN)/reset_x_bad/check.log,pcm_valid x)
+
+# reset runs of the bench from random start states
+# Every register of the design starts at a random value, so that a register that the reset misses shows up in
+# the bench's checks. $(1) sources, $(2) folder
+RANDOM_STARTS = 1 2 3
+RANDOM_START_RUNS = test=reset_load+seed=6 test=reset_traffic+seed=1 test=reset_traffic+seed=7
+reset_random = mkdir -p $(2) && \
+  printf '%s\n' $(1) $(MACRO_MODELS) tb/cells/ICGx1_ASAP7_75t_R.sv $(BENCH_FILES) > $(2)/files.f && \
+  status=0; \
+  for start in $(RANDOM_STARTS); do \
+    for run in $(RANDOM_START_RUNS); do \
+      log=$(2)/start$$start.$$run.log; \
+      timeout $(CHECK_SECONDS) $(call simulate_random_start,$(2)/files.f,$$start,$$(echo +$$run | sed 's/+seed/ +seed/') +period_ns=0.888) > $$log 2>&1; \
+      if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "start $$start, $$run: BENCH PASS"; \
+      else echo "start $$start, $$run: $$(grep -m1 'BENCH FAIL\|Error\|error' $$log || tail -n 1 $$log)"; status=1; fi; \
+    done; \
+  done; \
+  if [ $$status -eq 0 ]; then echo "PASS random start: $(words $(RANDOM_STARTS)) starts x $(words $(RANDOM_START_RUNS)) reset runs"; \
+  else echo "FAIL random start: a reset run failed from a random start state"; fi; \
+  exit $$status
+
+reset-random:
+	@rm -rf $(OWN)/reset_random
+	@$(call reset_random,$(RTL_FILES),$(OWN)/reset_random)
+
+reset-random-bad-case:
+	@rm -rf $(OWN)/reset_random_bad
+	@mkdir -p $(OWN)/reset_random_bad
+	cp -r rtl $(OWN)/reset_random_bad/
+	patch -s -p1 -d $(OWN)/reset_random_bad < tests/cases/reset_x_pcm_full.patch
+	@$(call expect_failure,$(call reset_random,$(patsubst rtl/%,$(OWN)/reset_random_bad/rtl/%,$(RTL_FILES)),$(OWN)/reset_random_bad),$(OWN)/reset_random_bad/check.log,FAIL random start)
 
 # SLVT share of the standard cells
 vt-share: $(STAMPS)/finish.done

@@ -63,9 +63,10 @@ requirements.
        reset and leaves reset in a random state.
      - Each root gate's enable is ORed with the synchronized reset, and the
        minimum reset length counts the gate.
-     - bench reset runs; sign-off's gate-level runs from three random
-       starts and all ones (runs r05 to r09); the four-state reset check,
-       with no unknown control output in 8,246 cycles after reset
+     - bench reset runs, also from three random start states of every
+       register (CI); sign-off's gate-level runs from three random starts
+       and all ones (runs r05 to r09); the four-state reset check, with no
+       unknown control output in 8,246 cycles after reset
    * - R7
      - high
      - GRU A and GRU B state are in memories and registers that neither

@@ -72,7 +72,7 @@ program runs each step.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: installs what it needs, then runs the model tests, the bench with mutants, the flow through global placement with its checks, the equivalence proof and the early sign-off |
+| `bash .ci/run` | the test command: installs what it needs, then runs the model tests, the bench with coverage and mutants, the bench's reset runs from random start states, the flow through global placement with its checks, the equivalence proof and the early sign-off |
 | `make bench` | the testbench on the RTL (`signoff run --only lock,design,bench`) |
 | `make synth`, `make place`, `make route`, `make gds` | the flow to each stage, into `build/nvc`; a stage reruns only when its inputs' content changes |
 | `make signoff` | the flow to GDS, then `signoff run signoff/nvc.toml` and the project's own checks |
