@@ -93,7 +93,7 @@ program runs each step.
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | the flow settings and the floorplan, pin, power grid, scan and clock scripts |
 | `scripts/` | the project's own checks and exports |
-| `signoff/` | the sign-off configuration, the locked limits and the open items |
+| `signoff/` | the sign-off configuration and the locked limits (open items would stand in `signoff/pending`) |
 | `tools/` | everything that names the flow's programs |
 | `doc/` | the specification, the interface, the integration notes, the design review |
 | `runs/` | the table of runs and a record of each run that decided something |
