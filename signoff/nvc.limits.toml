@@ -53,3 +53,8 @@ output_ns = [0.0, 0.480]
 [[goal]]
 figure = "bench_sample_cycles"
 max = 2800
+
+# outline fixed at RTL freeze: 305.964 x 203.850 um, 1.5:1, 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 62371
