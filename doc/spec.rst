@@ -557,6 +557,29 @@ Scan is full: every flop is in one of 24 chains of at most 700 flops,
 stitched by location after placement, on ``scan_in[23:0]`` and
 ``scan_out[23:0]``, with ``scan_en`` as the shift enable.
 
+Clock structure
+~~~~~~~~~~~~~~~
+
+The clock enters at the north edge and the tree builder buffers it from the
+port to every register and SRAM clock pin. The root gates sit on its first
+branches, and synthesis adds register-level gates below them. Each SRAM
+wrapper gates its macro's clock with the registered chip enable, and the
+layout flow puts a buffer between that gate and the macro wherever the
+SRAM needs its clock later to stay about 80 ps ahead of the registers that
+drive it (Timing budgets).
+
+Every pin of the tree is held to a transition of at most 88 ps, in both
+modes and at every corner, by ``set_max_transition -clock_path``. The figure
+is 10% of the functional period. It lies well inside the input-slew range
+that the clock pins are characterized for, 5 to 320 ps for the flops, clock
+gates, buffers and inverters and 9 to 227 ps for the SRAM clock pins, so no
+clock arc is read beyond its tables. The flops' minimum pulse width at the
+slow corner is about 81 ps with an 80 ps edge, far below the 444 ps half
+period. Shift mode keeps the same limit, since the tree is the same and
+10% of its 10 ns period would lie outside the characterized range. The
+tree is built to meet the limit at the slow corner, where transitions are
+about 1.4 times those at the typical corner.
+
 Sizing
 ------
 

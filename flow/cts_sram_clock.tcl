@@ -161,9 +161,11 @@ proc add_delay {pins} {
   set leaf [[lindex $pins 0] getNet]
   set source [driver_of $leaf]
   set suffix [lindex [split [[[$source getInst] getMaster] getName] _] end]
-  set master [[ord::get_db] findMaster "BUFx4f_ASAP7_75t_$suffix"]
+  # BUFx4f gave 101 ps into an SRAM clock pin at the slow corner, over the
+  # tree's transition limit. BUFx6f gives about 65 ps.
+  set master [[ord::get_db] findMaster "BUFx6f_ASAP7_75t_$suffix"]
   if {$master eq "NULL"} {
-    error "no BUFx4f_ASAP7_75t_$suffix for the SRAM clock advance"
+    error "no BUFx6f_ASAP7_75t_$suffix for the SRAM clock advance"
   }
   set name "sram_skew_$::sram_skew_buffers"
   incr ::sram_skew_buffers
