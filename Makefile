@@ -394,6 +394,29 @@ handoff-bad-case: handoff
 	python3 tests/cases/lef_drop_pin.py $(HANDOFF)/nvc.lef $(HANDOFF_WORK)/bad/nvc.lef
 	@$(call expect_failure,python3 scripts/check_handoff.py nvc rtl/nvc.sv $(HANDOFF_WORK)/bad,$(HANDOFF_WORK)/bad_case.log,FAIL nvc.lef pins: missing reg_ack$$)
 
+# pin access of the abstract, routed from the edge of a wrapper die to every signal pin
+.PHONY: abstract-access abstract-access-bad-case
+ABSTRACT_ACCESS ?= $(BUILD_DIR)/abstract_access
+
+# $(1) abstract, $(2) folder
+abstract_access = mkdir -p $(2) && NVC_LEF=$(1) NVC_CASE=tests/cases/abstract_access NVC_OUT=$(2) \
+  $(call layout_script,scripts/abstract_access.tcl,$(2)/access.log); \
+  status=$$?; grep "^abstract access\|^unrouted\|^violation\|^FAIL\|^PASS\|^Error" $(2)/access.log; exit $$status
+
+abstract-access: $(STAMPS)/finish.done
+	rm -rf $(ABSTRACT_ACCESS)
+	mkdir -p $(ABSTRACT_ACCESS)
+	@date +%s > $(ABSTRACT_ACCESS)/start
+	NVC_ODB=$(RESULTS)/6_final.odb NVC_LEF=$(ABSTRACT_ACCESS)/nvc.lef \
+	  $(call layout_script,scripts/handoff_lef.tcl,$(ABSTRACT_ACCESS)/lef.log) || { tail -30 $(ABSTRACT_ACCESS)/lef.log; exit 1; }
+	@$(call abstract_access,$(ABSTRACT_ACCESS)/nvc.lef,$(ABSTRACT_ACCESS)/route)
+	@echo "abstract access took $$(( $$(date +%s) - $$(cat $(ABSTRACT_ACCESS)/start) )) s"
+
+# The route must fail on an abstract whose clock pin lies under the obstruction, 5 um inside the edge.
+abstract-access-bad-case: abstract-access
+	python3 tests/cases/abstract_access/pin_under_obstruction.py $(ABSTRACT_ACCESS)/nvc.lef $(ABSTRACT_ACCESS)/bad.lef
+	@$(call expect_failure,$(call abstract_access,$(ABSTRACT_ACCESS)/bad.lef,$(ABSTRACT_ACCESS)/bad),$(ABSTRACT_ACCESS)/bad_case.log,^\(violation .* of clk on \|unrouted: .*clk\))
+
 # sign-off, then the own checks, which run even where sign-off fails
 # The command stands on a line of its own, so that make -n only prints it.
 signoff: $(STAMPS)/gds.done

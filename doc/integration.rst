@@ -90,8 +90,33 @@ The east edge has no signal pins. Signals inside the block use M2 to M7.
 
 The abstract obstructs every layer from M1 to M9 over the whole outline,
 because the block's supply grid uses all of them, so nothing of the chip is
-routed across the block. The obstruction covers the signal pins as well, and
-a router reaches each pin from outside the edge on the pin's own layer.
+routed across the block. The obstruction covers the signal pins as well and
+is not cut back around them. A router reaches each pin from outside the edge
+on the pin's own layer and track.
+
+``make abstract-access`` shows this by a route. A wrapper die extends 8.64 um
+beyond the block on every side, a whole number of every track pitch of the
+platform, so the block's tracks fall on the wrapper's. The abstract is fixed
+in its middle, and each signal pin is joined to a port on the die edge facing
+it, on the pin's layer and track. The supply pins are left unconnected. The
+router's global and detailed route on M2 to M7 gave the figures below on the
+layout of run r09 (commit f137a26). With the pin ``clk`` moved 5 um inside
+the edge, under the obstruction, the same route ends with 3 shorts of ``clk``
+against the block and the check fails (``make abstract-access-bad-case``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, layout of run r09
+     - value
+   * - signal nets, and nets routed to their pins
+     - 342, 342
+   * - violations after detailed routing
+     - 0
+   * - route session, 4 threads
+     - 0.2 s
+   * - whole target, abstract included
+     - 1 s
 
 Power
 -----
