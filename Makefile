@@ -151,6 +151,54 @@ picture: $(STAMPS)/gds.done
 	NVC_DEF=$(FINAL)/6_final.def NVC_PICTURE=$(abspath doc/nvc_layout.png) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init scripts/layout_picture.tcl > $(FINAL)/picture.log 2>&1 || { tail -20 $(FINAL)/picture.log; exit 1; }
 
+.PHONY: floorplan-picture power-table power-table-bad-case
+
+# floorplan picture: macros, and the standard cells shaded by unit
+# This target and the power table take the layout as it stands and never start the flow, whose stamps
+# also record the thread count.
+FLOORPLAN_PICTURE ?= doc/nvc_floorplan.png
+
+floorplan-picture: $(FINAL)/6_final.def
+	python3 scripts/floorplan_picture.py $(FINAL)/6_final.def $(FLOORPLAN_PICTURE) $(CHECK_LEFS)
+
+# power by corner and state over the windows of the idle-ratio check, one corner a session
+# $(1) corner, $(2) cell libraries
+POWER_ACTIVITY ?= $(OWN)/idle_ratio
+POWER_RUN ?= $(BUILD_DIR)
+POWER_SESSIONS = $(OWN)/power_table
+power_session = NVC_ODB=$(RESULTS)/6_final.odb NVC_LIBS="$(2) $(MACRO_LIBS)" NVC_SDC=constraints/nvc_func.sdc \
+  NVC_SCOPE=nvc_tb/dut NVC_WINDOWS="active $(POWER_ACTIVITY)/active_pins.saif idle $(POWER_ACTIVITY)/idle_pins.saif" \
+  NVC_SPEF=$(call signoff_file,$(SIGNOFF_OUT)/parasitics/$(1).spef,$(RESULTS)/6_final.spef) \
+  timeout $(CHECK_SECONDS) $(call layout_script,scripts/window_power.tcl,$(POWER_SESSIONS)/$(1).log); \
+  echo $$? > $(POWER_SESSIONS)/$(1).status
+
+power-table: $(FINAL)/6_final.v
+	@test $(words $(TYPICAL_CELL_LIBS)) -eq $(words $(SLOW_CELL_LIBS)) -a $(words $(FAST_CELL_LIBS)) -eq $(words $(SLOW_CELL_LIBS)) || \
+	  { echo "FAIL power table: a corner lacks some of the cell libraries"; exit 1; }
+	@python3 scripts/power_table.py activity $(POWER_ACTIVITY)
+	@rm -rf $(POWER_SESSIONS)
+	@mkdir -p $(POWER_SESSIONS)
+	@date +%s > $(POWER_SESSIONS)/start
+	@$(call power_session,SS,$(SLOW_CELL_LIBS))
+	@$(call power_session,TT,$(TYPICAL_CELL_LIBS))
+	@$(call power_session,FF,$(FAST_CELL_LIBS))
+	@python3 scripts/power_table.py table $(POWER_ACTIVITY) $(POWER_SESSIONS) $(FINAL)/6_final.v "$(POWER_RUN)" $(OWN)/power_table.rst
+	@echo "power table took $$(( $$(date +%s) - $$(cat $(POWER_SESSIONS)/start) )) s"
+
+# The table must refuse a window whose run ended early and a session that did not finish.
+power-table-bad-case: $(FINAL)/6_final.v
+	@rm -rf $(OWN)/power_table_bad
+	@mkdir -p $(OWN)/power_table_bad/activity $(OWN)/power_table_bad/sessions
+	@ln -s $(abspath $(POWER_ACTIVITY))/* $(OWN)/power_table_bad/activity/
+	@rm $(OWN)/power_table_bad/activity/active.end
+	@cp tests/cases/power_table_ended_early.end $(OWN)/power_table_bad/activity/active.end
+	@$(call expect_failure,python3 scripts/power_table.py activity $(OWN)/power_table_bad/activity,$(OWN)/power_table_bad/activity.log,FAIL power table: the active run ended early)
+	@for corner in SS TT FF; do \
+	  cp tests/cases/power_table_cut_session.log $(OWN)/power_table_bad/sessions/$$corner.log; \
+	  echo 0 > $(OWN)/power_table_bad/sessions/$$corner.status; \
+	done
+	@$(call expect_failure,python3 scripts/power_table.py table $(POWER_ACTIVITY) $(OWN)/power_table_bad/sessions $(FINAL)/6_final.v bad $(OWN)/power_table_bad/table.rst,$(OWN)/power_table_bad/sessions.log,FAIL power table: the power session .* did not finish)
+
 route: $(STAMPS)/route.done
 
 gds: $(STAMPS)/gds.done

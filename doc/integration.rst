@@ -127,20 +127,90 @@ The block's own static drop is 0.63% (4.4 mV) at the workload's power with
 every M9 pin held at the supply, so the chip's own drop down to M9 adds to
 it within the specification's 3% a rail.
 
+The table gives the block's power on the layout of run r09 (commit
+f137a26), from ``make power-table``. Each corner is reported in a session of
+its own with that corner's cell libraries and sign-off's parasitics, over the
+workload's active window (6,164 to 50,298 ns) and the idle window between two
+samples (50,339 to 52,114 ns), with the activity that the idle-ratio check
+records on the routed netlist. The leakage rows hold the standard cells'
+leakage in the idle state.
+
+The SRAM models are typical-only, so every SRAM figure is an estimate and is
+the same at every corner. Reads are charged by the Liberty at 1.345 pJ for
+each clock edge that reaches a macro, and each macro's leakage is taken at
+the idle figure of 0.4 mW that the specification gives under Power grid, of
+which the Liberty's own leakage is 0.1289 mW.
+
 .. list-table::
    :header-rows: 1
 
-   * - figure, typical corner, workload of run r09
-     - value
-   * - total power while generating samples (sign-off)
-     - 42.7 mW, of which macros 18.7 mW
-   * - standard-cell power, generating samples and idle (own check)
-     - 24.0 mW and 1.46 mW, a ratio of 6.1%
-   * - leakage
-     - 2.8 mW
+   * - corner
+     - state
+     - standard cells (mW)
+     - SRAMs, estimate (mW)
+     - block (mW)
+     - run
+   * - SS
+     - active window
+     - 19.7
+     - 18.7
+     - 38.4
+     - r09
+   * - SS
+     - idle window
+     - 1.73
+     - 8.40
+     - 10.1
+     - r09
+   * - SS
+     - leakage
+     - 0.653
+     - 8.40
+     - 9.05
+     - r09
+   * - TT
+     - active window
+     - 24.0
+     - 18.7
+     - 42.7
+     - r09
+   * - TT
+     - idle window
+     - 1.46
+     - 8.40
+     - 9.86
+     - r09
+   * - TT
+     - leakage
+     - 0.0896
+     - 8.40
+     - 8.49
+     - r09
+   * - FF
+     - active window
+     - 31.1
+     - 18.7
+     - 49.8
+     - r09
+   * - FF
+     - idle window
+     - 1.83
+     - 8.40
+     - 10.2
+     - r09
+   * - FF
+     - leakage
+     - 0.0561
+     - 8.40
+     - 8.46
+     - r09
 
-Every figure that involves the SRAMs rests on their abstract models and is an
-estimate.
+At the typical corner the active window's 42.7 mW, of which the SRAMs draw
+18.7 mW, is sign-off's power figure for run r09, and the standard cells draw
+6.1% of their active power while idle. Sign-off's leakage figure of 2.8 mW
+takes the macros at their Liberty's leakage, without the rest of the idle
+figure. The slow corner's standard cells leak most, because its libraries
+are characterized at 100 C.
 
 Clock and reset
 ---------------
