@@ -16,6 +16,9 @@ MACRO_LIBS = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_64x64 fa
 # synthesis: $(1) output folder, $(2) constraints, $(3) sources
 synthesize = NVC_SCAN_EN_FREE=1 $(GATESYN) tools/synth.tcl $(abspath $(1)) $(abspath $(2)) $(THREADS) $(abspath $(3)) > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
 
+# the size and the clock estimate of a synthesis run: $(1) its output folder
+synthesis_summary = grep -h "FLOW-040\|^cells\|^registers\|^worst" $(1)/synth.log $(1)/synth_results.txt
+
 # layout flow: $(1) the flow's targets
 layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_WORK)) NVC_BUILD=$(abspath $(BUILD_DIR)) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) $(1)
 
