@@ -39,7 +39,7 @@ $(NETLIST): $(STAMPS)/synth.sha
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	$(call synthesize,$(SYNTH_DIR),$(FLOW_SDC),$(RTL_FILES))
-	@grep -h "FLOW-040\|^cells\|^registers\|^worst" $(SYNTH_DIR)/synth.log $(SYNTH_DIR)/synth_results.txt
+	@$(call synthesis_summary,$(SYNTH_DIR))
 
 synth: $(NETLIST)
 

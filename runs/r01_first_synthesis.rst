@@ -9,9 +9,11 @@ corner with all three Vt flavours and the registers kept as written.
    cells 42217
    registers 13236
    area 32070.912
-   [FLOW-040] 42217 cells, 13236 of them registers, area 32070.9; the clock of
-   888 ps is missed by 61 ps, by an estimate of the layout
-   [FLOW-046] the latest path runs from u_rst_sync.q to reg_rdata[25]
+
+Synthesis estimated that the clock of 888 ps is missed by 61 ps once the
+layout is added, on the path from the reset synchronizer's output
+(``u_rst_sync.q``) to ``reg_rdata[25]``. Its own log lines stand in the tools
+notes (tools/README.rst, Log excerpts).
 
 The area includes the 21 macros (25,398 um2), so the standard cells take
 6,673 um2, close to the architecture's estimate of 7,000 um2. The cell count

@@ -54,7 +54,6 @@ multiply stage (``u_gate1.u_activation.out_y`` to ``u_gate1.mid_scaled``).
 
 .. code-block:: text
 
-   [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
    Total          6418102       1090753           16.99%             1 /  0 /  1
    detailedroute__route__drc_errors: 0 (4,698 in the first iteration, 0 from the sixth)
    sram clock: 23 pins, 1172 registers, 61 buffers, advance 70.0 to 83.6 ps against 80

@@ -5,6 +5,14 @@ One row a run that decided something. Slacks are at the slow corner for
 setup and the fast corner for hold, from the flow's own reports unless the
 run is a sign-off run. Area is standard cells and macros.
 
+Overflow is the flow's global-route overflow after its last repair, from the
+global-route log (the overflow it gives after its last repair, or the
+Total row of the final congestion report where it gives none): gcell edges whose demand exceeds the capacity that the
+router's layer adjustments leave, counted in tracks. It is read before
+detailed routing. Every such edge still had free physical tracks, and DRC is
+the detailed router's count of violations at its end, 0 in every run from
+r04 on.
+
 .. list-table::
    :header-rows: 1
 
