@@ -242,13 +242,16 @@ own-bad-cases:
 	done; \
 	exit $$status
 
-# scan shift through every chain of the final netlist: $(1) netlist, $(2) folder
+# scan shift through every chain of the final netlist, then the hand-off's scan chain description of the same
+# netlist against what the shift showed: $(1) netlist, $(2) folder, $(3) a command that alters the description
 scan_shift = rm -rf $(2) && mkdir -p $(2) && \
   python3 scripts/cell_models.py $(CELL_MODELS) $(2)/cells && \
   python3 scripts/check_scan_shift.py prepare $(1) $(2) $(CHECK_LEFS) && \
   printf '%s\n' $(1) $(2)/cells/cells_R.v $(2)/cells/cells_L.v $(2)/cells/cells_SL.v $(MACRO_MODELS) tb/nvc_scan_tb.sv > $(2)/files.f && \
   { timeout $(CHECK_SECONDS) $(call simulate_netlist,$(2)/files.f,nvc_scan_tb,-f $(2)/run.f) > $(2)/simulation.log 2>&1; \
-    python3 scripts/check_scan_shift.py judge $(2) $(2)/simulation.log $$?; }
+    python3 scripts/check_scan_shift.py judge $(2) $(2)/simulation.log $$?; } && \
+  python3 scripts/scan_chains.py $(1) $(2)/nvc_scan_chains $(CHECK_LEFS) && $(3) \
+  python3 scripts/check_scan_shift.py compare $(2) $(2)/simulation.log $(2)/nvc_scan_chains
 
 scan-shift: $(STAMPS)/finish.done
 	@$(call scan_shift,$(FINAL)/6_final.v,$(OWN)/scan_shift)
@@ -257,6 +260,8 @@ scan-shift-bad-case: $(STAMPS)/finish.done
 	@mkdir -p $(OWN)/scan_shift_bad
 	python3 tests/cases/scan_chain_break.py $(FINAL)/6_final.v $(OWN)/scan_shift_bad/broken.v $(CHECK_LEFS)
 	@$(call expect_failure,$(call scan_shift,$(OWN)/scan_shift_bad/broken.v,$(OWN)/scan_shift_bad/run),$(OWN)/scan_shift_bad/check.log,^chain 5: ends after)
+	@$(call expect_failure,$(call scan_shift,$(FINAL)/6_final.v,$(OWN)/scan_shift_bad/description,python3 tests/cases/scan_chains_flip_parity.py \
+	  $(OWN)/scan_shift_bad/description/nvc_scan_chains &&),$(OWN)/scan_shift_bad/description.log,^chain 7: the description gives)
 
 # control outputs after a reset from an unknown state, four-state RTL: $(1) sources, $(2) folder
 reset_x = mkdir -p $(2) && \
@@ -407,6 +412,22 @@ timing_view = NVC_SCAN_EN_FREE=1 NVC_LIBS="$(2) $(MACRO_LIBS)" NVC_ODB=$(RESULTS
   NVC_SPEF=$(call signoff_file,$(SIGNOFF_OUT)/parasitics/$(1).spef,$(RESULTS)/6_final.spef) NVC_LIBRARY=nvc_$(1) NVC_OUT=$(HANDOFF)/nvc_$(1).lib \
   $(call layout_script,scripts/handoff_timing.tcl,$(HANDOFF_WORK)/timing_$(1).log) || { tail -30 $(HANDOFF_WORK)/timing_$(1).log; exit 1; }
 
+# a session of the check of the chip's constraints on the delivered netlist and parasitics: $(1) corner, $(2) log,
+# $(3) environment
+handoff_sdc_check = ( $(3) NVC_LIBS="$(call corner_libs,$(1))" NVC_NETLIST=$(HANDOFF)/nvc.v NVC_SPEF=$(HANDOFF)/nvc.spef \
+  timeout $(CHECK_SECONDS) $(call layout_script,scripts/check_handoff_sdc.tcl,$(2)); status=$$?; grep "^PASS\|^FAIL\|^RECORDED\|^  \|^Error" $(2); exit $$status )
+
+# constraints for the chip, one mode at one corner: $(1) mode, $(2) corner
+# The block's own constraints are read on the routed layout with the corner's libraries and parasitics, and
+# written out with the port delays counted from the corner's mean clock arrival at the registers. The written
+# file is then checked in a fresh session against what the block's own constraints give there.
+handoff_sdc = NVC_LIBS="$(call corner_libs,$(2))" NVC_ODB=$(RESULTS)/6_final.odb NVC_SDC=constraints/nvc_$(1).sdc \
+  NVC_CORNER=$(2) NVC_SPEF=$(call signoff_file,$(SIGNOFF_OUT)/parasitics/$(2).spef,$(RESULTS)/6_final.spef) NVC_OUT=$(HANDOFF)/nvc_$(1)_$(2).sdc \
+  timeout $(CHECK_SECONDS) $(call layout_script,scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/sdc_$(1)_$(2).log) || { tail -30 $(HANDOFF_WORK)/sdc_$(1)_$(2).log; exit 1; }; \
+  grep -h "^MEAN ARRIVAL\|^CARRIED" $(HANDOFF_WORK)/sdc_$(1)_$(2).log && \
+  $(call handoff_sdc_check,$(2),$(HANDOFF_WORK)/own_$(1)_$(2).log,NVC_SDC=constraints/nvc_$(1).sdc NVC_RECORD=$(HANDOFF_WORK)/nvc_$(1)_$(2).own) && \
+  $(call handoff_sdc_check,$(2),$(HANDOFF_WORK)/check_$(1)_$(2).log,NVC_SDC=$(HANDOFF)/nvc_$(1)_$(2).sdc NVC_REFERENCE=$(HANDOFF_WORK)/nvc_$(1)_$(2).own)
+
 # The timing model would count the clock port's driving cell into every arc, so its constraints have none. Only
 # outputs that drive nothing and the unread feature bits go without parasitics, 45 drivers with sign-off's
 # extraction, so a view with more than 100 was made from a file that does not fit the layout.
@@ -418,7 +439,6 @@ handoff: $(STAMPS)/gds.done
 	@date +%s > $(HANDOFF_WORK)/start
 	cp $(FINAL)/6_final.gds $(HANDOFF)/nvc.gds
 	cp $(FINAL)/6_final.v $(HANDOFF)/nvc.v
-	cp $(MODE_SDCS) $(HANDOFF)/
 	cp $(call signoff_file,$(SIGNOFF_OUT)/parasitics/SS.spef,$(RESULTS)/6_final.spef) $(HANDOFF)/nvc.spef
 	NVC_ODB=$(RESULTS)/6_final.odb NVC_LEF=$(HANDOFF)/nvc.lef \
 	  $(call layout_script,scripts/handoff_lef.tcl,$(HANDOFF_WORK)/lef.log) || { tail -30 $(HANDOFF_WORK)/lef.log; exit 1; }
@@ -430,10 +450,18 @@ handoff: $(STAMPS)/gds.done
 	@grep -h "^PARASITICS\|unannotated drivers" $(HANDOFF_WORK)/timing_*.log
 	@awk 'FNR == 1 { files++ } /^Found [0-9]+ unannotated drivers/ { found++; if ($$2 > 100) bad = 1 } END { exit bad || found != files }' \
 	  $(HANDOFF_WORK)/timing_*.log || { echo "hand-off: a timing view lacks the parasitics of some nets" >&2; exit 1; }
+	@$(call handoff_sdc,func,SS)
+	@$(call handoff_sdc,func,TT)
+	@$(call handoff_sdc,func,FF)
+	@$(call handoff_sdc,shift,SS)
+	@$(call handoff_sdc,shift,TT)
+	@$(call handoff_sdc,shift,FF)
+	python3 scripts/scan_chains.py $(HANDOFF)/nvc.v $(HANDOFF)/nvc_scan_chains $(CHECK_LEFS)
 	@python3 scripts/check_handoff.py nvc rtl/nvc.sv $(HANDOFF)
 	@echo "hand-off views took $$(( $$(date +%s) - $$(cat $(HANDOFF_WORK)/start) )) s"
 
-# The hand-off check must fail on an abstract that lacks a port.
+# The hand-off checks must fail on an abstract that lacks a port, on constraints that name a port the block
+# lacks, and on constraints that leave an output without its delays.
 handoff-bad-case: handoff
 	rm -rf $(HANDOFF_WORK)/bad
 	mkdir -p $(HANDOFF_WORK)/bad
@@ -441,6 +469,12 @@ handoff-bad-case: handoff
 	rm $(HANDOFF_WORK)/bad/nvc.lef
 	python3 tests/cases/lef_drop_pin.py $(HANDOFF)/nvc.lef $(HANDOFF_WORK)/bad/nvc.lef
 	@$(call expect_failure,python3 scripts/check_handoff.py nvc rtl/nvc.sv $(HANDOFF_WORK)/bad,$(HANDOFF_WORK)/bad_case.log,FAIL nvc.lef pins: missing reg_ack$$)
+	cat $(HANDOFF)/nvc_func_SS.sdc tests/cases/handoff_sdc_unknown_port.sdc > $(HANDOFF_WORK)/bad/unknown_port.sdc
+	@$(call expect_failure,$(call handoff_sdc_check,SS,$(HANDOFF_WORK)/bad/unknown_port.log,NVC_SDC=$(HANDOFF_WORK)/bad/unknown_port.sdc \
+	  NVC_REFERENCE=$(HANDOFF_WORK)/nvc_func_SS.own),$(HANDOFF_WORK)/bad_case_unknown_port.log,^FAIL unknown_port.sdc read)
+	python3 tests/cases/handoff_sdc_drop_delay.py $(HANDOFF)/nvc_func_SS.sdc $(HANDOFF_WORK)/bad/dropped_delay.sdc
+	@$(call expect_failure,$(call handoff_sdc_check,SS,$(HANDOFF_WORK)/bad/dropped_delay.log,NVC_SDC=$(HANDOFF_WORK)/bad/dropped_delay.sdc \
+	  NVC_REFERENCE=$(HANDOFF_WORK)/nvc_func_SS.own),$(HANDOFF_WORK)/bad_case_dropped_delay.log,^FAIL dropped_delay.sdc unconstrained endpoint:)
 
 # pin access of the abstract, routed from the edge of a wrapper die to every signal pin
 .PHONY: abstract-access abstract-access-bad-case

@@ -15,9 +15,10 @@ Views
 ``make handoff`` writes the views below into ``build/nvc/handoff`` from the
 signed-off layout. They are built, not committed. With ``BUILD_DIR`` set,
 they come from the layout of that build folder, which is first built to GDS
-where it is not yet. The logs of the layout sessions and the constraints that
-the timing views were made from are kept in ``handoff_work`` beside the
-views.
+where it is not yet. The logs of the layout sessions, the constraints that
+the timing views were made from and the results of the block's own
+constraints that the constraint check compares with are kept in
+``handoff_work`` beside the views.
 
 .. list-table::
    :header-rows: 1
@@ -40,9 +41,16 @@ views.
    * - parasitics
      - ``nvc.spef``
      - an extraction with the platform's RC rules
-   * - constraints, functional and scan shift
-     - ``nvc_func.sdc``, ``nvc_shift.sdc``
-     - the block's constraints, copied
+   * - constraints, functional mode at the slow, typical and fast corners
+     - ``nvc_func_SS.sdc``, ``nvc_func_TT.sdc``, ``nvc_func_FF.sdc``
+     - ``scripts/handoff_sdc.tcl`` on the routed database, one corner a
+       session
+   * - constraints, scan shift mode at the same corners
+     - ``nvc_shift_SS.sdc``, ``nvc_shift_TT.sdc``, ``nvc_shift_FF.sdc``
+     - as for mode ``func``
+   * - scan chains
+     - ``nvc_scan_chains``
+     - ``scripts/scan_chains.py`` on ``nvc.v``
 
 The target ends with a check of the views. Every file must exist and hold
 data. The pins of the abstract, of the netlist and of each timing view must
@@ -50,8 +58,12 @@ equal the ports of the RTL in name and direction. The abstract must have a
 power pin ``VDD`` and a ground pin ``VSS``, and the outline of the GDS must
 equal the abstract's size. The latest clock to output must fall from the
 slow view to the typical view to the fast view, which it would not if the
-corners had been loaded together. ``make handoff-bad-case`` runs the check on
-an abstract without the pin ``reg_ack``, where it must fail.
+corners had been loaded together. Each chain of the scan chain description
+must run from an input to an output of the RTL. Each constraint file is
+checked as the Constraints section describes. ``make handoff-bad-case`` runs
+the checks on an abstract without the pin ``reg_ack``, on constraints with an
+output delay on the missing port ``reg_done`` and on constraints without the
+output delays of ``wld_ready``, and each of them must fail.
 
 The netlist holds no fill, tap or decap cells and no supply connections.
 The SRAM macros inside the block are the kit's abstract fakeram models,
@@ -311,15 +323,186 @@ the file that was read.
 Constraints
 -----------
 
-``nvc_func.sdc`` and ``nvc_shift.sdc`` are the block's constraints as
-sign-off reads them. They source ``/opt/signoff/sdc.tcl``, the sign-off
-command's file, for ``at_mean_arrival``, and do not read without it. The
-procedure gives the words ``-clock clk``, and once ``::clock_tree_built`` is
-set to 1 also ``-reference_pin`` with the clock pin of the register nearest
-the mean clock arrival, so the port delays count from the mean arrival at the
-block's registers. Mode ``func`` holds ``scan_en`` low unless the environment
-variable ``NVC_SCAN_EN_FREE`` is set, as the layout flow and the timing views
-set it.
+The chip receives one constraint file for each mode and corner,
+``nvc_MODE_CORNER.sdc``, to be read with that corner's cell libraries, the
+memory models, ``nvc.v`` and ``nvc.spef``. Each file holds every command of
+the block's own constraints in their order and with their comments: the
+clock and its uncertainty, the transition limit on the clock path, the
+propagated clock, the derates, the case analysis on ``scan_en``, the drive
+and load, the port delays and the reset exception. It sources no file, and
+the chip's timer needs nothing but these views to read it.
+
+The block's own constraints, ``constraints/nvc_func.sdc`` and
+``constraints/nvc_shift.sdc``, are those that sign-off reads. They take
+``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``, a file of the sign-off
+machine, which gives ``-clock clk`` and, once ``::clock_tree_built`` is 1, a
+``-reference_pin`` at the clock pin of the register nearest the mean clock
+arrival. Mode ``func`` holds ``scan_en`` low unless the environment variable
+``NVC_SCAN_EN_FREE`` is set, as the layout flow and the timing views set it.
+The delivered files hold it low.
+
+``scripts/handoff_sdc.tcl`` makes each file in a layout session that holds
+the routed database, the corner's libraries, the parasitics that the timing
+views take and the block's own constraints. It then runs the constraints a second time in a
+separate interpreter that writes every command out as it is given, and
+replaces the reference of each port delay by the corner's mean arrival.
+
+Port delays
+~~~~~~~~~~~
+
+A port delay that the block's constraints count from the mean arrival is
+written as its budget plus or minus that mean, in picoseconds, at the
+file's corner. A reference pin was not chosen because the register nearest
+the mean is a different one at each corner (sign-off itself chose three), and
+because a number leaves no choice to the chip's timer on how it derates the
+path to a reference pin.
+
+The mean is that of the rising edge of ``clk`` at the 13,236 flops, without
+the memory macros, with the block's derates applied. A reference pin is timed
+early on the early side of a check and late on its late side, so each file
+keeps both means, as the variables ``nvc_clk_arrival_early`` and
+``nvc_clk_arrival_late``. The mean of the two is the reference that sign-off
+counts the budgets from. The figures are the same in both modes to 0.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - early mean
+     - late mean
+     - mean of both
+   * - SS
+     - 393.4 ps
+     - 468.5 ps
+     - 431.0 ps
+   * - TT
+     - 278.6 ps
+     - 329.7 ps
+     - 304.1 ps
+   * - FF
+     - 213.5 ps
+     - 251.1 ps
+     - 232.3 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - delay
+     - value in the delivered file
+   * - input, ``-max``
+     - budget + late mean
+   * - input, ``-min``
+     - 0 + early mean
+   * - output, ``-max``
+     - budget - early mean
+   * - output, ``-min``
+     - 0 - late mean
+
+For example, the features' setup budget reads ``set_input_delay -clock clk
+-max [expr {400 + $nvc_clk_arrival_late}]``. The figures hold for the layout
+of run r09 only, so the files must be made again from every new layout, and
+the chip must time the block with a propagated clock.
+
+The table gives the worst slack of the port paths in mode ``func`` with the
+delivered files, and its change against the block's own constraints, both
+read in the layout tool on the delivered netlist and parasitics. Inputs agree
+to within 0.6 ps. Outputs lose 11 to 26 ps, which is the credit that
+reconvergence pessimism removal gives on the clock path that the launching
+register shares with a reference pin and never with a number. Register paths
+keep their slack to 0.1 ps. Sign-off's worst path at the slow corner, from
+``reg_wdata[0]`` to ``u_regs.seed[0]``, had 34.0 ps against sign-off's own
+reference register, and the delivered file gives it 31.5 ps in the layout
+tool and in OpenSTA 3.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - input setup
+     - input hold
+     - output setup
+     - output hold
+   * - SS
+     - 31.5 ps (+0.4)
+     - 29.9 ps (+0.5)
+     - 15.8 ps (-26.1)
+     - 46.5 ps (-20.5)
+   * - TT
+     - 143.4 ps (+0.4)
+     - 21.5 ps (+0.6)
+     - 130.8 ps (-22.4)
+     - 28.1 ps (-14.2)
+   * - FF
+     - 194.4 ps (+0.0)
+     - 14.4 ps (+0.2)
+     - 190.4 ps (-10.8)
+     - 17.2 ps (-20.5)
+
+Exceptions
+~~~~~~~~~~
+
+Each exception keeps the comment of the block's constraints above it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - constraint
+     - commands
+     - reason
+   * - reset
+     - ``set_input_delay -clock clk 0``, ``set_max_delay
+       -ignore_clock_latency 400`` and ``set_false_path -hold``, all on
+       ``rst_n``
+     - ``rst_n`` is asynchronous and reaches only the two-flop reset
+       synchronizer. The bound keeps its wire to the first stage short, and
+       the synchronizer settles it, not a hold check. Its delay counts from
+       the clock edge at the pin, so that the bound does not carry the
+       tree's latency.
+   * - case analysis
+     - ``set_case_analysis 0`` on ``scan_en`` in mode ``func``, ``1`` in mode
+       ``shift``
+     - ``scan_en`` must be low in operation. In shift it is high, which
+       keeps every memory clock gated off.
+   * - memory derates
+     - ``set_timing_derate -cell_delay`` 0.90 early and 1.10 late on the four
+       memory types
+     - The memory models are characterized at the typical corner only, so
+       their delays carry twice the cells' 5%.
+   * - clock transition
+     - ``set_max_transition -clock_path 88``
+     - the limit of the specification, Clock structure, in both modes
+
+Check
+~~~~~
+
+``make handoff`` reads each delivered file in a fresh layout session with
+the corner's cell libraries, the memory models, ``nvc.v`` and ``nvc.spef``,
+and reads the block's own constraints the same way for comparison. A file
+fails when it sources any file, when a command errors or warns (a name that
+matches nothing among them), when the timer's setup check finds an
+unconstrained endpoint or another fault that the block's own constraints do
+not give, when an unconstrained endpoint is a scan input or scan enable pin
+or a scan port, or when a port lacks a delay that the block's own
+constraints give it or has one that they do not. Register paths must keep
+their slack within 0.5 ps, and no port path may gain more than 2 ps.
+
+In mode ``func`` the delivered files leave no endpoint unconstrained, and
+the block's own constraints leave only the 32 unread feature bits, which
+drive nothing. In mode ``shift`` the delivered files leave 4,752 endpoints
+unconstrained, and the block's own constraints the same ones and the 32
+bits. None of them is used in a shift: they are 2,576 memory pins and the
+data pins of 2,176 registers whose only source is a memory output.
+``scan_en`` holds every memory clock off, so the memories neither launch nor
+capture, and their 21 clock pins are unclocked. Every scan input, scan
+enable pin and scan port is constrained.
+
+OpenSTA 3.1, read with the same views at the slow corner, finds nothing in
+mode ``func``. In mode ``shift`` it leaves 26,897 endpoints unconstrained,
+among them 12,943 scan inputs, with the delivered file and with the block's
+own constraints alike. At the flop that was inspected, which sits behind a
+clock gate whose test enable is held at 1, that timer gives the clock pin a
+falling edge only, so the flop has no capturing edge. A chip that times mode
+``shift`` in OpenSTA must therefore time the scan paths another way.
 
 Bring-up
 --------
@@ -343,3 +526,43 @@ gates pass the clock while ``scan_en`` is high, and the SRAM wrappers hold
 every memory's enables low, so a shift never writes a memory. After a shift
 the memories are undefined: the block must be reset and the weights loaded
 again. In operation ``scan_en`` must be low.
+
+``nvc_scan_chains`` gives the chains of the delivered netlist in plain
+text, traced from each ``scan_in`` port through the scan inputs and the
+buffers and inverters between them. Its first line says that it is
+generated. Lines that begin with ``#`` are comments, and the fields of a
+line are separated by spaces.
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - fields
+   * - ``design nvc``
+     - the module
+   * - ``chains 24 flops 13236``
+     - the number of chains and of flops on them
+   * - ``chain INDEX SCAN_IN SCAN_OUT LENGTH INVERSION``
+     - starts a chain: its index from 0, its scan input and scan output
+       ports, its number of flops, and 1 where ``SCAN_OUT`` gives the
+       complement of the bit at ``SCAN_IN`` ``LENGTH`` shifts later
+   * - ``POSITION INSTANCE LOAD UNLOAD``
+     - one flop, in shift order from ``SCAN_IN`` with positions from 1:
+       ``LOAD`` is 1 where the flop takes the complement of the bit shifted
+       in, and ``UNLOAD`` is 1 where ``SCAN_OUT`` gives the complement of the
+       flop's state
+   * - ``end INDEX``
+     - ends the chain
+
+``LOAD`` xor ``UNLOAD`` equals ``INVERSION`` for every flop. The flop's state
+is the value that its functional or scan input took at the last rising edge.
+In the netlist of run r09 chains 0, 2, 4, 10, 12, 14, 16, 18, 20 and 22 hold
+551 flops and invert, chain 6 holds 550, and the others hold 552. Those of
+even length do not invert.
+
+``make scan-shift`` writes the same description from the final netlist and
+compares it with the shift simulation: each chain's pattern must arrive at
+its ``SCAN_OUT`` after ``LENGTH`` shifts with the given inversion, and its
+flops must be those of the netlist in the same order. ``make
+scan-shift-bad-case`` gives chain 7 the other inversion, with every
+``UNLOAD`` turned to match, and the comparison must fail.

@@ -3,7 +3,10 @@ import os
 import re
 import sys
 
+import check_scan_shift
+
 CORNERS = ["SS", "TT", "FF"]
+MODES = ["func", "shift"]
 PORT = re.compile(r"\b(input|output|inout)\s+(?:logic\s+|wire\s+|reg\s+)?(?:\[(\d+):(\d+)\]\s*)?(\w+)")
 
 failures = []
@@ -131,8 +134,9 @@ def main():
         print("usage: check_handoff.py TOP RTL_FILE FOLDER", file=sys.stderr)
         sys.exit(1)
     top, rtl_path, folder = sys.argv[1:]
-    views = [f"{top}.gds", f"{top}.v", f"{top}_func.sdc", f"{top}_shift.sdc", f"{top}.lef", f"{top}.spef"]
+    views = [f"{top}.gds", f"{top}.v", f"{top}.lef", f"{top}.spef", f"{top}_scan_chains"]
     views += [f"{top}_{corner}.lib" for corner in CORNERS]
+    views += [f"{top}_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
 
     # files
     for view in views:
@@ -178,6 +182,24 @@ def main():
     with open(path[f"{top}.spef"]) as spef:
         header = spef.read(4096)
     report(re.search(rf'^\*DESIGN\s+"{top}"', header, re.MULTILINE) is not None, f"{top}.spef", "design name in the header")
+
+    # scan chains
+    # The scan shift check compares the chains with a simulation. Here they must fit the ports of the RTL.
+    try:
+        chains = check_scan_shift.read_description(path[f"{top}_scan_chains"])["chains"]
+        faults = []
+        for chain in chains:
+            for name, direction in ((chain["scan_in"], "input"), (chain["scan_out"], "output")):
+                if ports.get(name) != direction:
+                    faults.append(f"chain {chain['index']}: {name} is no {direction} of the RTL")
+        used = [name for chain in chains for name in (chain["scan_in"], chain["scan_out"])]
+        if len(set(used)) != len(used):
+            faults.append("a scan port serves two chains")
+        lengths = [chain["length"] for chain in chains]
+        report(not faults and bool(chains), f"{top}_scan_chains", "; ".join(faults[:4]) if faults else
+               f"{len(chains)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops on ports of the RTL")
+    except (OSError, ValueError) as error:
+        report(False, f"{top}_scan_chains", f"cannot read ({error})")
 
     # timing views
     # A fast view that shares the slow view's clock to output is the trace of corners loaded together.

@@ -56,6 +56,8 @@ def trace_chain(connectivity, index):
         return {"broken": f"the netlist has no port {net}", "flops": []}
 
     flops = []
+    # the inversions on the wires into each flop's scan input and, last, into scan_out
+    paths = []
     inverted = False
     on_chain = set()
     while True:
@@ -69,10 +71,11 @@ def trace_chain(connectivity, index):
 
         kind, name, path_inverted = targets[0]
         inverted ^= path_inverted
+        paths.append(path_inverted)
         if kind == "port":
             if name != f"scan_out[{index}]":
                 return {"broken": f"reaches {name} after {len(flops)} flops", "flops": flops}
-            return {"flops": flops, "inverted": inverted}
+            return {"flops": flops, "inverted": inverted, "paths": paths}
 
         if name in on_chain:
             return {"broken": f"loops back to {name}", "flops": flops}
@@ -200,6 +203,93 @@ def judge(folder, log_path, status):
                  f"every pattern intact after its length")
 
 
+# The scan chain description of the hand-off, read strictly: a line that fits no rule makes it unreadable.
+def read_description(path):
+    chains = []
+    chain = None
+    header = {}
+    with open(path) as description:
+        for number, line in enumerate(description, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if chain is None and words[0] == "design" and len(words) == 2:
+                header["design"] = words[1]
+            elif chain is None and words[0] == "chains" and len(words) == 4 and words[2] == "flops":
+                header["chains"], header["flops"] = int(words[1]), int(words[3])
+            elif chain is None and words[0] == "chain" and len(words) == 6:
+                chain = {"index": int(words[1]), "scan_in": words[2], "scan_out": words[3], "length": int(words[4]),
+                         "inversion": int(words[5]), "flops": []}
+            elif chain is not None and words == ["end", str(chain["index"])]:
+                if len(chain["flops"]) != chain["length"]:
+                    raise ValueError(f"chain {chain['index']} lists {len(chain['flops'])} flops and gives a length of "
+                                     f"{chain['length']}")
+                chains.append(chain)
+                chain = None
+            elif chain is not None and len(words) == 4 and words[0] == str(len(chain["flops"]) + 1) \
+                    and words[2] in ("0", "1") and words[3] in ("0", "1"):
+                if int(words[2]) ^ int(words[3]) != chain["inversion"]:
+                    raise ValueError(f"line {number}: the inversions of {words[1]} do not add up to that of chain "
+                                     f"{chain['index']}")
+                chain["flops"].append({"instance": words[1], "load": int(words[2]), "unload": int(words[3])})
+            else:
+                raise ValueError(f"line {number} of {path} is not understood: {line.strip()}")
+    if chain is not None:
+        raise ValueError(f"chain {chain['index']} has no end line")
+    if header.get("chains") != len(chains) or header.get("flops") != sum(len(chain["flops"]) for chain in chains):
+        raise ValueError(f"the header of {path} does not give the number of chains and flops that it lists")
+    if sorted(chain["index"] for chain in chains) != list(range(len(chains))):
+        raise ValueError(f"the chains of {path} are not numbered from 0 without gaps")
+    return {"design": header.get("design"), "chains": chains}
+
+
+def compare(folder, log_path, description_path):
+    try:
+        with open(os.path.join(folder, "chains.json")) as record:
+            traced = json.load(record)
+        rows = read_shift_log(log_path, traced["cycles"])
+        described = read_description(description_path)
+    except (OSError, ValueError, KeyError) as error:
+        print(f"FAIL scan chain description: cannot compare ({error})")
+        sys.exit(1)
+
+    failures = []
+    if len(described["chains"]) != len(traced["chains"]):
+        failures.append(f"the description has {len(described['chains'])} chains, the netlist {len(traced['chains'])}")
+    for chain in described["chains"]:
+        index = chain["index"]
+        ports = [re.fullmatch(rf"{name}\[(\d+)\]", chain[name]) for name in ("scan_in", "scan_out")]
+        if None in ports or max(int(port.group(1)) for port in ports) >= CHAIN_COUNT:
+            failures.append(f"chain {index}: ports {chain['scan_in']} and {chain['scan_out']} are no scan ports")
+            continue
+        bit_in, bit_out = (int(port.group(1)) for port in ports)
+        inputs = [bit(row[0], bit_in) for row in rows]
+        outputs = [bit(row[1], bit_out) for row in rows]
+        length, inverted = measured_length(inputs, outputs, traced["pattern"])
+        arrival = f"the pattern arrives after {length} shifts{', inverted' if inverted else ''}" if length else \
+            "the pattern never arrives whole"
+        given = f"{chain['length']} flops{', inverting' if chain['inversion'] else ''}"
+        print(f"chain {index}: {chain['scan_in']} to {chain['scan_out']}, {given}; {arrival}")
+        if length != chain["length"] or inverted != bool(chain["inversion"]):
+            failures.append(f"chain {index}: the description gives {given} from {chain['scan_in']} to "
+                            f"{chain['scan_out']}, and in the simulation {arrival}")
+        netlist_chain = traced["chains"][index] if index < len(traced["chains"]) else {"flops": []}
+        names = [flop["instance"] for flop in chain["flops"]]
+        if names != netlist_chain["flops"]:
+            position = next((number for number, (one, other) in enumerate(zip(names, netlist_chain["flops"]), 1)
+                             if one != other), min(len(names), len(netlist_chain["flops"])) + 1)
+            failures.append(f"chain {index}: the flops differ from the netlist's chain from position {position}")
+
+    for failure in failures[:30]:
+        print(failure)
+    flops = sum(chain["length"] for chain in described["chains"])
+    if failures:
+        print(f"FAIL scan chain description: {len(failures)} fault{'' if len(failures) == 1 else 's'}")
+        sys.exit(1)
+    print(f"PASS scan chain description: {len(described['chains'])} chains, {flops} flops, ports, lengths and "
+          f"inversions as the simulation observed them")
+
+
 def main():
     if len(sys.argv) >= 4 and sys.argv[1] == "prepare":
         try:
@@ -208,8 +298,11 @@ def main():
             finish(False, f"cannot trace the chains ({error})")
     elif len(sys.argv) == 5 and sys.argv[1] == "judge":
         judge(*sys.argv[2:])
+    elif len(sys.argv) == 5 and sys.argv[1] == "compare":
+        compare(*sys.argv[2:])
     else:
-        finish(False, "usage: check_scan_shift.py prepare NETLIST FOLDER LEF... | judge FOLDER LOG EXIT_STATUS")
+        finish(False, "usage: check_scan_shift.py prepare NETLIST FOLDER LEF... | judge FOLDER LOG EXIT_STATUS | "
+                      "compare FOLDER LOG DESCRIPTION")
 
 
 if __name__ == "__main__":

@@ -1,0 +1,217 @@
+set failures 0
+proc verdict {passed subject message} {
+  global failures
+  if {!$passed} {
+    incr failures
+  }
+  puts "[expr {$passed ? "PASS" : "FAIL"}] $subject: $message"
+}
+
+proc finish {} {
+  global failures
+  exit [expr {$failures > 0}]
+}
+
+# NVC_RECORD names the file that takes the results of the block's own constraints. Without it, the delivered
+# file in NVC_SDC is judged against the results in NVC_REFERENCE.
+set sdc $::env(NVC_SDC)
+set subject [file tail $sdc]
+set recording [info exists ::env(NVC_RECORD)]
+
+# files
+set inputs [concat $::env(NVC_LIBS) [list $::env(NVC_NETLIST) $::env(NVC_SPEF) $sdc]]
+if {!$recording} {
+  lappend inputs $::env(NVC_REFERENCE)
+}
+set missing [lmap file $inputs {expr {[file isfile $file] && [file size $file] > 0 ? [continue] : $file}}]
+verdict [expr {![llength $missing]}] "$subject files" \
+  [expr {[llength $missing] ? "missing or empty: [join $missing {, }]" : "[llength $inputs] present"}]
+if {[llength $missing]} {
+  finish
+}
+
+# delivered views
+utl::teeStringBegin
+set failed [catch {
+  foreach lib $::env(NVC_LIBS) {
+    read_liberty $lib
+  }
+  read_verilog $::env(NVC_NETLIST)
+  link_design nvc
+  read_spef $::env(NVC_SPEF)
+} error]
+set messages [utl::teeStringEnd]
+if {$failed} {
+  verdict 0 "$subject views" "cannot read ($error)"
+  finish
+}
+foreach line [split $messages "\n"] {
+  if {[regexp -nocase {warning|error} $line]} {
+    puts "note: [string trim $line]"
+  }
+}
+
+# constraints
+# The chip has none of sign-off's files, so a delivered file that sources anything fails. Every warning while it
+# is read fails too, a name that matches nothing first among them.
+if {$recording} {
+  unset -nocomplain ::env(NVC_SCAN_EN_FREE)
+  set ::clock_tree_built 1
+} else {
+  rename source ::checked_source
+  proc source {args} {
+    error "sources [lindex $args end]"
+  }
+}
+utl::teeStringBegin
+set failed [catch {read_sdc $sdc} error]
+set messages [utl::teeStringEnd]
+if {!$recording} {
+  rename source ""
+  rename ::checked_source source
+}
+set complaints [lsearch -all -inline -regexp -nocase [split $messages "\n"] {warning|error|not found}]
+if {$failed} {
+  lappend complaints $error
+}
+verdict [expr {![llength $complaints]}] "$subject read" \
+  [expr {[llength $complaints] ? "[llength $complaints] [expr {[llength $complaints] == 1 ? "complaint" : "complaints"}]" : "no warning or error"}]
+foreach complaint [lrange $complaints 0 19] {
+  puts "  [string trim $complaint]"
+}
+if {$failed} {
+  finish
+}
+
+# findings of check_setup, by kind
+utl::redirectStringBegin
+check_setup -verbose
+set report [utl::redirectStringEnd]
+set findings {}
+set kind ""
+foreach line [split $report "\n"] {
+  if {[regexp {^Warning: There (?:is|are) \d+ (.*?)\.?$} $line -> kind]} {
+    regsub -all {s\M} $kind "" kind
+    dict set findings $kind {}
+  } elseif {$kind ne "" && [regexp {^\s+(\S+)} $line -> item]} {
+    dict lappend findings $kind $item
+  } elseif {[string trim $line] ne ""} {
+    set kind ""
+  }
+}
+
+# port delays as the timer holds them
+if {$recording} {
+  set written [file rootname $::env(NVC_RECORD)].own.sdc
+} else {
+  set written [file join [file dirname $::env(NVC_REFERENCE)] [file rootname $subject].held.sdc]
+}
+write_sdc $written
+set delays {}
+set stream [open $written]
+foreach line [split [read $stream] "\n"] {
+  if {[regexp {^set_(input|output)_delay .*\[get_ports \{([^\}]+)\}\]\s*$} $line -> direction port]} {
+    set side [expr {[regexp -- {-(min|max)\M} $line -> side] ? $side : "both"}]
+    dict set delays "$direction $side $port" 1
+  }
+}
+close $stream
+
+# worst slack of register paths and of port paths
+proc worst_slack {delay args} {
+  set slacks [lmap path [find_timing_paths {*}$args -path_delay $delay -group_path_count 1] {get_property $path slack}]
+  if {![llength $slacks]} {
+    return none
+  }
+  return [tcl::mathfunc::min {*}$slacks]
+}
+set slacks {}
+foreach delay {max min} {
+  dict set slacks "register $delay" [worst_slack $delay -from [all_registers] -to [all_registers]]
+  dict set slacks "input $delay" [worst_slack $delay -from [all_inputs -no_clocks]]
+  dict set slacks "output $delay" [worst_slack $delay -to [all_outputs]]
+}
+
+if {$recording} {
+  set stream [open $::env(NVC_RECORD) w]
+  puts $stream [list findings $findings delays [dict keys $delays] slacks $slacks]
+  close $stream
+  puts "RECORDED $subject: [dict size $delays] port delays, [llength [dict keys $findings]] kinds of finding, slacks $slacks"
+  finish
+}
+
+set stream [open $::env(NVC_REFERENCE)]
+set reference [read $stream]
+close $stream
+
+# unconstrained endpoints and the other findings
+# A finding that the block's own constraints also give is no fault of the delivered file. In mode shift these are
+# the memories' pins and the registers that only the memories feed, since scan_en holds every memory clock off.
+# The scan path itself must stay timed in every mode.
+set own_findings [dict get $reference findings]
+foreach kind [lsort -unique [concat [dict keys $findings] [dict keys $own_findings] {{unconstrained endpoint}}]] {
+  set found [expr {[dict exists $findings $kind] ? [dict get $findings $kind] : {}}]
+  set own [expr {[dict exists $own_findings $kind] ? [dict get $own_findings $kind] : {}}]
+  set added [lmap item $found {expr {$item in $own ? [continue] : $item}}]
+  set faults {}
+  if {[llength $added]} {
+    lappend faults "[llength $added] not given by the block's own constraints, such as [join [lrange $added 0 4] {, }]"
+  }
+  if {$kind eq "unconstrained endpoint"} {
+    set scan [lsearch -all -inline -regexp $found {/S[IE]$|^scan_}]
+    if {[llength $scan]} {
+      lappend faults "[llength $scan] on the scan path, such as [join [lrange $scan 0 4] {, }]"
+    }
+  }
+  set sorts {}
+  foreach item $found {
+    if {[string first / $item] < 0} {
+      dict incr sorts ports
+    } elseif {[get_property [get_cells -of_objects [get_pins $item]] is_memory]} {
+      dict incr sorts "memory pins"
+    } elseif {[get_property [get_cells -of_objects [get_pins $item]] is_sequential]} {
+      dict incr sorts "register pins"
+    } else {
+      dict incr sorts "other pins"
+    }
+  }
+  set sorts [join [lmap {sort count} $sorts {string cat $count " " $sort}] ", "]
+  verdict [expr {![llength $faults]}] "$subject $kind" [expr {[llength $faults] ? [join $faults {; }] : \
+    "[llength $found][expr {$sorts eq "" ? "" : " ($sorts)"}], against [llength $own] with the block's own constraints"}]
+}
+
+# port delays
+set own_delays [dict get $reference delays]
+set added [lmap item [dict keys $delays] {expr {$item in $own_delays ? [continue] : $item}}]
+set lost [lmap item $own_delays {expr {[dict exists $delays $item] ? [continue] : $item}}]
+set inputs [llength [lsearch -all -glob [dict keys $delays] "input max *"]]
+set outputs [llength [lsearch -all -glob [dict keys $delays] "output max *"]]
+set faults {}
+if {[llength $lost]} {
+  lappend faults "[llength $lost] missing, such as [join [lrange $lost 0 4] {, }]"
+}
+if {[llength $added]} {
+  lappend faults "[llength $added] not in the block's own constraints, such as [join [lrange $added 0 4] {, }]"
+}
+verdict [expr {![llength $faults]}] "$subject port delays" [expr {[llength $faults] ? [join $faults {; }] : \
+  "$inputs inputs and $outputs outputs with -max and -min delays, as in the block's own constraints"}]
+
+# slack
+# Register paths see no port delay, so their slack must not move. Port paths may lose the credit that a
+# reference pin shares with the register's clock path. They may gain no more than the distance of the block's
+# own reference register from the mean, which is well under 2 ps.
+set own_slacks [dict get $reference slacks]
+foreach {path delay tolerance} {register max 0.5 register min 0.5 input max 2.0 input min 2.0 output max 2.0 output min 2.0} {
+  set key "$path $delay"
+  set slack [dict get $slacks $key]
+  set own [dict get $own_slacks $key]
+  set check [expr {$delay eq "max" ? "setup" : "hold"}]
+  if {$slack eq "none" || $own eq "none"} {
+    verdict [expr {$slack eq $own}] "$subject $path $check slack" "delivered $slack, own $own"
+    continue
+  }
+  set change [expr {$slack - $own}]
+  set passed [expr {$path eq "register" ? abs($change) <= $tolerance : $change <= $tolerance}]
+  verdict $passed "$subject $path $check slack" [format "%.1f ps, %+.1f ps against the block's own constraints" $slack $change]
+}
+finish
