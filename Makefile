@@ -216,10 +216,10 @@ CHECK_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_*.l
 BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
 WORKLOAD_PLUSARGS = $(shell python3 -c 'import json, sys; print(next(run for run in json.load(open(sys.argv[1]))["bench"]["plusargs"] if "test=workload" in run))' $(DESIGN_JSON))
 
-# Sign-off's parasitics and slack serve where sign-off has judged this build's present layout. Elsewhere the
-# parasitics come from the flow's final report. $(1) sign-off's file, $(2) the file to take in its place
+# Sign-off's parasitics and slack serve where its report names a DEF equal to this build's present one. Elsewhere
+# the parasitics come from the flow's final report. $(1) sign-off's file, $(2) the file to take in its place
 SIGNOFF_OUT ?= build/signoff/nvc
-signoff_file = $$(if [ "$(BUILD_DIR)" = build/nvc ] && [ $(1) -nt $(FINAL)/6_final.def ]; then echo $(1); else echo $(2); fi)
+signoff_file = $$(if python3 scripts/judged_layout.py $(SIGNOFF_OUT)/report.json $(FINAL)/6_final.def && [ -f $(1) ]; then echo $(1); else echo $(2); fi)
 
 # a check must fail on its bad case, with a line that names the fault: $(1) command, $(2) log, $(3) expected text
 expect_failure = if ( $(1) ) > $(2) 2>&1; then cat $(2); echo "the check passed its bad case" >&2; exit 1; fi; \

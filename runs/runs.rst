@@ -115,3 +115,12 @@ r04 on.
      - n/a
      - 0
      - 34,442
+   * - r11 clock-tree transition limit
+     - 057d9ce
+     - SIGNOFF PASS with record, own checks pass
+     - +39.2
+     - 0
+     - +9.8
+     - 1 track
+     - 0
+     - 34,397

@@ -4,16 +4,16 @@ nvc,bench_active_start_ns,6168
 nvc,bench_idle_end_ns,52117
 nvc,bench_idle_start_ns,50342
 nvc,bench_sample_cycles,2250
-nvc,cell_area_um2,9044.73
+nvc,cell_area_um2,8998.99
 nvc,core_area_um2,61274.2
 nvc,die_area_um2,62370.8
 nvc,excepted_endpoints,4
 nvc,exceptions,6
-nvc,hold_slack_ns,0.010396
+nvc,hold_slack_ns,0.009766
 nvc,max_delays_ns,0.4
 nvc,period_ns,0.888
-nvc,power_mw,42.7305
-nvc,setup_slack_ns,0.034026
+nvc,power_mw,42.4009
+nvc,setup_slack_ns,0.039164
 nvc,synth_cells,42196
 nvc,timed_endpoints,56715
-nvc,wire_length_um,642309
+nvc,wire_length_um,643046
