@@ -499,10 +499,11 @@ abstract-access-bad-case: abstract-access
 	python3 tests/cases/abstract_access/pin_under_obstruction.py $(ABSTRACT_ACCESS)/nvc.lef $(ABSTRACT_ACCESS)/bad.lef
 	@$(call expect_failure,$(call abstract_access,$(ABSTRACT_ACCESS)/bad.lef,$(ABSTRACT_ACCESS)/bad),$(ABSTRACT_ACCESS)/bad_case.log,^\(violation .* of clk on \|unrouted: .*clk\))
 
-# sign-off, then the own checks, which run even where sign-off fails
+# sign-off with the release bars, then the own checks, which run even where sign-off fails
 # The command stands on a line of its own, so that make -n only prints it.
+SIGNOFF_FLAGS ?= --release
 signoff: $(STAMPS)/gds.done
-	signoff run signoff/nvc.toml; echo $$? > $(BUILD_DIR)/signoff.status
+	signoff run signoff/nvc.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) -j $(THREADS); echo $$? > $(BUILD_DIR)/signoff.status
 	@$(MAKE) --no-print-directory own-checks
 	@exit $$(cat $(BUILD_DIR)/signoff.status)
 
