@@ -65,8 +65,9 @@ requirements.
        minimum reset length counts the gate.
      - bench reset runs, also from three random start states of every
        register (CI); sign-off's gate-level runs from three random starts
-       and all ones (runs r05 to r09); the four-state reset check, with no
-       unknown control output in 8,246 cycles after reset
+       and all ones (runs r05 to r11); the four-state reset check, with no
+       unknown control output in 8,246 cycles after reset (run r11, commit
+       057d9ce)
    * - R7
      - high
      - GRU A and GRU B state are in memories and registers that neither
@@ -75,7 +76,7 @@ requirements.
      - The start command clears all recurrent state before the first
        sample.
      - bench run workload (second utterance without a reset); sign-off's
-       gate-level runs, which fill memories at random (runs r05 to r09)
+       gate-level runs, which fill memories at random (runs r05 to r11)
    * - R8
      - medium
      - With a synchronized reset, ready outputs stay high until the third
@@ -92,7 +93,7 @@ requirements.
      - Not adopted. The 50,000 is an estimate, and the ceiling is twice it
        because synthesis settings alone move the count by half. The first
        synthesis records the count and the lane count is chosen from it.
-     - run record r01 (42,217 cells)
+     - run record r01 (42,217 cells, commit 3cd6027)
    * - R10
      - medium
      - The SRAM Liberty charges every clock edge whatever the chip enable,
@@ -100,8 +101,8 @@ requirements.
      - Each SRAM wrapper gates the macro's clock with its registered chip
        enable. The sign-off configuration adds only the idle power above the
        Liberty's leakage.
-     - sign-off power and ir checks on the routed block (run r09: 42.7 mW,
-       macros 18.7 mW, drop 0.63%)
+     - sign-off power and ir checks on the routed block (run r11, commit
+       057d9ce: 42.4 mW, macros 18.8 mW, drop 0.63%)
    * - R11
      - medium
      - A bank flipped in y and abutted 84 um above another has its M4 pins
@@ -110,16 +111,17 @@ requirements.
        but breaks the M4 wide-metal spacing between the macros), and the
        floorplan script checks every macro's pin offset.
      - floorplan check in CI, seen to fail on an off-track bank; router
-       pin access on all 21 macros with no violation (runs r04 to r09)
+       pin access on all 21 macros with no violation (runs r04 to r11)
    * - R12
      - medium
      - The small spine macros' input pins miss hold at the fast corner by
        about 18 ps at zero skew.
      - Every SRAM clock pin is clocked about 80 ps ahead of the registers
        that drive it.
-     - hold at the fast corner in sign-off, +10.4 ps (run r09); 72 buffers
-       set the advance to 70.5 to 83.7 ps, and 3 of the final netlist's
-       2,650 hold buffers drive an SRAM input (run r09)
+     - hold at the fast corner in sign-off, +9.8 ps (run r11, commit
+       057d9ce); 35 buffers set the advance to 70.8 to 91.4 ps, and 1 of
+       the final netlist's 2,788 hold buffers drives an SRAM input (run
+       r11)
    * - S1
      - high
      - A weight load during a run, or a start with the load incomplete,

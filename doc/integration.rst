@@ -6,8 +6,8 @@ rectangle of 305.964 x 203.850 um with signal pins on three edges, supply
 pins on M9, and one clock. The ports and registers are specified in the
 interface document (Herford-NVC interface), and the function, the budgets
 and the floorplan in the specification (Herford-NVC vocoder engine
-specification). Figures here come from sign-off run r09 unless another run
-is named.
+specification). Figures here come from sign-off run r11 (commit 057d9ce)
+unless another run is named.
 
 Views
 -----
@@ -112,20 +112,21 @@ platform, so the block's tracks fall on the wrapper's. The abstract is fixed
 in its middle, and each signal pin is joined to a port on the die edge facing
 it, on the pin's layer and track. The supply pins are left unconnected. The
 router's global and detailed route on M2 to M7 gave the figures below on the
-layout of run r09 (commit f137a26). With the pin ``clk`` moved 5 um inside
-the edge, under the obstruction, the same route ends with 3 shorts of ``clk``
-against the block and the check fails (``make abstract-access-bad-case``).
+layouts of runs r09 (commit f137a26) and r11 (commit 057d9ce) alike. With
+the pin ``clk`` moved 5 um inside the edge, under the obstruction, the same
+route ends with 3 shorts of ``clk`` against the block and the check fails
+(``make abstract-access-bad-case``).
 
 .. list-table::
    :header-rows: 1
 
-   * - figure, layout of run r09
+   * - figure, layouts of runs r09 and r11
      - value
    * - signal nets, and nets routed to their pins
      - 342, 342
    * - violations after detailed routing
      - 0
-   * - route session, 4 threads
+   * - route session, 4 threads (r09) and 8 threads (r11)
      - 0.2 s
    * - whole target, abstract included
      - 1 s
@@ -139,8 +140,8 @@ The block's own static drop is 0.63% (4.4 mV) at the workload's power with
 every M9 pin held at the supply, so the chip's own drop down to M9 adds to
 it within the specification's 3% a rail.
 
-The table gives the block's power on the layout of run r09 (commit
-f137a26), from ``make power-table``. Each corner is reported in a session of
+The table gives the block's power on the layout of run r11 (commit
+057d9ce), from ``make power-table``. Each corner is reported in a session of
 its own with that corner's cell libraries and sign-off's parasitics, over the
 workload's active window (6,164 to 50,298 ns) and the idle window between two
 samples (50,339 to 52,114 ns), with the activity that the idle-ratio check
@@ -164,62 +165,62 @@ which the Liberty's own leakage is 0.1289 mW.
      - run
    * - SS
      - active window
-     - 19.7
-     - 18.7
+     - 19.6
+     - 18.8
      - 38.4
-     - r09
+     - r11
    * - SS
      - idle window
-     - 1.73
+     - 1.72
      - 8.40
      - 10.1
-     - r09
+     - r11
    * - SS
      - leakage
-     - 0.653
+     - 0.748
      - 8.40
-     - 9.05
-     - r09
+     - 9.15
+     - r11
    * - TT
      - active window
-     - 24.0
-     - 18.7
-     - 42.7
-     - r09
+     - 23.6
+     - 18.8
+     - 42.4
+     - r11
    * - TT
      - idle window
-     - 1.46
+     - 1.35
      - 8.40
-     - 9.86
-     - r09
+     - 9.75
+     - r11
    * - TT
      - leakage
-     - 0.0896
+     - 0.107
      - 8.40
-     - 8.49
-     - r09
+     - 8.51
+     - r11
    * - FF
      - active window
-     - 31.1
-     - 18.7
-     - 49.8
-     - r09
+     - 30.6
+     - 18.8
+     - 49.4
+     - r11
    * - FF
      - idle window
-     - 1.83
+     - 1.67
      - 8.40
-     - 10.2
-     - r09
+     - 10.1
+     - r11
    * - FF
      - leakage
-     - 0.0561
+     - 0.0672
      - 8.40
-     - 8.46
-     - r09
+     - 8.47
+     - r11
 
-At the typical corner the active window's 42.7 mW, of which the SRAMs draw
-18.7 mW, is sign-off's power figure for run r09, and the standard cells draw
-6.1% of their active power while idle. Sign-off's leakage figure of 2.8 mW
+At the typical corner the active window's 42.4 mW, of which the SRAMs draw
+18.8 mW, is sign-off's power figure for run r11, and the standard cells draw
+5.7% of their active power while idle. Sign-off's leakage figure of 2.8 mW
 takes the macros at their Liberty's leakage, without the rest of the idle
 figure. The slow corner's standard cells leak most, because its libraries
 are characterized at 100 C.
@@ -228,9 +229,11 @@ Clock and reset
 ---------------
 
 ``clk`` runs at 1.125 GHz (888 ps) in operation and at up to 100 MHz for
-scan shift. The insertion delay to the registers is 431 ps at the slow
-corner, 304 ps at the typical and 232 ps at the fast one, and the skew at
-the registers is 47 ps. The block's input and output delays are counted
+scan shift. The insertion delay to the registers is 441 ps at the slow
+corner, 311 ps at the typical and 237 ps at the fast one, and the skew at
+the registers is 56 ps. Every pin of the clock tree has a transition of at
+most 88 ps, the limit that both modes' constraints set, and at most 80.1 ps
+at the slow corner. The block's input and output delays are counted
 from the mean clock arrival at its registers, so a chip-level budget that
 counts from the clock pin must add this insertion delay.
 
@@ -300,10 +303,10 @@ The views leave out the following:
   synchronizer
 - case analysis, so ``scan_en`` has setup and hold arcs although the block's
   constraints hold it low in mode ``func`` and high in mode ``shift``
-- power and leakage
+- power and leakage, which the Power section gives by corner and state
 - any difference between the corners inside the memories, whose models are
   characterized at the typical corner only
-- the outline, since the area of 34,041.9 um\ :sup:`2` is the sum of the
+- the outline, since the area of 33,880.6 um\ :sup:`2` is the sum of the
   block's cells
 
 The low byte of each feature word is unread, so those 32 bits of
@@ -313,8 +316,8 @@ Parasitics
 ----------
 
 ASAP7 has one set of RC rules, so one extraction serves every corner. Where
-sign-off has judged the present layout of ``build/nvc``, ``nvc.spef`` and the
-timing views take sign-off's extraction. Elsewhere they take the extraction
+sign-off's report names a DEF equal to the build's present one, ``nvc.spef``,
+the timing views and the constraints take sign-off's extraction. Elsewhere they take the extraction
 that the layout flow writes in its final report with the same rules. The
 flow's extraction gives somewhat more net capacitance than sign-off's, so
 views made from it are a little pessimistic. The timing sessions' logs name
@@ -372,17 +375,17 @@ counts the budgets from. The figures are the same in both modes to 0.1 ps.
      - late mean
      - mean of both
    * - SS
-     - 393.4 ps
-     - 468.5 ps
-     - 431.0 ps
+     - 402.2 ps
+     - 479.6 ps
+     - 440.9 ps
    * - TT
-     - 278.6 ps
-     - 329.7 ps
-     - 304.1 ps
+     - 284.6 ps
+     - 337.0 ps
+     - 310.8 ps
    * - FF
-     - 213.5 ps
-     - 251.1 ps
-     - 232.3 ps
+     - 217.5 ps
+     - 255.9 ps
+     - 236.7 ps
 
 .. list-table::
    :header-rows: 1
@@ -400,19 +403,20 @@ counts the budgets from. The figures are the same in both modes to 0.1 ps.
 
 For example, the features' setup budget reads ``set_input_delay -clock clk
 -max [expr {400 + $nvc_clk_arrival_late}]``. The figures hold for the layout
-of run r09 only, so the files must be made again from every new layout, and
+of run r11 only, so the files must be made again from every new layout, and
 the chip must time the block with a propagated clock.
 
 The table gives the worst slack of the port paths in mode ``func`` with the
 delivered files, and its change against the block's own constraints, both
 read in the layout tool on the delivered netlist and parasitics. Inputs agree
-to within 0.6 ps. Outputs lose 11 to 26 ps, which is the credit that
+to within 2.2 ps. Outputs lose 12 to 32 ps, which is the credit that
 reconvergence pessimism removal gives on the clock path that the launching
 register shares with a reference pin and never with a number. Register paths
 keep their slack to 0.1 ps. Sign-off's worst path at the slow corner, from
-``reg_wdata[0]`` to ``u_regs.seed[0]``, had 34.0 ps against sign-off's own
-reference register, and the delivered file gives it 31.5 ps in the layout
-tool and in OpenSTA 3.1.
+``reg_addr[0]`` to ``u_regs.read_select[1]``, had 39.2 ps against sign-off's
+own reference register, and the worst input path with the delivered file
+has 37.4 ps. A delivered file is therefore never more optimistic than the
+block's own constraints by more than the check's 2 ps.
 
 .. list-table::
    :header-rows: 1
@@ -423,20 +427,20 @@ tool and in OpenSTA 3.1.
      - output setup
      - output hold
    * - SS
-     - 31.5 ps (+0.4)
-     - 29.9 ps (+0.5)
-     - 15.8 ps (-26.1)
-     - 46.5 ps (-20.5)
+     - 37.4 ps (-2.2)
+     - 27.0 ps (-1.9)
+     - 15.7 ps (-31.6)
+     - 41.8 ps (-24.6)
    * - TT
-     - 143.4 ps (+0.4)
-     - 21.5 ps (+0.6)
-     - 130.8 ps (-22.4)
-     - 28.1 ps (-14.2)
+     - 135.5 ps (-0.1)
+     - 21.0 ps (+0.1)
+     - 128.0 ps (-15.3)
+     - 26.3 ps (-15.5)
    * - FF
-     - 194.4 ps (+0.0)
-     - 14.4 ps (+0.2)
-     - 190.4 ps (-10.8)
-     - 17.2 ps (-20.5)
+     - 186.8 ps (-0.3)
+     - 12.4 ps (-0.2)
+     - 191.0 ps (-11.7)
+     - 16.6 ps (-11.8)
 
 Exceptions
 ~~~~~~~~~~
@@ -496,8 +500,8 @@ data pins of 2,176 registers whose only source is a memory output.
 capture, and their 21 clock pins are unclocked. Every scan input, scan
 enable pin and scan port is constrained.
 
-OpenSTA 3.1, read with the same views at the slow corner, finds nothing in
-mode ``func``. In mode ``shift`` it leaves 26,897 endpoints unconstrained,
+OpenSTA 3.1, read with the same views of the run r09 layout at the slow
+corner, finds nothing in mode ``func``. In mode ``shift`` it leaves 26,897 endpoints unconstrained,
 among them 12,943 scan inputs, with the delivered file and with the block's
 own constraints alike. At the flop that was inspected, which sits behind a
 clock gate whose test enable is held at 1, that timer gives the clock pin a
@@ -556,9 +560,10 @@ line are separated by spaces.
 
 ``LOAD`` xor ``UNLOAD`` equals ``INVERSION`` for every flop. The flop's state
 is the value that its functional or scan input took at the last rising edge.
-In the netlist of run r09 chains 0, 2, 4, 10, 12, 14, 16, 18, 20 and 22 hold
-551 flops and invert, chain 6 holds 550, and the others hold 552. Those of
-even length do not invert.
+In the netlist of run r11 the even chains hold 551 flops and invert, except
+chain 6, which holds 550 and does not. Chain 7 holds 553 and inverts, and
+the other odd chains hold 552 and do not. A chain inverts exactly where its
+length is odd.
 
 ``make scan-shift`` writes the same description from the final netlist and
 compares it with the shift simulation: each chain's pattern must arrive at
