@@ -205,7 +205,7 @@ gds: $(STAMPS)/gds.done
 
 # own checks
 # The specification's targets that sign-off does not measure, on the layout of $(BUILD_DIR).
-OWN_CHECKS = scan-shift reset-x reset-random vt-share fetch-latency idle-ratio clock-slew
+OWN_CHECKS = scan-shift reset-x reset-random enable-checks enable-proofs vt-share fetch-latency idle-ratio clock-slew
 OWN = $(BUILD_DIR)/own_checks
 CHECK_SECONDS ?= 1800
 MACROS = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' $(DESIGN_JSON))
@@ -310,6 +310,85 @@ reset-random-bad-case:
 	cp -r rtl $(OWN)/reset_random_bad/
 	patch -s -p1 -d $(OWN)/reset_random_bad < tests/cases/reset_x_pcm_full.patch
 	@$(call expect_failure,$(call reset_random,$(patsubst rtl/%,$(OWN)/reset_random_bad/rtl/%,$(RTL_FILES)),$(OWN)/reset_random_bad),$(OWN)/reset_random_bad/check.log,FAIL random start)
+
+# clock-gate enables against the specification, in every run of the bench, in the simulator and in Verilator
+# The checker is bound into the RTL and reads it by hierarchical names, so it stays out of the bench that
+# sign-off runs, which must not reach inside the design. $(1) sources, $(2) folder
+.PHONY: enable-checks enable-checks-bad-case
+ENABLE_CHECKER = tb/nvc_enable_check.sv
+enable_runs = python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); period = design["clocks"][0]["period_ns"]; \
+  print("\n".join("%s +period_ns=%g" % (run, period) for run in design["bench"]["plusargs"]))' $(DESIGN_JSON)
+enable_check = rm -rf $(2) && mkdir -p $(2) && \
+  printf '%s\n' $(1) $(MACRO_MODELS) tb/cells/ICGx1_ASAP7_75t_R.sv $(BENCH_FILES) $(ENABLE_CHECKER) > $(2)/files.f && \
+  $(enable_runs) > $(2)/runs.txt && \
+  { timeout $(CHECK_SECONDS) verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+      -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j $(THREADS) --Mdir $(2)/verilator \
+      --top-module nvc_tb -o bench -f $(2)/files.f > $(2)/verilator.log 2>&1 || echo "the Verilator build failed" >> $(2)/verilator.log; } && \
+  status=0; runs=0; \
+  while read -r run; do \
+    name=$$(echo "$$run" | sed 's/ +period_ns=.*//; s/^+//; s/ +/,/g'); \
+    for tool in simulator verilator; do \
+      log=$(2)/$$tool.$$name.log; \
+      if [ $$tool = simulator ]; then \
+        timeout $(CHECK_SECONDS) $(call simulate,$(2)/files.f,nvc_tb,$$run +enable_summary) < /dev/null > $$log 2>&1; \
+      else \
+        timeout $(CHECK_SECONDS) $(2)/verilator/bench +verilator+seed+1 $$run +enable_summary < /dev/null > $$log 2>&1; \
+      fi; \
+      code=$$?; runs=$$((runs + 1)); \
+      if [ $$code -eq 0 ] && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log && \
+        grep -q "^enable checks armed" $$log && grep -qx "enable checks: [0-9]* cycles, 0 wrong" $$log; then \
+        echo "$$tool, $$name: $$(grep -x 'enable checks: [0-9]* cycles, 0 wrong' $$log)"; \
+      else \
+        echo "$$tool, $$name: $$(grep -m1 'BENCH FAIL\|Error\|error' $$log || tail -n 1 $$log) (exit $$code)"; status=1; \
+      fi; \
+    done; \
+  done < $(2)/runs.txt; \
+  if [ $$status -eq 0 ] && [ $$runs -gt 0 ]; then echo "PASS enable checks: $$runs runs with every enable as specified"; \
+  else echo "FAIL enable checks: a run failed, or none ran"; status=1; fi; \
+  exit $$status
+
+enable-checks:
+	@$(call enable_check,$(RTL_FILES),$(OWN)/enable_checks)
+
+# Each case must fail in both programs, on the gate that it breaks.
+ENABLE_BAD_CASES = enable_xbar_stage3_inverted:u_clock_xbar enable_xbar_stages_inverted:u_clock_xbar \
+  enable_sampler_result_inverted:u_clock_sampler enable_group0_held:u_clock_group0 enable_act0_read_held:u_act0
+enable-checks-bad-case:
+	@for entry in $(ENABLE_BAD_CASES); do \
+	  case=$${entry%%:*}; gate=$${entry#*:}; folder=$(OWN)/enable_checks_bad/$$case; \
+	  rm -rf $$folder && mkdir -p $$folder && cp -r rtl $$folder/ && patch -s -p1 -d $$folder < tests/cases/$$case.patch || exit 1; \
+	  if ( $(call enable_check,$(patsubst rtl/%,$$folder/rtl/%,$(RTL_FILES)),$$folder/check) ) > $$folder/check.log 2>&1; then \
+	    cat $$folder/check.log; echo "the enable checks passed their bad case $$case" >&2; exit 1; \
+	  fi; \
+	  for tool in simulator verilator; do \
+	    grep -q "^$$tool, .*BENCH FAIL .*$$gate.* enable is 1, expected 0" $$folder/check.log || \
+	      { cat $$folder/check.log; echo "the enable checks failed on $$case for another reason" >&2; exit 1; }; \
+	  done; \
+	  echo "$$case: $$(grep -m1 "^simulator, .*BENCH FAIL" $$folder/check.log)"; \
+	  echo "$$case: $$(grep -m1 "^verilator, .*BENCH FAIL" $$folder/check.log)"; \
+	done; \
+	echo "the enable checks failed on each bad case, as they must"
+
+# proofs that a moved load enable changes no output, from a start of zeros, by induction
+# A proof reads the RTL and a patched copy of one module, renamed with the suffix _mutant, and runs in a folder
+# laid out as its .sby file expects. $(1) proof, $(2) module, $(3) patch, $(4) folder
+.PHONY: enable-proofs enable-proofs-bad-case
+enable_proof = rm -rf $(4) && mkdir -p $(4)/mutant/copy $(4)/formal $(4)/cells && \
+  cp -r rtl $(4)/ && cp -r rtl $(4)/mutant/copy/ && cp tests/formal/* $(4)/formal/ && \
+  cp tb/cells/ICGx1_ASAP7_75t_R.sv $(4)/cells/ && cp tests/formal/$(1).sby $(4)/ && \
+  patch -s -p1 -d $(4)/mutant/copy < tests/cases/$(3).patch && \
+  sed 's/^module $(2)$$/module $(2)_mutant/' $(4)/mutant/copy/rtl/$(2).sv > $(4)/mutant/$(2)_mutant.sv && \
+  grep -q "^module $(2)_mutant$$" $(4)/mutant/$(2)_mutant.sv && \
+  ( cd $(4) && timeout $(CHECK_SECONDS) sby -f $(1).sby > sby.log 2>&1 ); \
+  if grep -q "DONE (PASS, rc=0)" $(4)/sby.log; then echo "PASS proof $(1) with $(3): $$(grep -m1 'successful proof' $(4)/sby.log | sed 's/.*summary: //')"; \
+  else echo "FAIL proof $(1) with $(3): $$(grep -m1 'failed assertion\|ERROR' $(4)/sby.log | sed 's/.*summary: *//') $$(tail -n 1 $(4)/sby.log | sed 's/.*\] //')"; exit 1; fi
+
+enable-proofs:
+	@$(call enable_proof,draw_multiplier,nvc_sampler,draw_multiplier_idle,$(OWN)/enable_proofs/draw_multiplier)
+
+enable-proofs-bad-case:
+	@mkdir -p $(OWN)/enable_proofs_bad
+	@$(call expect_failure,$(call enable_proof,draw_multiplier,nvc_sampler,draw_multiplier_unstepped,$(OWN)/enable_proofs_bad/draw_multiplier),$(OWN)/enable_proofs_bad/check.log,FAIL proof draw_multiplier with draw_multiplier_unstepped: failed assertion nvc_draw_miter)
 
 # SLVT share of the standard cells
 vt-share: $(STAMPS)/finish.done

@@ -188,6 +188,18 @@ and the code is the smallest ``j`` with ``C[j] > r``, found by an 8-step
 binary search of the CDF RAM. The start command loads ``s`` from the SEED
 register, or 1 where SEED is zero.
 
+The state changes only at a start and at the step of each draw. Every draw
+lies inside a run, and from its draw command to the sampler's done pulse
+the sequencer waits for the result. A start is taken only while no run is in
+progress, a STOP acts only after the sample in progress has written its PCM
+word, and a weight load never meets a run. A write to SEED during a run is
+refused, and an accepted write reaches the generator only at the next start.
+No order of commands therefore changes ``s`` between a draw command and the
+step, so the multiplier of the draw, ``s[31:8]`` after the step, comes out
+the same whether the step is computed when the draw command arrives or in
+any later cycle of the wait for ``C[255]``. A reset returns the sequencer and
+the sampler to idle in the same edge.
+
 Mu-law expansion
 ~~~~~~~~~~~~~~~~
 
@@ -556,6 +568,80 @@ weights loaded again, because the memory contents are undefined.
 Scan is full: every flop is in one of 24 chains of at most 700 flops,
 stitched by location after placement, on ``scan_in[23:0]`` and
 ``scan_out[23:0]``, with ``scan_en`` as the shift enable.
+
+Clock-gate enables
+~~~~~~~~~~~~~~~~~~
+
+The root gates serve the idle-power target, so their enables are specified
+to the cycle. Cycle ``n`` is the clock period that follows rising edge
+``n``, and a gate whose enable is high in cycle ``n`` passes edge ``n + 1``.
+The issue cycle of a word is the cycle that follows its edge 0 (Fetch path),
+in which ``issue_valid`` is high with the word's addresses. An enable must be
+high in every cycle that the table names for it and low in every other
+cycle. Each word window opens in the cycle before the unit's first register
+takes the word (edge 1 for a bank group, edge 3 for the crossbar and operand
+path, edge 5 for a MAC port). It stays open for a margin after the last use,
+because the sequencer holds every demand for two cycles after it falls.
+
+.. list-table:: Root gate enables
+   :header-rows: 1
+
+   * - gate
+     - unit
+     - enable high in cycle ``n`` when
+   * - ``u_clock_group0`` to ``u_clock_group3``
+     - bank group ``g``
+     - a word of either port for a bank of group ``g`` has its issue cycle in
+       ``n - 4`` to ``n``, or in some cycle from ``n - 3`` to ``n - 1``
+       ``wld_ready`` is high or a weight-load word is written (the cycle
+       after its transfer)
+   * - ``u_clock_xbar``
+     - crossbar and operand path
+     - a word has its issue cycle in ``n - 6`` to ``n - 2``
+   * - ``u_clock_mac0``, ``u_clock_mac1``
+     - MAC port ``p``
+     - a word has its issue cycle in ``n - 10`` to ``n - 4``, or in some
+       cycle from ``n - 3`` to ``n - 1`` port ``p`` holds a full dump
+       register or drains a value
+   * - ``u_clock_gate0``, ``u_clock_gate1``
+     - gate unit ``p``
+     - the rule of either MAC port holds, or gate unit ``p`` is busy in some
+       cycle from ``n - 3`` to ``n - 1``, or the issue cycle of the first
+       word of a GRU A R segment lies in ``n - 3`` to ``n``, or the first
+       cycle of a run's state clear lies in ``n - 2`` to ``n``
+   * - ``u_clock_sampler``
+     - sampler
+     - the rule of gate unit 0 holds, or the sampler is busy in some cycle
+       from ``n - 3`` to ``n - 1``, or the first cycle of a run's state
+       clear lies in ``n - 2`` to ``n``, or ``n`` lies between the cycle of
+       the draw command and the third cycle after the draw's done pulse,
+       both included
+
+A gate unit is busy while a drained value, a state RAM access or an
+activation write is in its pipeline, or one of its output pulses is out.
+The sampler is busy while a logit is in its pipeline, a CDF access or a draw
+is in progress, or its done pulse is out. The rule of each gate unit
+contains those of both MAC ports, and the sampler's contains gate unit 0's,
+since each unit takes what the one before it delivers.
+
+While the synchronized reset is high, every root gate's enable is high. An
+event counts for cycle ``n`` only if the synchronized reset is low in every
+cycle from the event's cycle to ``n - 1``. After a reset only new work
+opens a gate, and every enable is low in the first cycle after it.
+
+The read enable of each activation copy (``u_act0``, ``u_act1``) is high in
+cycle ``n`` exactly when a block word whose operand source is CUR or FREE
+has its issue cycle ``n - 3`` and ``scan_en`` is low, so the copy is read at
+the word's edge 4. It has no reset term. By the counting rule above it is
+low from the second cycle of a reset.
+
+It follows that once the weights are loaded every enable is low whenever
+the block has no work: between runs, while a finished sample waits for the
+output register and while a frame job waits for features, apart from the
+margins after the last events. An own check runs every bench run in the
+simulator and in Verilator with a checker that compares all twelve enables
+with these rules in every cycle from the second cycle of the first reset
+(``make enable-checks``).
 
 Clock structure
 ~~~~~~~~~~~~~~~
