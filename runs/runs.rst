@@ -124,3 +124,12 @@ r04 on.
      - 1 track
      - 0
      - 34,397
+   * - r12 clock-gate enable checks
+     - f9f3882
+     - RTL: sign-off bench, coverage and mutants; own enable checks and proof pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
