@@ -133,3 +133,12 @@ r04 on.
      - n/a
      - n/a
      - n/a
+   * - r13 release 1.0
+     - e067964
+     - SIGNOFF PASS with the release bars from a clean clone, own checks, hand-off checks and bad cases pass
+     - +39.2
+     - 0
+     - +9.8
+     - 1 track
+     - 0
+     - 34,397
