@@ -739,14 +739,14 @@ offset of every macro.
 The spine's macros stand on its two sides with their pins toward the spine
 logic: the embedding table and port 0's activation copy on the west side,
 and the CDF RAM, the state RAM and port 1's activation copy on the east
-side. Rows are cut 2 um around every macro. No standard cell is fenced, since
-fencing only the bank groups' cells into their channels cost 373 ps of
-setup slack (run r03). The placer puts the sequencer and register port at the north end with the gate
-units below and east of them, the two MAC ports in the middle and south
-between the activation copies, the crossbar and operand units west of the
-MAC ports toward the embedding table, and the sampler along the east side
-beside the CDF RAM. The floorplan picture in the README shows each unit's
-cells.
+side. Rows are cut 2 um around every macro. No standard cell is fenced,
+since fencing only the bank groups' cells into their channels cost 373 ps of
+setup slack (run r03). The placer puts the sequencer and register port at
+the north end with the gate units below and east of them, the two MAC ports
+in the middle and south between the activation copies, the crossbar and
+operand units west of the MAC ports toward the embedding table, and the
+sampler along the east side beside the CDF RAM. The floorplan picture in the
+README shows each unit's cells.
 
 The north band holds the weight-load and register-port logic and the write
 data distribution. The feature and PCM ports are on the west edge at the
