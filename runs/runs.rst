@@ -142,3 +142,12 @@ r04 on.
      - 1 track
      - 0
      - 34,397
+   * - r14 DRC, three more draws
+     - e067964
+     - DRC of the release layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 34,397

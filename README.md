@@ -68,9 +68,9 @@ Open or unchecked, none of which fails a check:
   specification's estimates), so those figures are estimates.
 - The static IR drop is fed over the M9 supply pins, with no bump positions
   from the chip.
-- Sign-off's DRC samples 131 of the die's 651 windows a run. The draws of
-  runs r09, r10, r11 and r13 found nothing, and the rest of the die was not
-  checked. Its rtl check rests 512 of 42,557 compare points on random
+- Sign-off's DRC samples 131 of the die's 651 windows a run. Five draws on
+  the release layout (runs r11, r13 and r14) found nothing, and the windows
+  that none of them reached were not checked. Its rtl check rests 512 of 42,557 compare points on random
   simulation.
 - Sign-off's mutant check counts 26 of 30 and 18 of 20. The five clock-gate
   enable survivors fail the project's own enable check, which reads the
