@@ -1,6 +1,10 @@
 Herford-NVC interface
 =====================
 
+This is the interface of release 1.1. Release 1.0 differs only in the
+register port: its ID reads 0x4E564301, and STATUS bit 6 (STOPPED) reads
+zero.
+
 The block has one clock, ``clk``, and every interface is synchronous to its
 rising edge. Inputs are sampled at the edge and outputs change after it.
 Numbers are decimal unless written as hexadecimal (``0x``).
@@ -110,8 +114,8 @@ to a read-only register, are ignored and never set CFG_ERROR.
    * - 0x000
      - ID
      - read
-     - 0x4E564301
-     - block identifier and version
+     - 0x4E564302
+     - block identifier and version (0x4E564301 in release 1.0)
    * - 0x001
      - CTRL
      - write
@@ -123,7 +127,7 @@ to a read-only register, are ignored and never set CFG_ERROR.
      - read
      - 0
      - bit 0 RUNNING, bit 1 LOADED, bit 2 START_PENDING, bit 3 DONE, bit 4
-       FEAT_WAIT, bit 5 CFG_ERROR
+       FEAT_WAIT, bit 5 CFG_ERROR, bit 6 STOPPED
    * - 0x003
      - FRAME_LEN
      - read, write
@@ -183,8 +187,12 @@ to 128. A run with NUM_SAMPLES zero ends at once after the clear.
 
 STOP ends a run after the sample in progress has written its PCM word. A run
 that is waiting for features with no sample in progress ends at once. Every
-end of a run sets DONE, so DONE does not tell a stopped run from a finished
-one (SAMPLE_COUNT does). STOP also clears a held start. LOAD_RESTART clears
+end of a run sets DONE. STOPPED tells a stopped run from a finished one: it
+is set when a run ends because of STOP before NUM_SAMPLES samples were
+written, so that SAMPLE_COUNT is then below NUM_SAMPLES. It is cleared by an
+accepted START and by reset, and nothing else changes it. STOPPED is set at
+the same clock edge as DONE, so a STATUS read never shows DONE set with
+STOPPED still to follow. STOP also clears a held start. LOAD_RESTART clears
 the load pointer and LOADED when no run is in progress. A write of zero to
 FRAME_LEN is ignored and sets CFG_ERROR. START does not empty the PCM output
 register, so a word left from the previous run is still delivered first.
@@ -208,7 +216,10 @@ Requests that meet
    * - LOAD_RESTART while RUNNING or START_PENDING
      - ignored, CFG_ERROR set
    * - START, STOP and LOAD_RESTART in one write
-     - STOP acts first, then LOAD_RESTART, then START one cycle later
+     - STOP acts first, then LOAD_RESTART, then START one cycle later. With
+       no run in progress the START is accepted and clears STOPPED; during a
+       run it is ignored (CFG_ERROR set) and STOPPED is set when the stopped
+       run ends
    * - weight load word offered during a run
      - waits with ``wld_ready`` low until the run ends
    * - START while the load is incomplete
@@ -219,6 +230,30 @@ Requests that meet
      - the engine waits; no sample is lost
    * - register reads during a run
      - always served; values are those of the acknowledge cycle
+   * - STOP reaches the run in the cycle in which the last sample's PCM word
+       is written, or while the last sample is in progress
+     - the run has written NUM_SAMPLES samples, so it counts as finished:
+       DONE set, STOPPED stays clear
+   * - STOP with no run in progress and no held start
+     - no effect; STOPPED keeps its value
+   * - STOP while START_PENDING
+     - the held start is cleared and no run takes place; STOPPED keeps its
+       value, which the accepted START has cleared
+   * - STOP while a run waits for features (FEAT_WAIT, every root clock gate
+       off)
+     - the run ends at once: RUNNING clears, DONE and STOPPED are set
+   * - START while RUNNING
+     - ignored, CFG_ERROR set; STOPPED keeps its value
+   * - START while STOPPED is set and no run is in progress
+     - accepted, STOPPED cleared at the edge that accepts the write, with
+       CFG_ERROR
+   * - run with NUM_SAMPLES zero, with or without a STOP during the clear
+     - ends after the clear with DONE set and STOPPED clear
+   * - STATUS read in the cycle in which STOPPED changes
+     - the read shows the value of the acknowledge cycle: the new value if
+       STOPPED changed at the edge that begins that cycle, else the old one
+   * - reset in mid-run, or after a stopped run
+     - STOPPED cleared with the other status bits
 
 Reset
 -----
