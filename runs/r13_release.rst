@@ -76,3 +76,77 @@ repeats (model tests, the ci checks' bad cases, the equivalence proof of the
 placed netlist and the early sign-off). A dry run of ``.ci/run`` from a
 clean clone of the same commit with an empty home folder, at 4 threads,
 passed all 11 steps in 9 minutes.
+
+Worst endpoints
+---------------
+
+The five worst setup endpoints at SS and the five worst hold endpoints at FF
+were read from sign-off's timing reports of run r13 in functional mode, with
+``python3 scripts/worst_endpoints.py FOLDER`` on the run's sign-off folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - start
+     - end
+     - slack (ps)
+     - unit
+   * - setup at SS
+     - ``reg_addr[0]``
+     - ``u_regs.read_select[1]$_SDFF_PP0_/D``
+     - +39.2
+     - input ``reg_addr`` to register port
+   * - setup at SS
+     - ``reg_addr[5]``
+     - ``clockgate$_21/ENA``
+     - +39.9
+     - input ``reg_addr`` to register port (register clock gate)
+   * - setup at SS
+     - ``reg_wdata[2]``
+     - ``clockgate$_1/ENA``
+     - +40.3
+     - input ``reg_wdata`` to register port (register clock gate)
+   * - setup at SS
+     - ``reg_addr[5]``
+     - ``clockgate$_17/ENA``
+     - +40.7
+     - input ``reg_addr`` to register port (register clock gate)
+   * - setup at SS
+     - ``reg_addr[5]``
+     - ``clockgate$_20/ENA``
+     - +40.9
+     - input ``reg_addr`` to register port (register clock gate)
+   * - hold at FF
+     - ``u_gate1.entry_sum[2]$_DFFE_PP_/QN``
+     - ``u_gate1.entry_addend[11]$_DFFE_PP_/SI``
+     - +9.8
+     - gate unit 1
+   * - hold at FF
+     - ``u_sampler.code[5]$_DFFE_PP_/QN``
+     - ``u_sampler.multiplier[6]$_DFFE_PP_/SI``
+     - +9.9
+     - softmax and sampler
+   * - hold at FF
+     - ``u_mac1.product_bias[0]$_SDFF_PP0_/QN``
+     - ``u_mac1.product_block$_SDFF_PP0_/SI``
+     - +10.2
+     - MAC port 1
+   * - hold at FF
+     - ``u_sampler.triple[13]$_DFFE_PP_/QN``
+     - ``u_sampler.triple[14]$_DFFE_PP_/SI``
+     - +10.6
+     - softmax and sampler
+   * - hold at FF
+     - ``u_gate1.entry_sum[4]$_DFFE_PP_/QN``
+     - ``u_gate1.prefetch_word[0][35]$_DFFE_PP_/SI``
+     - +10.8
+     - gate unit 1
+
+The setup margin sits on the register port's inputs. Four of the five ends
+are enables of clock gates that synthesis inferred for registers of the
+register port, and only the first and the third path pass through hold
+buffers. The worst setup end at a root gate is ``u_clock_group2``, at
++126.0 ps from the reset synchronizer. Every hold end is a scan input fed
+straight from the output of the flop ahead of it in its chain. The
+functional constraints time these shift paths too.
