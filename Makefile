@@ -18,6 +18,7 @@ SYNTH_DIR = $(BUILD_DIR)/synth
 NETLIST = $(SYNTH_DIR)/nvc.v
 PLACED = $(BUILD_DIR)/placed
 FINAL = $(BUILD_DIR)/final
+BASE_FINAL = $(BUILD_DIR)/final
 
 FLOW_SETTINGS = flow/config.mk $(FLOW_SDC) tools/tools.mk =$(TOOL_VERSIONS) =$(THREADS)
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/post_floorplan.tcl flow/scan_swap.tcl tools/scan_clock_gates.tcl
@@ -205,6 +206,8 @@ gds: $(STAMPS)/gds.done
 
 # own checks
 # The specification's targets that sign-off does not measure, on the layout of $(BUILD_DIR).
+# CHECK_DONE is the layout that the checks wait for; a caller that has built it already can leave it empty.
+CHECK_DONE ?= $(STAMPS)/finish.done
 OWN_CHECKS = scan-shift reset-x reset-random enable-checks enable-proofs vt-share fetch-latency idle-ratio clock-slew
 OWN = $(BUILD_DIR)/own_checks
 CHECK_SECONDS ?= 1800
@@ -253,10 +256,10 @@ scan_shift = rm -rf $(2) && mkdir -p $(2) && \
   python3 scripts/scan_chains.py $(1) $(2)/nvc_scan_chains $(CHECK_LEFS) && $(3) \
   python3 scripts/check_scan_shift.py compare $(2) $(2)/simulation.log $(2)/nvc_scan_chains
 
-scan-shift: $(STAMPS)/finish.done
+scan-shift: $(CHECK_DONE)
 	@$(call scan_shift,$(FINAL)/6_final.v,$(OWN)/scan_shift)
 
-scan-shift-bad-case: $(STAMPS)/finish.done
+scan-shift-bad-case: $(CHECK_DONE)
 	@mkdir -p $(OWN)/scan_shift_bad
 	python3 tests/cases/scan_chain_break.py $(FINAL)/6_final.v $(OWN)/scan_shift_bad/broken.v $(CHECK_LEFS)
 	@$(call expect_failure,$(call scan_shift,$(OWN)/scan_shift_bad/broken.v,$(OWN)/scan_shift_bad/run),$(OWN)/scan_shift_bad/check.log,^chain 5: ends after)
@@ -373,8 +376,9 @@ enable-checks-bad-case:
 # A proof reads the RTL and a patched copy of one module, renamed with the suffix _mutant, and runs in a folder
 # laid out as its .sby file expects. $(1) proof, $(2) module, $(3) patch, $(4) folder
 .PHONY: enable-proofs enable-proofs-bad-case
+ENABLE_PROOF_RTL ?= rtl
 enable_proof = rm -rf $(4) && mkdir -p $(4)/mutant/copy $(4)/formal $(4)/cells && \
-  cp -r rtl $(4)/ && cp -r rtl $(4)/mutant/copy/ && cp tests/formal/* $(4)/formal/ && \
+  cp -r $(ENABLE_PROOF_RTL) $(4)/ && cp -r $(ENABLE_PROOF_RTL) $(4)/mutant/copy/ && cp tests/formal/* $(4)/formal/ && \
   cp tb/cells/ICGx1_ASAP7_75t_R.sv $(4)/cells/ && cp tests/formal/$(1).sby $(4)/ && \
   patch -s -p1 -d $(4)/mutant/copy < tests/cases/$(3).patch && \
   sed 's/^module $(2)$$/module $(2)_mutant/' $(4)/mutant/copy/rtl/$(2).sv > $(4)/mutant/$(2)_mutant.sv && \
@@ -391,7 +395,7 @@ enable-proofs-bad-case:
 	@$(call expect_failure,$(call enable_proof,draw_multiplier,nvc_sampler,draw_multiplier_unstepped,$(OWN)/enable_proofs_bad/draw_multiplier),$(OWN)/enable_proofs_bad/check.log,FAIL proof draw_multiplier with draw_multiplier_unstepped: failed assertion nvc_draw_miter)
 
 # SLVT share of the standard cells
-vt-share: $(STAMPS)/finish.done
+vt-share: $(CHECK_DONE)
 	@python3 scripts/check_vt_share.py $(FINAL)/6_final.def
 
 vt-share-bad-case:
@@ -401,7 +405,7 @@ vt-share-bad-case:
 # fetch latency of every bank on the routed netlist, and the slack of its stages
 fetch_trace = rm -rf $(2) && mkdir -p $(2) && python3 scripts/check_fetch_latency.py trace $(1) $(2) $(CHECK_LEFS)
 
-fetch-latency: $(STAMPS)/finish.done
+fetch-latency: $(CHECK_DONE)
 	@$(call fetch_trace,$(FINAL)/6_final.v,$(OWN)/fetch_latency)
 	@table=$(call signoff_file,$(SIGNOFF_OUT)/timing/func/SS/sta.tsv,none); \
 	if [ $$table != none ]; then \
@@ -414,7 +418,7 @@ fetch-latency: $(STAMPS)/finish.done
 	fi
 
 # The faulty netlist has no layout, so only its structure is judged.
-fetch-latency-bad-case: $(STAMPS)/finish.done
+fetch-latency-bad-case: $(CHECK_DONE)
 	@mkdir -p $(OWN)/fetch_latency_bad
 	python3 tests/cases/fetch_extra_register.py $(FINAL)/6_final.v $(OWN)/fetch_latency_bad/faulty.v
 	@$(call expect_failure,$(call fetch_trace,$(OWN)/fetch_latency_bad/faulty.v,$(OWN)/fetch_latency_bad/trace) && \
@@ -442,17 +446,17 @@ define idle_ratio
 endef
 
 # The windows are those that the workload run prints on the RTL, which keeps the netlist's cycle timing.
-idle-ratio: $(STAMPS)/finish.done
+idle-ratio: $(CHECK_DONE)
 	@mkdir -p $(OWN)/idle_ratio_rtl
 	@printf '%s\n' $(RTL_FILES) $(MACRO_MODELS) tb/cells/ICGx1_ASAP7_75t_R.sv $(BENCH_FILES) > $(OWN)/idle_ratio_rtl/files.f
 	@timeout $(CHECK_SECONDS) $(call simulate,$(OWN)/idle_ratio_rtl/files.f,nvc_tb,$(WORKLOAD_PLUSARGS)) > $(OWN)/idle_ratio_rtl/workload.log 2>&1 || \
 	  { tail -5 $(OWN)/idle_ratio_rtl/workload.log; echo "FAIL idle power ratio: the workload run failed on the RTL"; exit 1; }
 	@$(call idle_ratio,$(OWN)/idle_ratio_rtl/workload.log,$(OWN)/idle_ratio)
 
-idle-ratio-bad-case: $(STAMPS)/finish.done
+idle-ratio-bad-case: $(CHECK_DONE)
 	@$(call expect_failure,$(MAKE) --no-print-directory idle-ratio-windows WINDOWS=tests/cases/idle_ratio_busy_windows.txt,$(OWN)/idle_ratio_bad.log,FAIL idle power ratio: [0-9.]*% )
 
-idle-ratio-windows: $(STAMPS)/finish.done
+idle-ratio-windows: $(CHECK_DONE)
 	@$(call idle_ratio,$(WINDOWS),$(OWN)/idle_ratio_bad)
 
 # slew at every pin of the clock tree, in each mode at each corner, against the constraints' clock-path limit
@@ -465,7 +469,7 @@ clock_slew_run = NVC_ODB=$(RESULTS)/6_final.odb NVC_LIBS="$(call corner_libs,$(2
   NVC_MODE=$(1) NVC_CORNER=$(2) NVC_SPEF=$(call signoff_file,$(SIGNOFF_OUT)/parasitics/$(2).spef,$(RESULTS)/6_final.spef) \
   timeout $(CHECK_SECONDS) $(call layout_script,scripts/clock_tree_slew.tcl,$(3)/$(1)_$(2).log) || true
 
-clock-slew: $(STAMPS)/finish.done
+clock-slew: $(CHECK_DONE)
 	@rm -rf $(CLOCK_SLEW)
 	@mkdir -p $(CLOCK_SLEW)
 	@$(foreach mode,func shift,$(foreach corner,SS TT FF,$(call clock_slew_run,$(mode),$(corner),$(CLOCK_SLEW));))
@@ -473,7 +477,7 @@ clock-slew: $(STAMPS)/finish.done
 	  func=constraints/nvc_func.sdc shift=constraints/nvc_shift.sdc SS TT FF
 
 # The check must fail on a limit that the tree does not meet.
-clock-slew-bad-case: $(STAMPS)/finish.done
+clock-slew-bad-case: $(CHECK_DONE)
 	@rm -rf $(OWN)/clock_slew_bad
 	@mkdir -p $(OWN)/clock_slew_bad
 	@$(call clock_slew_run,func,SS,$(OWN)/clock_slew_bad)
@@ -510,7 +514,10 @@ handoff_sdc = NVC_LIBS="$(call corner_libs,$(2))" NVC_ODB=$(RESULTS)/6_final.odb
 # The timing model would count the clock port's driving cell into every arc, so its constraints have none. Only
 # outputs that drive nothing and the unread feature bits go without parasitics, 45 drivers with sign-off's
 # extraction, so a view with more than 100 was made from a file that does not fit the layout.
-handoff: $(STAMPS)/gds.done
+HANDOFF_DONE ?= $(STAMPS)/gds.done
+HANDOFF_TOP_RTL ?= rtl/nvc.sv
+HANDOFF_REGISTERS ?=
+handoff-views: $(HANDOFF_DONE)
 	@test $(words $(TYPICAL_CELL_LIBS)) -eq $(words $(SLOW_CELL_LIBS)) -a $(words $(FAST_CELL_LIBS)) -eq $(words $(SLOW_CELL_LIBS)) || \
 	  { echo "hand-off: a corner lacks some of the cell libraries" >&2; exit 1; }
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
@@ -536,12 +543,12 @@ handoff: $(STAMPS)/gds.done
 	@$(call handoff_sdc,shift,TT)
 	@$(call handoff_sdc,shift,FF)
 	python3 scripts/scan_chains.py $(HANDOFF)/nvc.v $(HANDOFF)/nvc_scan_chains $(CHECK_LEFS)
-	@python3 scripts/check_handoff.py nvc rtl/nvc.sv $(HANDOFF)
+	@python3 scripts/check_handoff.py nvc $(HANDOFF_TOP_RTL) $(HANDOFF) $(HANDOFF_REGISTERS)
 	@echo "hand-off views took $$(( $$(date +%s) - $$(cat $(HANDOFF_WORK)/start) )) s"
 
 # The hand-off checks must fail on an abstract that lacks a port, on constraints that name a port the block
 # lacks, and on constraints that leave an output without its delays.
-handoff-bad-case: handoff
+handoff-views-bad-case: handoff-views
 	rm -rf $(HANDOFF_WORK)/bad
 	mkdir -p $(HANDOFF_WORK)/bad
 	ln -s $(abspath $(HANDOFF))/* $(HANDOFF_WORK)/bad/
@@ -554,6 +561,13 @@ handoff-bad-case: handoff
 	python3 tests/cases/handoff_sdc_drop_delay.py $(HANDOFF)/nvc_func_SS.sdc $(HANDOFF_WORK)/bad/dropped_delay.sdc
 	@$(call expect_failure,$(call handoff_sdc_check,SS,$(HANDOFF_WORK)/bad/dropped_delay.log,NVC_SDC=$(HANDOFF_WORK)/bad/dropped_delay.sdc \
 	  NVC_REFERENCE=$(HANDOFF_WORK)/nvc_func_SS.own),$(HANDOFF_WORK)/bad_case_dropped_delay.log,^FAIL dropped_delay.sdc unconstrained endpoint:)
+	@if [ -n "$(HANDOFF_REGISTERS)" ]; then \
+	  rm -rf $(HANDOFF_WORK)/bad_release && mkdir -p $(HANDOFF_WORK)/bad_release && \
+	  ln -s $(abspath $(HANDOFF))/* $(HANDOFF_WORK)/bad_release/ && rm $(HANDOFF_WORK)/bad_release/nvc.v $(HANDOFF_WORK)/bad_release/nvc_scan_chains && \
+	  cp $(BASE_FINAL)/6_final.v $(HANDOFF_WORK)/bad_release/nvc.v && \
+	  python3 scripts/scan_chains.py $(HANDOFF_WORK)/bad_release/nvc.v $(HANDOFF_WORK)/bad_release/nvc_scan_chains $(CHECK_LEFS) && \
+	  $(call expect_failure,python3 scripts/check_handoff.py nvc $(HANDOFF_TOP_RTL) $(HANDOFF_WORK)/bad_release $(HANDOFF_REGISTERS),$(HANDOFF_WORK)/bad_case_release.log,^FAIL register .*: not in nvc.v, on no chain); \
+	fi
 
 # pin access of the abstract, routed from the edge of a wrapper die to every signal pin
 .PHONY: abstract-access abstract-access-bad-case
@@ -578,13 +592,119 @@ abstract-access-bad-case: abstract-access
 	python3 tests/cases/abstract_access/pin_under_obstruction.py $(ABSTRACT_ACCESS)/nvc.lef $(ABSTRACT_ACCESS)/bad.lef
 	@$(call expect_failure,$(call abstract_access,$(ABSTRACT_ACCESS)/bad.lef,$(ABSTRACT_ACCESS)/bad),$(ABSTRACT_ACCESS)/bad_case.log,^\(violation .* of clk on \|unrouted: .*clk\))
 
-# sign-off with the release bars, then the own checks, which run even where sign-off fails
+# sign-off of release 1.0 on its own database, with the release bars, then the own checks, which run even where
+# sign-off fails
 # The command stands on a line of its own, so that make -n only prints it.
 SIGNOFF_FLAGS ?= --release
-signoff: $(STAMPS)/gds.done
+signoff-1.0: $(STAMPS)/gds.done
 	signoff run signoff/nvc.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) -j $(THREADS); echo $$? > $(BUILD_DIR)/signoff.status
 	@$(MAKE) --no-print-directory own-checks
 	@exit $$(cat $(BUILD_DIR)/signoff.status)
 
+handoff-1.0: handoff-views
+
 clean:
 	rm -rf $(BUILD_DIR)
+
+# release 1.1: STATUS.STOPPED and the ID version, as a functional ECO on the routed release 1.0 database
+# The released sources stay as they are. The change is a patch that is applied to a copy of them; the copy is
+# synthesized, the cones that it adds are placed and routed on the 1.0 database, and the final views and
+# every check are made from that database.
+.PHONY: eco-source eco-synth eco-layout eco eco-model-tests eco-bench eco-checks eco-bad-cases signoff-1.0 handoff-1.0 handoff-views handoff-views-bad-case
+ECO_PATCH = eco/stopped_flag.patch
+ECO_RUNS = +test=stopped +seed=8
+ECO_DIR = $(BUILD_DIR)/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_DESIGN = $(ECO_DIR)/design.json
+ECO_SYNTH = $(ECO_DIR)/synth
+ECO_WORK = $(ECO_DIR)/layout
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/nvc/eco
+ECO_FINAL = $(ECO_DIR)/final
+ECO_SIGNOFF_OUT ?= build/signoff/nvc-stopped
+ECO_COPIED = rtl tb model tests/model
+
+$(STAMPS)/eco_source.sha: FORCE
+	@scripts/stamp.sh $@ $(ECO_PATCH) $(ECO_COPIED) $(DESIGN_JSON) scripts/eco_design.py "=$(ECO_RUNS)"
+
+$(STAMPS)/eco_source.done: $(STAMPS)/eco_source.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb model $(ECO_SRC)/
+	cp -r tests/model $(ECO_SRC)/tests/
+	ln -s $(abspath tests/cases) $(ECO_SRC)/tests/cases
+	patch -s -p1 -d $(ECO_SRC) < $(ECO_PATCH)
+	python3 scripts/eco_design.py $(DESIGN_JSON) $(ECO_SRC) $(ECO_DESIGN) "$(ECO_RUNS)"
+	touch $@
+
+eco-source: $(STAMPS)/eco_source.done
+
+
+$(STAMPS)/eco_synth.sha: FORCE
+	@scripts/stamp.sh $@ $(ECO_PATCH) rtl tools/synth.tcl $(FLOW_SDC) =$(TOOL_VERSIONS) =$(THREADS)
+
+$(STAMPS)/eco_synth.done: $(STAMPS)/eco_source.done $(STAMPS)/eco_synth.sha
+	rm -rf $(ECO_SYNTH)
+	mkdir -p $(ECO_SYNTH)
+	$(call synthesize,$(ECO_SYNTH),$(FLOW_SDC),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN)))
+	@$(call synthesis_summary,$(ECO_SYNTH))
+	touch $@
+
+eco-synth: $(STAMPS)/eco_synth.done
+
+# the cones that the patched copy adds, against the routed 1.0 netlist
+$(STAMPS)/eco_cones.sha: $(STAMPS)/eco_synth.done $(STAMPS)/finish.done FORCE
+	@scripts/stamp.sh $@ scripts/eco_cones.py scripts/netlist.py $(ECO_SYNTH)/nvc.v $(FINAL)/6_final.v
+
+$(ECO_DIR)/edit.tcl: $(STAMPS)/eco_cones.sha
+	python3 scripts/eco_cones.py $(FINAL)/6_final.v $(ECO_SYNTH)/nvc.v $@ $(SLOW_CELL_LIBS) $(MACRO_LIBS) > $(ECO_DIR)/cones.log 2>&1 || { cat $(ECO_DIR)/cones.log; exit 1; }
+	@cat $(ECO_DIR)/cones.log
+
+# the edit, placed and routed on the 1.0 database, then the flow's final report and GDS on it
+$(STAMPS)/eco_layout.sha: $(ECO_DIR)/edit.tcl FORCE
+	@scripts/stamp.sh $@ $(ECO_DIR)/edit.tcl flow/eco_stopped.tcl $(RESULTS)/6_final.odb $(FLOW_SETTINGS)
+
+$(STAMPS)/eco_layout.done: $(STAMPS)/eco_layout.sha
+	rm -rf $(ECO_WORK) $(ECO_RESULTS) $(ECO_FINAL)
+	mkdir -p $(ECO_WORK) $(ECO_RESULTS) $(ECO_FINAL)
+	NVC_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" NVC_ODB=$(RESULTS)/6_final.odb NVC_SDC=$(FLOW_SDC) NVC_EDIT=$(ECO_DIR)/edit.tcl \
+	  NVC_OUT=$(ECO_WORK) $(call layout_script,flow/eco_stopped.tcl,$(ECO_WORK)/eco.log) || { tail -30 $(ECO_WORK)/eco.log; exit 1; }
+	@grep "^clock leaf\|^tap\|^scan\|^fill\|^nets \|^routing\|^FAIL" $(ECO_WORK)/eco.log
+	cp $(ECO_WORK)/eco.odb $(ECO_RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(call layout_flow,FLOW_VARIANT=eco do-6_report do-gds)
+	cp $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/
+	touch $@
+
+eco-layout: $(STAMPS)/eco_layout.done
+eco: eco-layout
+
+# release 1.1 sign-off: the ECO's configuration on the ECO'd database with the release bars, then the own
+# checks on the same database and the patched sources
+ECO_VARIABLES = CHECK_DONE= HANDOFF_DONE= RESULTS=$(ECO_RESULTS) FINAL=$(ECO_FINAL) DESIGN_JSON=$(ECO_DESIGN) \
+  SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) OWN=$(ECO_DIR)/own_checks HANDOFF=$(ECO_DIR)/handoff HANDOFF_WORK=$(ECO_DIR)/handoff_work \
+  ENABLE_PROOF_RTL=$(ECO_SRC)/rtl HANDOFF_TOP_RTL=$(ECO_SRC)/rtl/nvc.sv HANDOFF_REGISTERS='u_regs.stopped$$_SDFFE_PP0P_'
+
+signoff: eco-layout
+	signoff run signoff/nvc_stopped.toml -D build=$(BUILD_DIR) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) -j $(THREADS); echo $$? > $(ECO_DIR)/signoff.status
+	@$(MAKE) --no-print-directory eco-checks
+	@exit $$(cat $(ECO_DIR)/signoff.status)
+
+eco-checks: eco-layout
+	@$(MAKE) --no-print-directory own-checks $(ECO_VARIABLES)
+
+eco-bad-cases: eco-layout
+	@$(MAKE) --no-print-directory own-bad-cases $(ECO_VARIABLES)
+
+handoff: eco-layout
+	@$(MAKE) --no-print-directory handoff-views $(ECO_VARIABLES)
+
+handoff-bad-case: eco-layout
+	@$(MAKE) --no-print-directory handoff-views-bad-case $(ECO_VARIABLES)
+
+# the patched model's tests, and the patched bench and design rules, as CI runs them
+eco-model-tests: eco-source
+	cd $(ECO_SRC) && OPENBLAS_NUM_THREADS=1 python3 tests/model/test_model.py
+
+eco-bench: eco-source
+	signoff run signoff/nvc_stopped.toml -D build=$(BUILD_DIR) --only lock,design,bench --out build/signoff/nvc-stopped.bench

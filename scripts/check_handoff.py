@@ -130,10 +130,11 @@ def gds_outline(path, top):
 
 
 def main():
-    if len(sys.argv) != 4:
-        print("usage: check_handoff.py TOP RTL_FILE FOLDER", file=sys.stderr)
+    if len(sys.argv) < 4:
+        print("usage: check_handoff.py TOP RTL_FILE FOLDER [REGISTER...]", file=sys.stderr)
         sys.exit(1)
-    top, rtl_path, folder = sys.argv[1:]
+    top, rtl_path, folder = sys.argv[1:4]
+    registers = sys.argv[4:]
     views = [f"{top}.gds", f"{top}.v", f"{top}.lef", f"{top}.spef", f"{top}_scan_chains"]
     views += [f"{top}_{corner}.lib" for corner in CORNERS]
     views += [f"{top}_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
@@ -200,6 +201,17 @@ def main():
                f"{len(chains)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops on ports of the RTL")
     except (OSError, ValueError) as error:
         report(False, f"{top}_scan_chains", f"cannot read ({error})")
+        chains = []
+
+    # registers that the release must hold, in the netlist and on a chain
+    if registers:
+        with open(path[f"{top}.v"]) as netlist:
+            instances = set(re.findall(r"^\s*\w+\s+\\?(\S+)\s*\(", netlist.read(), re.MULTILINE))
+        on_chains = {flop["instance"]: chain["index"] for chain in chains for flop in chain["flops"]}
+        for register in registers:
+            report(register in instances and register in on_chains, f"register {register}",
+                   f"in {top}.v and on chain {on_chains[register]}" if register in instances and register in on_chains else
+                   f"{'in' if register in instances else 'not in'} {top}.v, {'on' if register in on_chains else 'on no'} chain")
 
     # timing views
     # A fast view that shares the slow view's clock to output is the trace of corners loaded together.
