@@ -148,7 +148,7 @@ $(STAMPS)/gds.done: $(STAMPS)/finish.done
 	touch $@
 
 # layout picture for the documents
-picture: $(STAMPS)/gds.done
+picture: $(FINAL)/6_final.def
 	NVC_DEF=$(FINAL)/6_final.def NVC_PICTURE=$(abspath doc/nvc_layout.png) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init scripts/layout_picture.tcl > $(FINAL)/picture.log 2>&1 || { tail -20 $(FINAL)/picture.log; exit 1; }
 
