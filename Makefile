@@ -566,7 +566,7 @@ handoff-views-bad-case: handoff-views
 	  ln -s $(abspath $(HANDOFF))/* $(HANDOFF_WORK)/bad_release/ && rm $(HANDOFF_WORK)/bad_release/nvc.v $(HANDOFF_WORK)/bad_release/nvc_scan_chains && \
 	  cp $(BASE_FINAL)/6_final.v $(HANDOFF_WORK)/bad_release/nvc.v && \
 	  python3 scripts/scan_chains.py $(HANDOFF_WORK)/bad_release/nvc.v $(HANDOFF_WORK)/bad_release/nvc_scan_chains $(CHECK_LEFS) && \
-	  $(call expect_failure,python3 scripts/check_handoff.py nvc $(HANDOFF_TOP_RTL) $(HANDOFF_WORK)/bad_release $(HANDOFF_REGISTERS),$(HANDOFF_WORK)/bad_case_release.log,^FAIL register .*: not in nvc.v, on no chain); \
+	  $(call expect_failure,python3 scripts/check_handoff.py nvc $(HANDOFF_TOP_RTL) $(HANDOFF_WORK)/bad_release $(HANDOFF_REGISTERS),$(HANDOFF_WORK)/bad_case_release.log,^FAIL register .*: 0 instances in nvc.v); \
 	fi
 
 # pin access of the abstract, routed from the edge of a wrapper die to every signal pin
@@ -683,7 +683,7 @@ eco: eco-layout
 # checks on the same database and the patched sources
 ECO_VARIABLES = CHECK_DONE= HANDOFF_DONE= RESULTS=$(ECO_RESULTS) FINAL=$(ECO_FINAL) DESIGN_JSON=$(ECO_DESIGN) \
   SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) OWN=$(ECO_DIR)/own_checks HANDOFF=$(ECO_DIR)/handoff HANDOFF_WORK=$(ECO_DIR)/handoff_work \
-  ENABLE_PROOF_RTL=$(ECO_SRC)/rtl HANDOFF_TOP_RTL=$(ECO_SRC)/rtl/nvc.sv HANDOFF_REGISTERS='u_regs.stopped$$_SDFFE_PP0P_'
+  ENABLE_PROOF_RTL=$(ECO_SRC)/rtl HANDOFF_TOP_RTL=$(ECO_SRC)/rtl/nvc.sv HANDOFF_REGISTERS=u_regs.stopped
 
 signoff: eco-layout
 	signoff run signoff/nvc_stopped.toml -D build=$(BUILD_DIR) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) -j $(THREADS); echo $$? > $(ECO_DIR)/signoff.status

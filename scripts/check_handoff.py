@@ -208,10 +208,13 @@ def main():
         with open(path[f"{top}.v"]) as netlist:
             instances = set(re.findall(r"^\s*\w+\s+\\?(\S+)\s*\(", netlist.read(), re.MULTILINE))
         on_chains = {flop["instance"]: chain["index"] for chain in chains for flop in chain["flops"]}
+        # a register goes by its RTL name, which synthesis extends after a '$'
         for register in registers:
-            report(register in instances and register in on_chains, f"register {register}",
-                   f"in {top}.v and on chain {on_chains[register]}" if register in instances and register in on_chains else
-                   f"{'in' if register in instances else 'not in'} {top}.v, {'on' if register in on_chains else 'on no'} chain")
+            found = sorted(name for name in instances if name == register or name.startswith(register + "$"))
+            chained = [name for name in found if name in on_chains]
+            report(len(found) == 1 and len(chained) == 1, f"register {register}",
+                   f"{found[0]} in {top}.v and on chain {on_chains[found[0]]}" if len(found) == 1 and chained else
+                   f"{len(found)} instances in {top}.v, {len(chained)} on a chain")
 
     # timing views
     # A fast view that shares the slow view's clock to output is the trace of corners loaded together.
