@@ -207,7 +207,9 @@ gds: $(STAMPS)/gds.done
 # own checks
 # The specification's targets that sign-off does not measure, on the layout of $(BUILD_DIR).
 # CHECK_DONE is the layout that the checks wait for; a caller that has built it already can leave it empty.
+# RTL_DIR holds the sources that RTL_FILES name, which the bad cases copy and patch.
 CHECK_DONE ?= $(STAMPS)/finish.done
+RTL_DIR ?= rtl
 OWN_CHECKS = scan-shift reset-x reset-random enable-checks enable-proofs vt-share fetch-latency idle-ratio clock-slew
 OWN = $(BUILD_DIR)/own_checks
 CHECK_SECONDS ?= 1800
@@ -279,9 +281,9 @@ reset-x:
 reset-x-bad-case:
 	@rm -rf $(OWN)/reset_x_bad
 	@mkdir -p $(OWN)/reset_x_bad
-	cp -r rtl $(OWN)/reset_x_bad/
+	cp -r $(RTL_DIR) $(OWN)/reset_x_bad/
 	patch -s -p1 -d $(OWN)/reset_x_bad < tests/cases/reset_x_pcm_full.patch
-	@$(call expect_failure,$(call reset_x,$(patsubst rtl/%,$(OWN)/reset_x_bad/rtl/%,$(RTL_FILES)),$(OWN)/reset_x_bad),$(OWN)/reset_x_bad/check.log,pcm_valid x)
+	@$(call expect_failure,$(call reset_x,$(patsubst $(RTL_DIR)/%,$(OWN)/reset_x_bad/rtl/%,$(RTL_FILES)),$(OWN)/reset_x_bad),$(OWN)/reset_x_bad/check.log,pcm_valid x)
 
 # reset runs of the bench from random start states
 # Every register of the design starts at a random value, so that a register that the reset misses shows up in
@@ -310,9 +312,9 @@ reset-random:
 reset-random-bad-case:
 	@rm -rf $(OWN)/reset_random_bad
 	@mkdir -p $(OWN)/reset_random_bad
-	cp -r rtl $(OWN)/reset_random_bad/
+	cp -r $(RTL_DIR) $(OWN)/reset_random_bad/
 	patch -s -p1 -d $(OWN)/reset_random_bad < tests/cases/reset_x_pcm_full.patch
-	@$(call expect_failure,$(call reset_random,$(patsubst rtl/%,$(OWN)/reset_random_bad/rtl/%,$(RTL_FILES)),$(OWN)/reset_random_bad),$(OWN)/reset_random_bad/check.log,FAIL random start)
+	@$(call expect_failure,$(call reset_random,$(patsubst $(RTL_DIR)/%,$(OWN)/reset_random_bad/rtl/%,$(RTL_FILES)),$(OWN)/reset_random_bad),$(OWN)/reset_random_bad/check.log,FAIL random start)
 
 # clock-gate enables against the specification, in every run of the bench, in the simulator and in Verilator
 # The checker is bound into the RTL and reads it by hierarchical names, so it stays out of the bench that
@@ -359,8 +361,8 @@ ENABLE_BAD_CASES = enable_xbar_stage3_inverted:u_clock_xbar enable_xbar_stages_i
 enable-checks-bad-case:
 	@for entry in $(ENABLE_BAD_CASES); do \
 	  case=$${entry%%:*}; gate=$${entry#*:}; folder=$(OWN)/enable_checks_bad/$$case; \
-	  rm -rf $$folder && mkdir -p $$folder && cp -r rtl $$folder/ && patch -s -p1 -d $$folder < tests/cases/$$case.patch || exit 1; \
-	  if ( $(call enable_check,$(patsubst rtl/%,$$folder/rtl/%,$(RTL_FILES)),$$folder/check) ) > $$folder/check.log 2>&1; then \
+	  rm -rf $$folder && mkdir -p $$folder && cp -r $(RTL_DIR) $$folder/ && patch -s -p1 -d $$folder < tests/cases/$$case.patch || exit 1; \
+	  if ( $(call enable_check,$(patsubst $(RTL_DIR)/%,$$folder/rtl/%,$(RTL_FILES)),$$folder/check) ) > $$folder/check.log 2>&1; then \
 	    cat $$folder/check.log; echo "the enable checks passed their bad case $$case" >&2; exit 1; \
 	  fi; \
 	  for tool in simulator verilator; do \
@@ -376,9 +378,8 @@ enable-checks-bad-case:
 # A proof reads the RTL and a patched copy of one module, renamed with the suffix _mutant, and runs in a folder
 # laid out as its .sby file expects. $(1) proof, $(2) module, $(3) patch, $(4) folder
 .PHONY: enable-proofs enable-proofs-bad-case
-ENABLE_PROOF_RTL ?= rtl
 enable_proof = rm -rf $(4) && mkdir -p $(4)/mutant/copy $(4)/formal $(4)/cells && \
-  cp -r $(ENABLE_PROOF_RTL) $(4)/ && cp -r $(ENABLE_PROOF_RTL) $(4)/mutant/copy/ && cp tests/formal/* $(4)/formal/ && \
+  cp -r $(RTL_DIR) $(4)/ && cp -r $(RTL_DIR) $(4)/mutant/copy/ && cp tests/formal/* $(4)/formal/ && \
   cp tb/cells/ICGx1_ASAP7_75t_R.sv $(4)/cells/ && cp tests/formal/$(1).sby $(4)/ && \
   patch -s -p1 -d $(4)/mutant/copy < tests/cases/$(3).patch && \
   sed 's/^module $(2)$$/module $(2)_mutant/' $(4)/mutant/copy/rtl/$(2).sv > $(4)/mutant/$(2)_mutant.sv && \
@@ -683,7 +684,7 @@ eco: eco-layout
 # checks on the same database and the patched sources
 ECO_VARIABLES = CHECK_DONE= HANDOFF_DONE= RESULTS=$(ECO_RESULTS) FINAL=$(ECO_FINAL) DESIGN_JSON=$(ECO_DESIGN) \
   SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) OWN=$(ECO_DIR)/own_checks HANDOFF=$(ECO_DIR)/handoff HANDOFF_WORK=$(ECO_DIR)/handoff_work \
-  ENABLE_PROOF_RTL=$(ECO_SRC)/rtl HANDOFF_TOP_RTL=$(ECO_SRC)/rtl/nvc.sv HANDOFF_REGISTERS=u_regs.stopped
+  RTL_DIR=$(ECO_SRC)/rtl HANDOFF_TOP_RTL=$(ECO_SRC)/rtl/nvc.sv HANDOFF_REGISTERS=u_regs.stopped
 
 signoff: eco-layout
 	signoff run signoff/nvc_stopped.toml -D build=$(BUILD_DIR) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) -j $(THREADS); echo $$? > $(ECO_DIR)/signoff.status
