@@ -6,7 +6,9 @@ and who saw only the requirements and the plan. Each finding below is a
 failing case that was worked through the plan, with the fix now in the
 specification and the test or run that covers it. Rows R1 to R12 come from
 that review. Rows S1 to S5 come from a second reading of the plan against the
-requirements.
+requirements. Rows E1 to E7 come from a reading of the release 1.1 change
+(STATUS.STOPPED and the ID version, made as an ECO on the routed release 1.0
+database) against the plan, before the patch was written.
 
 .. list-table::
    :header-rows: 1
@@ -161,3 +163,66 @@ requirements.
        needs.
      - The fetches run during the group's r segment, after that drain.
      - bench run workload; RTL assertion of one state RAM access a cycle
+   * - E1
+     - high
+     - STOPPED's register on a gated branch misses the STOP that ends a run
+       waiting for features, since every root clock gate is then off, and
+       it misses the START that clears it from idle.
+     - The register takes the clock leaf of CFG_ERROR on the register
+       port's ungated branch; the ECO stage fails if that leaf lies behind a
+       clock gate.
+     - bench run stopped (STOP while waiting for the second frame) and fault
+       stopped_missed_in_feature_wait; frozen check of the clock tree with
+       the register as its only new sink (run r16)
+   * - E2
+     - high
+     - Without its own reset, STOPPED keeps the 1 of a stopped run through
+       a reset, or comes up random, and the next STATUS read shows a stop
+       that never happened.
+     - Synchronous reset like the other status registers; cleared by an
+       accepted START.
+     - bench run stopped (resets after a stopped run and in mid-run), fault
+       stopped_kept_by_reset; the bench's reset runs from random start
+       states on the patched RTL, which read STATUS with bit 6 after each
+       reset (run r16)
+   * - E3
+     - medium
+     - The new term of read data bit 6 has 888 - 480 - 30 = 378 ps from the
+       mean clock arrival to the north edge; a register placed by the cone
+       alone can land far from the port buffer.
+     - STOPPED and the bit's new cone are placed at the mean of their pins,
+       the port buffer among them, on the register port's clock leaf.
+     - sign-off slack of ``reg_rdata[6]`` and the port skew of the clocks
+       check (run r16)
+   * - E4
+     - medium
+     - New loads on register outputs that start the 1.0 critical paths, and
+       STOPPED's new scan link, eat the 9.8 ps of hold and the 39 ps of
+       setup that release 1.0 closed with.
+     - Taps on nets with less than 60 ps of setup slack go through a buffer
+       beside the driver; the scan link gets a hold buffer; every net that
+       the ECO does not edit keeps its wires.
+     - run r15 (setup +22.9 ps with direct taps, +38.7 ps with buffers);
+       sign-off slack and the frozen check's nets_rerouted (run r16)
+   * - E5
+     - medium
+     - Firmware cannot tell a block with STOPPED from one without, and on
+       1.0 reads bit 6 as a finished run.
+     - ID 0x4E564302 in release 1.1.
+     - bench (ID read after each reset and from idle), fault id_unchanged
+       (run r16)
+   * - E6
+     - medium
+     - STOP that reaches the run as the last sample's PCM word is written
+       can be read either way.
+     - The run counts as finished: STOPPED is set only when fewer than
+       NUM_SAMPLES samples were written.
+     - bench run stopped (STOP at each of the last edges of the last sample)
+       and fault stopped_when_stop_meets_last_sample (run r16)
+   * - E7
+     - medium
+     - Sign-off's random mutant draw seldom lands on the few new lines, so a
+       bench that misses the change's likely errors still scores.
+     - Six planted faults in the release patch, each of which must fail the
+       bench.
+     - sign-off's faults check, 6 of 6 caught (run r16)

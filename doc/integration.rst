@@ -9,11 +9,58 @@ and the floorplan in the specification (Herford-NVC vocoder engine
 specification). Figures here come from sign-off run r11 (commit 057d9ce)
 unless another run is named.
 
+Release 1.1
+-----------
+
+Release 1.1 adds STATUS.STOPPED and reads 0x4E564302 in ID (interface,
+Registers and Commands). It was made as an ECO on the routed database of
+release 1.0, so the outline, the pins and their order, the macros, the
+supply grid, the clock tree's cells and every standard cell of 1.0 stay where
+they were. What chip integration sees change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - change in release 1.1
+   * - register map
+     - ID 0x4E564302 (0x4E564301 in 1.0), STATUS bit 6 STOPPED; firmware
+       that must also run on 1.0 reads ID first, since 1.0 reads bit 6 as 0
+   * - ports, pins, outline, abstract
+     - unchanged; ``nvc.lef`` is release 1.0's byte for byte
+   * - timing views
+     - the late clock-to-output arcs of ``reg_rdata`` grow at SS by 40 to
+       90 ps on bits 0, 1 and 6 and by up to 64 ps on the other bits, since
+       the new cones load the nets of the read select and acknowledge
+       registers; the output budget of 480 ps is still met, with 35.2 ps to
+       spare on ``reg_rdata[0]`` (run r16). ``reg_ack``, ``feat_ready``,
+       ``pcm_valid`` and ``wld_ready`` move by up to 6 ps, and the setup and
+       hold arcs of the register port's inputs by up to 3.4 ps. At SS 84 of
+       the 342 pins change by more than 0.5 ps (79 at TT, 73 at FF), and no
+       figure of the other pins moves by more
+   * - netlist and scan chains
+     - 57 cells added (the STOPPED register, 42 gates, 13 tap buffers and a
+       hold buffer), none moved or removed; STOPPED is flop 276 of chain 3,
+       which grows from 552 to 553 flops and now inverts (``scan_out[3]``
+       gives the complement of ``scan_in[3]`` 553 shifts later)
+   * - layout
+     - shapes change on active, gate cut, LIG, LISD, V0, M1 to M7 with V1 to
+       V6 and the SDT, SLVT and LVT markers, a few square microns each where
+       new cells took the place of fill; well, fin, gate, the selects, V7,
+       M8, V8 and M9 are unchanged
+   * - parasitics and constraints
+     - rebuilt from the ECO'd database; the 171 rerouted nets are the only
+       ones whose parasitics change; in the delivered constraints only the
+       mean clock arrival that the port delays count from moves, by 0.1 ps
+       (402.3 and 479.7 ps at SS)
+
 Views
 -----
 
-``make handoff`` writes the views below into ``build/nvc/handoff`` from the
-signed-off layout. They are built, not committed. With ``BUILD_DIR`` set,
+``make handoff`` writes the views of release 1.1 below into
+``build/nvc/eco/handoff`` from the signed-off layout after the ECO, and
+``make handoff-1.0`` writes those of release 1.0 into ``build/nvc/handoff``.
+They are built, not committed. With ``BUILD_DIR`` set,
 they come from the layout of that build folder, which is first built to GDS
 where it is not yet. The logs of the layout sessions, the constraints that
 the timing views were made from and the results of the block's own
@@ -59,11 +106,14 @@ power pin ``VDD`` and a ground pin ``VSS``, and the outline of the GDS must
 equal the abstract's size. The latest clock to output must fall from the
 slow view to the typical view to the fast view, which it would not if the
 corners had been loaded together. Each chain of the scan chain description
-must run from an input to an output of the RTL. Each constraint file is
-checked as the Constraints section describes. ``make handoff-bad-case`` runs
-the checks on an abstract without the pin ``reg_ack``, on constraints with an
-output delay on the missing port ``reg_done`` and on constraints without the
-output delays of ``wld_ready``, and each of them must fail.
+must run from an input to an output of the RTL. For release 1.1 the
+netlist must hold the register ``u_regs.stopped`` and the
+description must place it on a chain. Each constraint file is checked as the
+Constraints section describes. ``make handoff-bad-case`` runs the checks on
+an abstract without the pin ``reg_ack``, on constraints with an output delay
+on the missing port ``reg_done``, on constraints without the output delays
+of ``wld_ready`` and, for release 1.1, on the views with the 1.0 netlist and
+its chains, and each of them must fail.
 
 The netlist holds no fill, tap or decap cells and no supply connections.
 The SRAM macros inside the block are the kit's abstract fakeram models,

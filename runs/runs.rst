@@ -151,3 +151,21 @@ r04 on.
      - n/a
      - 0
      - 34,397
+   * - r15 ECO stage for STATUS.STOPPED
+     - 738befc
+     - ECO on the 1.0 database: sign-off frozen, equivalence, structure and timing
+     - +38.7
+     - 0
+     - +9.8
+     - n/a (incremental route of 171 nets)
+     - 0
+     - 34,404
+   * - r16 release 1.1
+     - 7051868
+     - SIGNOFF PASS with the release bars from a clean clone, frozen check and faults judged, own checks pass
+     - +35.2
+     - 0
+     - +9.8
+     - n/a (incremental route of 171 nets)
+     - 0
+     - 34,404
