@@ -65,3 +65,10 @@ constant of the sampler's draw that the sequencer's order of commands never
 reaches.
 
 Fix that followed: the same run again with ``--record`` (r06).
+
+Worst endpoints
+---------------
+
+The five worst endpoints are not listed for this run. The sign-off folder
+kept from it gives a worst setup slack of +14.6 ps at SS, not the +9.9 ps
+above, so it is not known to hold this run's timing reports.

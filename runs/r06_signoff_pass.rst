@@ -80,3 +80,69 @@ gates.
 
 Not checked: a DRC run over all 651 windows (sign-off drew 131), bump
 positions for the drop analysis, and the chip-level flat timing.
+
+Worst endpoints
+---------------
+
+The five worst setup endpoints at SS and the five worst hold endpoints at FF
+in functional mode, read from this run's sign-off timing reports with
+``python3 scripts/worst_endpoints.py FOLDER``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - start
+     - end
+     - slack (ps)
+     - unit
+   * - setup at SS
+     - ``u_regs.scale1[1]$_SDFFE_PP0P_/QN``
+     - ``u_sampler.scaled_first[13]$_DFFE_PP_/D``
+     - +14.6
+     - register port to softmax and sampler
+   * - setup at SS
+     - ``u_regs.scale1[1]$_SDFFE_PP0P_/QN``
+     - ``u_sampler.scaled_first[14]$_DFFE_PP_/D``
+     - +16.5
+     - register port to softmax and sampler
+   * - setup at SS
+     - ``reg_addr[7]``
+     - ``u_regs.read_select[7]$_SDFF_PP0_/D``
+     - +18.1
+     - input ``reg_addr`` to register port
+   * - setup at SS
+     - ``reg_req``
+     - ``u_regs.read_select[19]$_SDFF_PP0_/D``
+     - +18.8
+     - input ``reg_req`` to register port
+   * - setup at SS
+     - ``reg_addr[7]``
+     - ``u_regs.read_select[8]$_SDFF_PP0_/D``
+     - +20.4
+     - input ``reg_addr`` to register port
+   * - hold at FF
+     - ``u_group0.bank_ce[1]$_SDFF_PP0_/QN``
+     - ``u_group0.bank_wdata[58]$_DFFE_PP_/SI``
+     - +9.9
+     - weight bank group 0
+   * - hold at FF
+     - ``u_gate1.mid_lane[3]$_DFFE_PP_/QN``
+     - ``u_gate1.candidate[15][12]$_DFFE_PP_/SI``
+     - +10.2
+     - gate unit 1
+   * - hold at FF
+     - ``u_sampler.distance[7]$_DFFE_PP_/QN``
+     - ``u_sampler.distance[11]$_DFFE_PP_/SI``
+     - +10.2
+     - softmax and sampler
+   * - hold at FF
+     - ``u_mac1.u_lane15.dump0[19]$_DFFE_PP_/QN``
+     - ``u_mac1.u_lane15.dump1[22]$_DFFE_PP_/SI``
+     - +10.2
+     - MAC port 1
+   * - hold at FF
+     - ``u_group1.group_data[100]$_DFFE_PP_/QN``
+     - ``u_group1.group_data[5]$_DFFE_PP_/SI``
+     - +10.3
+     - weight bank group 1

@@ -72,3 +72,69 @@ added 72 buffers for an advance of 70.5 to 83.7 ps.
 
 Not checked: a DRC run over all 651 windows (sign-off drew 131), bump
 positions for the drop analysis, and the chip-level flat timing.
+
+Worst endpoints
+---------------
+
+The five worst setup endpoints at SS and the five worst hold endpoints at FF
+in functional mode, read from this run's sign-off timing reports with
+``python3 scripts/worst_endpoints.py FOLDER``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - start
+     - end
+     - slack (ps)
+     - unit
+   * - setup at SS
+     - ``reg_wdata[0]``
+     - ``u_regs.seed[0]$_SDFFE_PP1P_/D``
+     - +34.0
+     - input ``reg_wdata`` to register port
+   * - setup at SS
+     - ``u_gate0.u_activation.out_y[1]$_DFFE_PP_/QN``
+     - ``u_gate0.mid_scaled[17]$_DFFE_PP_/D``
+     - +36.2
+     - gate unit 0
+   * - setup at SS
+     - ``u_operand1.operand[1]$_DFFE_PP_/QN``
+     - ``u_mac1.u_lane5.product[14]$_DFFE_PP_/D``
+     - +37.5
+     - operand path 1 to MAC port 1
+   * - setup at SS
+     - ``u_gate0.u_activation.out_y[1]$_DFFE_PP_/QN``
+     - ``u_gate0.mid_scaled[8]$_DFFE_PP_/D``
+     - +38.0
+     - gate unit 0
+   * - setup at SS
+     - ``u_gate0.u_activation.out_y[1]$_DFFE_PP_/QN``
+     - ``u_gate0.mid_scaled[11]$_DFFE_PP_/D``
+     - +38.4
+     - gate unit 0
+   * - hold at FF
+     - ``u_mac1.u_lane13.acc[21]$_DFFE_PP_/QN``
+     - ``u_mac1.u_lane13.dump1[18]$_DFFE_PP_/SI``
+     - +10.4
+     - MAC port 1
+   * - hold at FF
+     - ``u_seq.xbar_demand_hold[1]$_SDFF_PP0_/QN``
+     - ``u_seq.enable_xbar$_SDFF_PP0_/SI``
+     - +10.5
+     - sequencer
+   * - hold at FF
+     - ``u_group0.bank_ce[3]$_SDFF_PP0_/QN``
+     - ``u_group0.bank_ce[1]$_SDFF_PP0_/SI``
+     - +10.5
+     - weight bank group 0
+   * - hold at FF
+     - ``u_group0.bank_we[3]$_SDFF_PP0_/QN``
+     - ``u_group0.bank_we[1]$_SDFF_PP0_/SI``
+     - +10.7
+     - weight bank group 0
+   * - hold at FF
+     - ``u_gate0.recurrent[4][10]$_DFFE_PP_/QN``
+     - ``u_gate0.recurrent[12][1]$_DFFE_PP_/SI``
+     - +10.9
+     - gate unit 0

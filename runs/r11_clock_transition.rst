@@ -157,3 +157,69 @@ rebuilt the same DEF and sign-off's parasitics applied):
 Not changed by this run: the RTL, the bench and so coverage (99.1% of
 lines, 98.0% of branches) and mutants (26 of 30, 18 of 20, the r05
 survivors). The SLVT share rose from 9.0% to 11.7% of the placed cells.
+
+Worst endpoints
+---------------
+
+The five worst setup endpoints at SS and the five worst hold endpoints at FF
+in functional mode, read from this run's sign-off timing reports with
+``python3 scripts/worst_endpoints.py FOLDER``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - start
+     - end
+     - slack (ps)
+     - unit
+   * - setup at SS
+     - ``reg_addr[0]``
+     - ``u_regs.read_select[1]$_SDFF_PP0_/D``
+     - +39.2
+     - input ``reg_addr`` to register port
+   * - setup at SS
+     - ``reg_addr[5]``
+     - ``clockgate$_21/ENA``
+     - +39.9
+     - input ``reg_addr`` to register port (register clock gate)
+   * - setup at SS
+     - ``reg_wdata[2]``
+     - ``clockgate$_1/ENA``
+     - +40.3
+     - input ``reg_wdata`` to register port (register clock gate)
+   * - setup at SS
+     - ``reg_addr[5]``
+     - ``clockgate$_17/ENA``
+     - +40.7
+     - input ``reg_addr`` to register port (register clock gate)
+   * - setup at SS
+     - ``reg_addr[5]``
+     - ``clockgate$_20/ENA``
+     - +40.9
+     - input ``reg_addr`` to register port (register clock gate)
+   * - hold at FF
+     - ``u_gate1.entry_sum[2]$_DFFE_PP_/QN``
+     - ``u_gate1.entry_addend[11]$_DFFE_PP_/SI``
+     - +9.8
+     - gate unit 1
+   * - hold at FF
+     - ``u_sampler.code[5]$_DFFE_PP_/QN``
+     - ``u_sampler.multiplier[6]$_DFFE_PP_/SI``
+     - +9.9
+     - softmax and sampler
+   * - hold at FF
+     - ``u_mac1.product_bias[0]$_SDFF_PP0_/QN``
+     - ``u_mac1.product_block$_SDFF_PP0_/SI``
+     - +10.2
+     - MAC port 1
+   * - hold at FF
+     - ``u_sampler.triple[13]$_DFFE_PP_/QN``
+     - ``u_sampler.triple[14]$_DFFE_PP_/SI``
+     - +10.6
+     - softmax and sampler
+   * - hold at FF
+     - ``u_gate1.entry_sum[4]$_DFFE_PP_/QN``
+     - ``u_gate1.prefetch_word[0][35]$_DFFE_PP_/SI``
+     - +10.8
+     - gate unit 1
