@@ -18,7 +18,6 @@ SYNTH_DIR = $(BUILD_DIR)/synth
 NETLIST = $(SYNTH_DIR)/nvc.v
 PLACED = $(BUILD_DIR)/placed
 FINAL = $(BUILD_DIR)/final
-BASE_FINAL = $(BUILD_DIR)/final
 
 FLOW_SETTINGS = flow/config.mk $(FLOW_SDC) tools/tools.mk =$(TOOL_VERSIONS) =$(THREADS)
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/post_floorplan.tcl flow/scan_swap.tcl tools/scan_clock_gates.tcl
@@ -517,7 +516,7 @@ handoff_sdc = NVC_LIBS="$(call corner_libs,$(2))" NVC_ODB=$(RESULTS)/6_final.odb
 # extraction, so a view with more than 100 was made from a file that does not fit the layout.
 HANDOFF_DONE ?= $(STAMPS)/gds.done
 HANDOFF_TOP_RTL ?= rtl/nvc.sv
-HANDOFF_REGISTERS ?=
+HANDOFF_REGISTERS ?= u_regs.stopped
 handoff-views: $(HANDOFF_DONE)
 	@test $(words $(TYPICAL_CELL_LIBS)) -eq $(words $(SLOW_CELL_LIBS)) -a $(words $(FAST_CELL_LIBS)) -eq $(words $(SLOW_CELL_LIBS)) || \
 	  { echo "hand-off: a corner lacks some of the cell libraries" >&2; exit 1; }
@@ -565,7 +564,7 @@ handoff-views-bad-case: handoff-views
 	@if [ -n "$(HANDOFF_REGISTERS)" ]; then \
 	  rm -rf $(HANDOFF_WORK)/bad_release && mkdir -p $(HANDOFF_WORK)/bad_release && \
 	  ln -s $(abspath $(HANDOFF))/* $(HANDOFF_WORK)/bad_release/ && rm $(HANDOFF_WORK)/bad_release/nvc.v $(HANDOFF_WORK)/bad_release/nvc_scan_chains && \
-	  cp $(BASE_FINAL)/6_final.v $(HANDOFF_WORK)/bad_release/nvc.v && \
+	  sed 's/u_regs\.stopped/u_regs.renamed/g' $(FINAL)/6_final.v > $(HANDOFF_WORK)/bad_release/nvc.v && \
 	  python3 scripts/scan_chains.py $(HANDOFF_WORK)/bad_release/nvc.v $(HANDOFF_WORK)/bad_release/nvc_scan_chains $(CHECK_LEFS) && \
 	  $(call expect_failure,python3 scripts/check_handoff.py nvc $(HANDOFF_TOP_RTL) $(HANDOFF_WORK)/bad_release $(HANDOFF_REGISTERS),$(HANDOFF_WORK)/bad_case_release.log,^FAIL register .*: 0 instances in nvc.v); \
 	fi
@@ -593,119 +592,57 @@ abstract-access-bad-case: abstract-access
 	python3 tests/cases/abstract_access/pin_under_obstruction.py $(ABSTRACT_ACCESS)/nvc.lef $(ABSTRACT_ACCESS)/bad.lef
 	@$(call expect_failure,$(call abstract_access,$(ABSTRACT_ACCESS)/bad.lef,$(ABSTRACT_ACCESS)/bad),$(ABSTRACT_ACCESS)/bad_case.log,^\(violation .* of clk on \|unrouted: .*clk\))
 
-# sign-off of release 1.0 on its own database, with the release bars, then the own checks, which run even where
-# sign-off fails
-# The command stands on a line of its own, so that make -n only prints it.
 SIGNOFF_FLAGS ?= --release
-signoff-1.0: $(STAMPS)/gds.done
-	signoff run signoff/nvc.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) -j $(THREADS); echo $$? > $(BUILD_DIR)/signoff.status
-	@$(MAKE) --no-print-directory own-checks
-	@exit $$(cat $(BUILD_DIR)/signoff.status)
-
-handoff-1.0: handoff-views
 
 clean:
 	rm -rf $(BUILD_DIR)
 
-# release 1.1: STATUS.STOPPED and the ID version, as a functional ECO on the routed release 1.0 database
-# The released sources stay as they are. The change is a patch that is applied to a copy of them; the copy is
-# synthesized, the cones that it adds are placed and routed on the 1.0 database, and the final views and
-# every check are made from that database.
-.PHONY: eco-source eco-synth eco-layout eco eco-model-tests eco-bench eco-checks eco-bad-cases signoff-1.0 handoff-1.0 handoff-views handoff-views-bad-case
-ECO_PATCH = eco/stopped_flag.patch
-ECO_RUNS = +test=stopped +seed=8
-ECO_DIR = $(BUILD_DIR)/eco
-ECO_SRC = $(ECO_DIR)/src
-ECO_DESIGN = $(ECO_DIR)/design.json
-ECO_SYNTH = $(ECO_DIR)/synth
-ECO_WORK = $(ECO_DIR)/layout
-ECO_RESULTS = $(FLOW_WORK)/results/asap7/nvc/eco
-ECO_FINAL = $(ECO_DIR)/final
-ECO_SIGNOFF_OUT ?= build/signoff/nvc-stopped
-ECO_COPIED = rtl tb model tests/model
+# sign-off with the release bars, then the own checks, which run even where sign-off fails
+# The command stands on a line of its own, so that make -n only prints it.
+signoff: $(STAMPS)/gds.done
+	signoff run signoff/nvc.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) -j $(THREADS); echo $$? > $(BUILD_DIR)/signoff.status
+	@$(MAKE) --no-print-directory own-checks
+	@exit $$(cat $(BUILD_DIR)/signoff.status)
 
-$(STAMPS)/eco_source.sha: FORCE
-	@scripts/stamp.sh $@ $(ECO_PATCH) $(ECO_COPIED) $(DESIGN_JSON) scripts/eco_design.py "=$(ECO_RUNS)"
+handoff: handoff-views
 
-$(STAMPS)/eco_source.done: $(STAMPS)/eco_source.sha
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl tb model $(ECO_SRC)/
-	cp -r tests/model $(ECO_SRC)/tests/
-	ln -s $(abspath tests/cases) $(ECO_SRC)/tests/cases
-	patch -s -p1 -d $(ECO_SRC) < $(ECO_PATCH)
-	python3 scripts/eco_design.py $(DESIGN_JSON) $(ECO_SRC) $(ECO_DESIGN) "$(ECO_RUNS)"
-	touch $@
+handoff-bad-case: handoff-views-bad-case
 
-eco-source: $(STAMPS)/eco_source.done
+# earlier releases, each rebuilt from its commit in a work tree under build/
+# Tags do not travel with the repository, so a release is named by its commit. The rebuilt final DEF must equal the
+# one of the release's sign-off run (r13 for 1.0, r16 for 1.1). The release's own make runs at the thread count
+# that its runs used, since the layout repeats exactly only at that count.
+.PHONY: release release-layout
+RELEASE ?= 1.1
+RELEASE_COMMIT_1.0 = e067964
+RELEASE_COMMIT_1.1 = 96908c1
+RELEASE_LAYOUT_1.0 = gds
+RELEASE_LAYOUT_1.1 = eco
+RELEASE_DEF_1.0 = build/nvc/final/6_final.def
+RELEASE_DEF_1.1 = build/nvc/eco/final/6_final.def
+RELEASE_SHA_1.0 = 98c40755fb0f6810189b235bb3de3f4230f09d393a0fa56d1d281db3c9653690
+RELEASE_SHA_1.1 = 36aedb11c0cff02d9b814768e93fc1d4c3f0f8bdc7051264d94c3f7556a54bdf
+RELEASE_TREE = build/release-$(RELEASE)
+release_make = cd $(RELEASE_TREE) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make THREADS=8
 
+release-layout:
+	@test -n "$(RELEASE_COMMIT_$(RELEASE))" || { echo "release: no release $(RELEASE); there are 1.0 and 1.1" >&2; exit 1; }
+	git worktree prune
+	@if [ -e $(RELEASE_TREE)/.git ]; then \
+	  git -C $(RELEASE_TREE) checkout -q --detach $(RELEASE_COMMIT_$(RELEASE)) && \
+	  test -z "$$(git -C $(RELEASE_TREE) status --porcelain --untracked-files=no)"; \
+	else \
+	  git worktree add -f --detach $(RELEASE_TREE) $(RELEASE_COMMIT_$(RELEASE)); \
+	fi
+	$(release_make) $(RELEASE_LAYOUT_$(RELEASE))
+	@echo "release $(RELEASE) at $$(git -C $(RELEASE_TREE) rev-parse --short HEAD): final DEF $$(sha256sum < $(RELEASE_TREE)/$(RELEASE_DEF_$(RELEASE)) | cut -c1-16)"
+	@echo "$(RELEASE_SHA_$(RELEASE))  $(RELEASE_TREE)/$(RELEASE_DEF_$(RELEASE))" | sha256sum --quiet -c || \
+	  { echo "FAIL release $(RELEASE): the rebuilt final DEF differs from the released one ($(RELEASE_SHA_$(RELEASE)))" >&2; exit 1; }
+	@echo "PASS release $(RELEASE): the rebuilt final DEF equals the released one"
 
-$(STAMPS)/eco_synth.sha: FORCE
-	@scripts/stamp.sh $@ $(ECO_PATCH) rtl tools/synth.tcl $(FLOW_SDC) =$(TOOL_VERSIONS) =$(THREADS)
-
-$(STAMPS)/eco_synth.done: $(STAMPS)/eco_source.done $(STAMPS)/eco_synth.sha
-	rm -rf $(ECO_SYNTH)
-	mkdir -p $(ECO_SYNTH)
-	$(call synthesize,$(ECO_SYNTH),$(FLOW_SDC),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN)))
-	@$(call synthesis_summary,$(ECO_SYNTH))
-	touch $@
-
-eco-synth: $(STAMPS)/eco_synth.done
-
-# the cones that the patched copy adds, against the routed 1.0 netlist
-$(STAMPS)/eco_cones.sha: $(STAMPS)/eco_synth.done $(STAMPS)/finish.done FORCE
-	@scripts/stamp.sh $@ scripts/eco_cones.py scripts/netlist.py $(ECO_SYNTH)/nvc.v $(FINAL)/6_final.v
-
-$(ECO_DIR)/edit.tcl: $(STAMPS)/eco_cones.sha
-	python3 scripts/eco_cones.py $(FINAL)/6_final.v $(ECO_SYNTH)/nvc.v $@ $(SLOW_CELL_LIBS) $(MACRO_LIBS) > $(ECO_DIR)/cones.log 2>&1 || { cat $(ECO_DIR)/cones.log; exit 1; }
-	@cat $(ECO_DIR)/cones.log
-
-# the edit, placed and routed on the 1.0 database, then the flow's final report and GDS on it
-$(STAMPS)/eco_layout.sha: $(ECO_DIR)/edit.tcl FORCE
-	@scripts/stamp.sh $@ $(ECO_DIR)/edit.tcl flow/eco_stopped.tcl $(RESULTS)/6_final.odb $(FLOW_SETTINGS)
-
-$(STAMPS)/eco_layout.done: $(STAMPS)/eco_layout.sha
-	rm -rf $(ECO_WORK) $(ECO_RESULTS) $(ECO_FINAL)
-	mkdir -p $(ECO_WORK) $(ECO_RESULTS) $(ECO_FINAL)
-	NVC_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" NVC_ODB=$(RESULTS)/6_final.odb NVC_SDC=$(FLOW_SDC) NVC_EDIT=$(ECO_DIR)/edit.tcl \
-	  NVC_OUT=$(ECO_WORK) $(call layout_script,flow/eco_stopped.tcl,$(ECO_WORK)/eco.log) || { tail -30 $(ECO_WORK)/eco.log; exit 1; }
-	@grep "^clock leaf\|^tap\|^scan\|^fill\|^nets \|^routing\|^FAIL" $(ECO_WORK)/eco.log
-	cp $(ECO_WORK)/eco.odb $(ECO_RESULTS)/6_1_fill.odb
-	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	$(call layout_flow,FLOW_VARIANT=eco do-6_report do-gds)
-	cp $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/
-	touch $@
-
-eco-layout: $(STAMPS)/eco_layout.done
-eco: eco-layout
-
-# release 1.1 sign-off: the ECO's configuration on the ECO'd database with the release bars, then the own
-# checks on the same database and the patched sources
-ECO_VARIABLES = CHECK_DONE= HANDOFF_DONE= RESULTS=$(ECO_RESULTS) FINAL=$(ECO_FINAL) DESIGN_JSON=$(ECO_DESIGN) \
-  SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) OWN=$(ECO_DIR)/own_checks HANDOFF=$(ECO_DIR)/handoff HANDOFF_WORK=$(ECO_DIR)/handoff_work \
-  RTL_DIR=$(ECO_SRC)/rtl HANDOFF_TOP_RTL=$(ECO_SRC)/rtl/nvc.sv HANDOFF_REGISTERS=u_regs.stopped
-
-signoff: eco-layout
-	signoff run signoff/nvc_stopped.toml -D build=$(BUILD_DIR) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) -j $(THREADS); echo $$? > $(ECO_DIR)/signoff.status
-	@$(MAKE) --no-print-directory eco-checks
-	@exit $$(cat $(ECO_DIR)/signoff.status)
-
-eco-checks: eco-layout
-	@$(MAKE) --no-print-directory own-checks $(ECO_VARIABLES)
-
-eco-bad-cases: eco-layout
-	@$(MAKE) --no-print-directory own-bad-cases $(ECO_VARIABLES)
-
-handoff: eco-layout
-	@$(MAKE) --no-print-directory handoff-views $(ECO_VARIABLES)
-
-handoff-bad-case: eco-layout
-	@$(MAKE) --no-print-directory handoff-views-bad-case $(ECO_VARIABLES)
-
-# the patched model's tests, and the patched bench and design rules, as CI runs them
-eco-model-tests: eco-source
-	cd $(ECO_SRC) && OPENBLAS_NUM_THREADS=1 python3 tests/model/test_model.py
-
-eco-bench: eco-source
-	signoff run signoff/nvc_stopped.toml -D build=$(BUILD_DIR) --only lock,design,bench --out build/signoff/nvc-stopped.bench
+# the release's own sign-off and hand-off, in its work tree
+release: release-layout
+	$(release_make) signoff; echo $$? > $(RELEASE_TREE)/signoff.status
+	$(release_make) handoff; echo $$? > $(RELEASE_TREE)/handoff.status
+	@echo "release $(RELEASE): make signoff exit $$(cat $(RELEASE_TREE)/signoff.status), make handoff exit $$(cat $(RELEASE_TREE)/handoff.status)"
+	@test "$$(cat $(RELEASE_TREE)/signoff.status)$$(cat $(RELEASE_TREE)/handoff.status)" = 00

@@ -57,7 +57,8 @@
       "+test=idle_access +seed=5",
       "+test=reset_load +seed=6",
       "+test=reset_traffic +seed=1",
-      "+test=reset_traffic +seed=7"
+      "+test=reset_traffic +seed=7",
+      "+test=stopped +seed=8"
     ]
   },
   "spec": "doc/spec.rst",

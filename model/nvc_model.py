@@ -124,6 +124,15 @@ class SampleResult:
     gru_b_state: np.ndarray
 
 
+# the samples of a run, with DONE, STOPPED and SAMPLE_COUNT as STATUS shows them at its end
+class RunResults(list):
+    def __init__(self, samples, num_samples):
+        super().__init__(samples)
+        self.done = True
+        self.sample_count = len(samples)
+        self.stopped = self.sample_count < num_samples
+
+
 class Engine:
     def __init__(self, network, fill_seed=None):
         self.network = network
@@ -242,25 +251,30 @@ class Engine:
         self.record("exponents", exponents)
         return SampleResult(code, pcm, self.gru_b_state.copy())
 
-    def run(self, frames, frame_len, num_samples, seed):
+    def run(self, frames, frame_len, num_samples, seed, stop_after=None):
         if frame_len < 1:
             raise ValueError("FRAME_LEN must be 1 or more")
-        needed = -(-num_samples // frame_len)
+        if stop_after is not None and stop_after < 0:
+            raise ValueError("stop_after must be 0 or more")
+
+        # a stop at or after the last sample leaves a finished run
+        written = num_samples if stop_after is None else min(stop_after, num_samples)
+        needed = -(-written // frame_len)
         if len(frames) < needed:
-            raise ValueError(f"{num_samples} samples at FRAME_LEN {frame_len} need {needed} frames, {len(frames)} given")
+            raise ValueError(f"{written} samples at FRAME_LEN {frame_len} need {needed} frames, {len(frames)} given")
         self.start(seed)
         results = []
-        for index in range(num_samples):
+        for index in range(written):
             if index % frame_len == 0:
                 self.frame_job(frames[index // frame_len])
             results.append(self.sample())
-        return results
+        return RunResults(results, num_samples)
 
 
-def run(network, frames, frame_len, num_samples, seed, trace=None):
+def run(network, frames, frame_len, num_samples, seed, trace=None, stop_after=None):
     engine = Engine(network)
     engine.trace = trace
-    return engine.run(frames, frame_len, num_samples, seed)
+    return engine.run(frames, frame_len, num_samples, seed, stop_after)
 
 
 def read_hex(path):

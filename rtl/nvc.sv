@@ -55,6 +55,7 @@ module nvc
   logic        start_pending;
   logic        done;
   logic        feat_wait;
+  logic        run_stopped;
   logic [23:0] sample_count;
   logic [7:0]  last_code;
   logic        loaded;
@@ -300,6 +301,7 @@ module nvc
     .loaded           (loaded),
     .done             (done),
     .feat_wait        (feat_wait),
+    .run_stopped      (run_stopped),
     .sample_count     (sample_count),
     .load_count       (load_count),
     .last_code        (last_code),
@@ -355,6 +357,7 @@ module nvc
     .start_pending    (start_pending),
     .done             (done),
     .feat_wait        (feat_wait),
+    .run_stopped      (run_stopped),
     .sample_count     (sample_count),
     .last_code        (last_code),
     .wld_ready        (wld_ready),

@@ -24,6 +24,7 @@ module nvc_regs
   input  logic         loaded,
   input  logic         done,
   input  logic         feat_wait,
+  input  logic         run_stopped,
   input  logic [23:0]  sample_count,
   input  logic [12:0]  load_count,
   input  logic [7:0]   last_code,
@@ -64,6 +65,7 @@ module nvc_regs
   logic                command_refused;
   logic                start_delayed;
   logic                cfg_error;
+  logic                stopped;
   logic [SELECTS-1:0]  address_select;
   logic [SELECTS-1:0]  read_select;
   logic [31:0]         read_value;
@@ -162,6 +164,15 @@ module nvc_regs
       cfg_error <= 1'b1;
   end
 
+  always_ff @(posedge clk) begin
+    if (rst)
+      stopped <= 1'b0;
+    else if (start_accepted)
+      stopped <= 1'b0;
+    else if (run_stopped)
+      stopped <= 1'b1;
+  end
+
   // read select
   always_comb begin
     address_select = '0;
@@ -196,7 +207,7 @@ module nvc_regs
     if (read_select[SELECT_ID])
       read_value = read_value | BLOCK_ID;
     if (read_select[SELECT_STATUS])
-      read_value = read_value | {26'd0, cfg_error, feat_wait, done, start_pending, loaded, running};
+      read_value = read_value | {25'd0, stopped, cfg_error, feat_wait, done, start_pending, loaded, running};
     if (read_select[SELECT_FRAME_LEN])
       read_value = read_value | {16'd0, frame_len};
     if (read_select[SELECT_NUM_SAMPLES])
@@ -231,5 +242,6 @@ module nvc_regs
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !cmd_load_restart || (!running && (!start_pending || cmd_stop)));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(running || start_pending) || {frame_len, num_samples, seed, scale1, scale2} == $past({frame_len, num_samples, seed, scale1, scale2}));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) frame_len != 16'd0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !$rose(stopped) || (running === 1'b0 && $past(running)));
 
 endmodule

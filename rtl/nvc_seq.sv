@@ -16,6 +16,7 @@ module nvc_seq
   output logic        start_pending,
   output logic        done,
   output logic        feat_wait,
+  output logic        run_stopped,
   output logic [23:0] sample_count,
   output logic [7:0]  last_code,
 
@@ -493,6 +494,10 @@ module nvc_seq
       && !drain_valid0 && !drain_valid1 && !gate_busy0 && !gate_busy1;
 
   // run control
+  // A stopped run ends in the sample or frame state. Where the last sample has been written as the stop arrives,
+  // the run counts as finished.
+  assign run_stopped = stop_request && sample_count != num_samples && (run_state == RUN_SAMPLE || run_state == RUN_FRAME);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       run_state <= RUN_IDLE;

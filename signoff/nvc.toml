@@ -112,3 +112,29 @@ macro_mw.fakeram_256x128 = 0.2711
 macro_mw.fakeram_256x64 = 0.2711
 macro_mw.fakeregfile_64x64 = 0.2711
 macro_mw.fakeram7_256x32 = 0.2711
+
+# Likely errors of STATUS.STOPPED and the ID version, each of which must fail the bench. The random mutant draw
+# seldom lands on these few lines, so it can't show this.
+[[fault]]
+patch = "tests/cases/faults/stopped_kept_by_start.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/stopped_kept_by_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/stopped_set_by_finish.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/stopped_when_stop_meets_last_sample.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/stopped_missed_in_feature_wait.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/id_unchanged.patch"
+fails = "bench"

@@ -384,6 +384,52 @@ def test_zero_samples():
     assert nvc_model.run(NETWORK, [], 8, 0, 1) == []
 
 
+# run outcome with STOP
+
+def short_run(stop_after=None):
+    case = gen_cases.CASES[2]
+    return nvc_model.run(NETWORK, gen_cases.case_frames(case), case.frame_len, case.num_samples, case.seed, stop_after=stop_after)
+
+
+def outcome(results):
+    return results.done, results.stopped, results.sample_count
+
+
+def test_finished_run_outcome():
+    results = short_run()
+    assert outcome(results) == (True, False, gen_cases.CASES[2].num_samples)
+
+
+def test_stop_before_end():
+    full = short_run()
+    for count in range(len(full)):
+        results = short_run(count)
+        assert outcome(results) == (True, True, count), count
+        assert [result.code for result in results] == [result.code for result in full[:count]]
+        assert all(np.array_equal(one.gru_b_state, other.gru_b_state) for one, other in zip(results, full))
+
+
+def test_stop_at_or_after_last_sample():
+    full = short_run()
+    for count in (len(full), len(full) + 1, 1000):
+        results = short_run(count)
+        assert outcome(results) == (True, False, len(full)), count
+        assert [result.code for result in results] == [result.code for result in full]
+
+
+def test_stop_needs_only_the_frames_it_uses():
+    case = gen_cases.CASES[2]
+    frames = gen_cases.case_frames(case)[:1]
+    results = nvc_model.run(NETWORK, frames, case.frame_len, case.num_samples, case.seed, stop_after=case.frame_len)
+    assert outcome(results) == (True, True, case.frame_len)
+
+
+def test_zero_samples_not_stopped():
+    for stop_after in (None, 0, 3):
+        results = nvc_model.run(NETWORK, [], 8, 0, 1, stop_after=stop_after)
+        assert outcome(results) == (True, False, 0), stop_after
+
+
 # test cases
 
 def test_case_files_match_model():
