@@ -294,3 +294,5 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 global_connect
 puts "scan stitch: $stitched flops in $chain_count chains"
 
+# spare cells, which join no chain
+source $::env(NVC_SPARE_CELLS_TCL)

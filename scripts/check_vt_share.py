@@ -52,9 +52,12 @@ def main():
     flavors = {"R": 0, "L": 0, "SL": 0}
     physical = 0
     macros = 0
+    spares = 0
     unknown = []
     for name, master in components:
-        if PHYSICAL_ONLY.match(master):
+        if name.startswith("spare_") and STANDARD_CELL.match(master):
+            spares += 1
+        elif PHYSICAL_ONLY.match(master):
             physical += 1
         elif MACRO.match(master):
             macros += 1
@@ -72,7 +75,7 @@ def main():
 
     for flavor, count in flavors.items():
         print(f"{FLAVOR_NAMES[flavor]:5} {count:7d} {100.0 * count / cells:6.2f}%")
-    print(f"fill, tap and decap {physical}, macros {macros}, not counted")
+    print(f"fill, tap and decap {physical}, macros {macros}, spare cells {spares}, not counted")
 
     share = 100.0 * flavors["SL"] / cells
     figure = f"{share:.2f}% ({flavors['SL']} of {cells} standard cells), limit {SLVT_LIMIT_PERCENT:g}%"
