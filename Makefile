@@ -8,6 +8,7 @@ EQUIVALENCE_SECONDS ?= 1800
 include tools/tools.mk
 include tools/checks.mk
 include tools/handoff.mk
+include tools/spare_map.mk
 
 DESIGN_JSON ?= design.json
 RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
@@ -21,8 +22,8 @@ FINAL = $(BUILD_DIR)/final
 
 FLOW_SETTINGS = flow/config.mk $(FLOW_SDC) tools/tools.mk =$(TOOL_VERSIONS) =$(THREADS)
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/post_floorplan.tcl flow/scan_swap.tcl tools/scan_clock_gates.tcl
-GLOBAL_PLACE_INPUTS = flow/scan_stitch.tcl
-CTS_INPUTS = flow/post_cts.tcl flow/cts_sram_clock.tcl
+GLOBAL_PLACE_INPUTS = flow/scan_stitch.tcl flow/spare_cells.tcl
+CTS_INPUTS = flow/post_cts.tcl flow/cts_sram_clock.tcl flow/clock_leaves.tcl
 
 .PHONY: all ci picture mutants model-tests synth place ci-flow ci-checks ci-checks-bad-case floorplan-bad-case equivalence early bench route gds signoff clean FORCE
 .PHONY: handoff handoff-bad-case
@@ -135,7 +136,23 @@ $(STAMPS)/route.done: $(STAMPS)/cts.done
 	$(call layout_flow,do-route)
 	touch $@
 
-$(STAMPS)/finish.done: $(STAMPS)/route.done
+# threshold voltage recovery on the routed database
+# Logic cells with setup slack to spare move to a higher threshold voltage. Flavours share their footprints and
+# pins, so no wire changes. The target is the flow's extraction at the slow corner, which reads about 6 ps below
+# sign-off's.
+RECOVERY_SETUP_TARGET = 27
+$(STAMPS)/recovery.sha: FORCE
+	@scripts/stamp.sh $@ flow/vt_recovery.tcl constraints/nvc_func.sdc =$(RECOVERY_SETUP_TARGET) $(FLOW_SETTINGS)
+
+$(STAMPS)/recovery.done: $(STAMPS)/route.done $(STAMPS)/recovery.sha
+	NVC_ODB=$(RESULTS)/5_3_fillcell.odb NVC_OUT=$(RESULTS)/5_route.odb NVC_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" \
+	  NVC_SDC=constraints/nvc_func.sdc NVC_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  NVC_SETUP_TARGET=$(RECOVERY_SETUP_TARGET) $(call layout_script,flow/vt_recovery.tcl,$(BUILD_DIR)/recovery.log) || \
+	  { tail -30 $(BUILD_DIR)/recovery.log; exit 1; }
+	@grep "^threshold recovery\|^FAIL" $(BUILD_DIR)/recovery.log
+	touch $@
+
+$(STAMPS)/finish.done: $(STAMPS)/recovery.done
 	$(call layout_flow,do-finish)
 	mkdir -p $(FINAL)
 	cp $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(FINAL)/
@@ -151,7 +168,7 @@ picture: $(FINAL)/6_final.def
 	NVC_DEF=$(FINAL)/6_final.def NVC_PICTURE=$(abspath doc/nvc_layout.png) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init scripts/layout_picture.tcl > $(FINAL)/picture.log 2>&1 || { tail -20 $(FINAL)/picture.log; exit 1; }
 
-.PHONY: floorplan-picture power-table power-table-bad-case
+.PHONY: floorplan-picture power-table power-table-bad-case power-compare
 
 # floorplan picture: macros, and the standard cells shaded by unit
 # This target and the power table take the layout as it stands and never start the flow, whose stamps
@@ -185,7 +202,8 @@ power-table: $(FINAL)/6_final.v
 	@python3 scripts/power_table.py table $(POWER_ACTIVITY) $(POWER_SESSIONS) $(FINAL)/6_final.v "$(POWER_RUN)" $(OWN)/power_table.rst
 	@echo "power table took $$(( $$(date +%s) - $$(cat $(POWER_SESSIONS)/start) )) s"
 
-# The table must refuse a window whose run ended early and a session that did not finish.
+# The table must refuse a window whose run ended early, a session that did not finish and a session whose
+# cells do not add up to the standard cells' total.
 power-table-bad-case: $(FINAL)/6_final.v
 	@rm -rf $(OWN)/power_table_bad
 	@mkdir -p $(OWN)/power_table_bad/activity $(OWN)/power_table_bad/sessions
@@ -198,6 +216,14 @@ power-table-bad-case: $(FINAL)/6_final.v
 	  echo 0 > $(OWN)/power_table_bad/sessions/$$corner.status; \
 	done
 	@$(call expect_failure,python3 scripts/power_table.py table $(POWER_ACTIVITY) $(OWN)/power_table_bad/sessions $(FINAL)/6_final.v bad $(OWN)/power_table_bad/table.rst,$(OWN)/power_table_bad/sessions.log,FAIL power table: the power session .* did not finish)
+	@for corner in SS TT FF; do \
+	  cp tests/cases/power_table_parts_short.log $(OWN)/power_table_bad/sessions/$$corner.log; \
+	done
+	@$(call expect_failure,python3 scripts/power_table.py table $(POWER_ACTIVITY) $(OWN)/power_table_bad/sessions $(FINAL)/6_final.v bad $(OWN)/power_table_bad/table.rst,$(OWN)/power_table_bad/parts.log,FAIL power table: the parts' .* power adds up to)
+
+# two power tables side by side, from the JSON records that POWER_BEFORE and POWER_AFTER name
+power-compare:
+	@python3 scripts/power_table.py compare $(POWER_BEFORE) $(POWER_AFTER)
 
 route: $(STAMPS)/route.done
 
@@ -209,7 +235,7 @@ gds: $(STAMPS)/gds.done
 # RTL_DIR holds the sources that RTL_FILES name, which the bad cases copy and patch.
 CHECK_DONE ?= $(STAMPS)/finish.done
 RTL_DIR ?= rtl
-OWN_CHECKS = scan-shift reset-x reset-random enable-checks enable-proofs vt-share fetch-latency idle-ratio clock-slew
+OWN_CHECKS = scan-shift reset-x reset-random enable-checks enable-proofs vt-share fetch-latency idle-ratio clock-slew spare-cells
 OWN = $(BUILD_DIR)/own_checks
 CHECK_SECONDS ?= 1800
 MACROS = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' $(DESIGN_JSON))
@@ -484,6 +510,47 @@ clock-slew-bad-case: $(CHECK_DONE)
 	@$(call expect_failure,python3 scripts/check_clock_tree_slew.py $(OWN)/clock_slew_bad $(OWN)/clock_slew_bad/summary.tsv \
 	  func=tests/cases/sdc_clock_path_slew_tight.sdc SS,$(OWN)/clock_slew_bad/check.log,FAIL clock-tree slew: [0-9]* pin readings over)
 
+# spare groups of the final layout, and their room for the change on record at the register port
+.PHONY: spare-cells spare-cells-bad-case
+spare-cells: $(CHECK_DONE) $(SPARE_MAPPED)
+	@python3 scripts/check_spare_cells.py $(FINAL)/6_final.def $(SPARE_MAPPED) $(CHECK_LEFS)
+
+# The check must fail on a copy without the group nearest the register port.
+spare-cells-bad-case: $(CHECK_DONE) $(SPARE_MAPPED)
+	@mkdir -p $(OWN)/spare_cells_bad
+	python3 tests/cases/spare_group_removed.py $(FINAL)/6_final.def $(OWN)/spare_cells_bad/group_removed.def
+	@$(call expect_failure,python3 scripts/check_spare_cells.py $(OWN)/spare_cells_bad/group_removed.def $(SPARE_MAPPED) \
+	  $(CHECK_LEFS),$(OWN)/spare_cells_bad/check.log,^FAIL register port: .* short of)
+
+# windows that sign-off's DRC draws held on the final layout, and the signal wire in them
+# Each draw is sign-off's DRC alone with a seed of its own, in a folder of its own. The record takes the full
+# sign-off run and the draws.
+.PHONY: drc-draws drc-draws-record drc-draws-bad-case
+DRC_SEEDS = 31 32 33 34 35 36 37 38
+DRC_DRAW_OUT = build/signoff/nvc.drc
+DRC_DRAWS ?= $(SIGNOFF_OUT) $(foreach seed,$(DRC_SEEDS),$(DRC_DRAW_OUT)$(seed))
+DRC_DRAWS_MIN ?= 8
+
+$(foreach seed,$(DRC_SEEDS),drc-draw-$(seed)): drc-draw-%: $(CHECK_DONE)
+	signoff run signoff/nvc.toml -D build=$(BUILD_DIR) --only drc --seed $* --out $(DRC_DRAW_OUT)$* > $(BUILD_DIR)/drc_draw_$*.log 2>&1; \
+	  status=$$?; grep "^PASS\|^FAIL\|^SIGNOFF" $(BUILD_DIR)/drc_draw_$*.log; exit $$status
+
+drc-draws: $(foreach seed,$(DRC_SEEDS),drc-draw-$(seed))
+	@$(MAKE) --no-print-directory drc-draws-record
+
+drc-draws-record:
+	@mkdir -p $(OWN)
+	@python3 scripts/drc_draws.py $(FINAL)/6_final.def $(DRC_DRAWS) --min-draws $(DRC_DRAWS_MIN) --table $(OWN)/drc_draws.rst
+
+# copies of the first draw whose report says that the drc check failed, or that another DEF was judged
+drc-draws-bad-case:
+	@rm -rf $(OWN)/drc_draws_bad
+	@mkdir -p $(OWN)/drc_draws_bad
+	python3 tests/cases/drc_draws_bad_report.py $(firstword $(DRC_DRAWS)) $(OWN)/drc_draws_bad/failed drc_failed
+	python3 tests/cases/drc_draws_bad_report.py $(firstword $(DRC_DRAWS)) $(OWN)/drc_draws_bad/other_def other_def
+	@$(call expect_failure,python3 scripts/drc_draws.py $(FINAL)/6_final.def $(DRC_DRAWS) $(OWN)/drc_draws_bad/failed,$(OWN)/drc_draws_bad/failed.log,^FAIL drc draws: .*failed: the drc check did not pass)
+	@$(call expect_failure,python3 scripts/drc_draws.py $(FINAL)/6_final.def $(DRC_DRAWS) $(OWN)/drc_draws_bad/other_def,$(OWN)/drc_draws_bad/other_def.log,^FAIL drc draws: .*other_def judged another DEF)
+
 # hand-off views for chip integration
 HANDOFF = $(BUILD_DIR)/handoff
 HANDOFF_WORK = $(BUILD_DIR)/handoff_work
@@ -599,7 +666,9 @@ clean:
 
 # sign-off with the release bars, then the own checks, which run even where sign-off fails
 # The command stands on a line of its own, so that make -n only prints it.
+# The frozen check starts from release 1.1's layout, rebuilt from its commit.
 signoff: $(STAMPS)/gds.done
+	$(MAKE) --no-print-directory release-layout RELEASE=1.1
 	signoff run signoff/nvc.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) -j $(THREADS); echo $$? > $(BUILD_DIR)/signoff.status
 	@$(MAKE) --no-print-directory own-checks
 	@exit $$(cat $(BUILD_DIR)/signoff.status)
@@ -646,3 +715,20 @@ release: release-layout
 	$(release_make) handoff; echo $$? > $(RELEASE_TREE)/handoff.status
 	@echo "release $(RELEASE): make signoff exit $$(cat $(RELEASE_TREE)/signoff.status), make handoff exit $$(cat $(RELEASE_TREE)/handoff.status)"
 	@test "$$(cat $(RELEASE_TREE)/signoff.status)$$(cat $(RELEASE_TREE)/handoff.status)" = 00
+
+# release 1.1's hand-off views, built in its work tree, against this release's: every arc of the timing views by
+# corner, and the abstract
+.PHONY: release-handoff handoff-compare
+HANDOFF_BEFORE = build/release-1.1/build/nvc/eco/handoff
+release-handoff:
+	$(MAKE) --no-print-directory release-layout RELEASE=1.1
+	$(release_make) handoff
+
+handoff-compare:
+	@test -f $(HANDOFF_BEFORE)/nvc.lef -a -f $(HANDOFF)/nvc.lef || { echo "FAIL hand-off comparison: build the hand-off views of both releases first" >&2; exit 1; }
+	@for corner in SS TT FF; do \
+	  echo "timing view $$corner:"; \
+	  python3 scripts/liberty_changes.py $(HANDOFF_BEFORE)/nvc_$$corner.lib $(HANDOFF)/nvc_$$corner.lib || exit 1; \
+	done
+	@if cmp -s $(HANDOFF_BEFORE)/nvc.lef $(HANDOFF)/nvc.lef; then echo "abstract: equal to release 1.1's byte for byte"; \
+	  else echo "abstract: differs from release 1.1's:"; diff $(HANDOFF_BEFORE)/nvc.lef $(HANDOFF)/nvc.lef | head -40; fi

@@ -47,12 +47,15 @@ export NVC_CLOCK_GATE_TCL = $(NVC_ROOT)/tools/scan_clock_gates.tcl
 # placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(NVC_ROOT)/flow/scan_stitch.tcl
+export NVC_SPARE_CELLS_TCL = $(NVC_ROOT)/flow/spare_cells.tcl
 
 # clock tree
 # Timing repair after the tree runs in the hook, once the constraints have been read again against the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(NVC_ROOT)/flow/post_cts.tcl
 export NVC_SRAM_CLOCK_TCL = $(NVC_ROOT)/flow/cts_sram_clock.tcl
+export NVC_CLOCK_LEAVES_TCL = $(NVC_ROOT)/flow/clock_leaves.tcl
+export NVC_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export HOLD_SLACK_MARGIN = 10
 # The repair aims 20 ps past zero, because the accumulator loops came out of
 # it a few picoseconds short by the flow's estimate once the scan chains

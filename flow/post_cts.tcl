@@ -1,3 +1,6 @@
+# register clock gates drive their registers directly
+source $::env(NVC_CLOCK_LEAVES_TCL)
+
 # SRAM clock advance
 source $::env(NVC_SRAM_CLOCK_TCL)
 
@@ -8,6 +11,9 @@ read_sdc $::env(NVC_SDC_FILE)
 estimate_parasitics -placement
 
 # repair
+# The hold repair may take the library's delay cells, which give a hold path more delay for less power and area
+# than a chain of buffers. The platform bars them with the other cells under one drive.
+unset_dont_use [get_lib_cells $::env(NVC_HOLD_CELLS)]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -1,14 +1,41 @@
 include = "signoff/nvc.limits.toml"
 design = "design.json"
 
-# the build folder, which a trial layout replaces with -D build=FOLDER
+# the build folder, which a trial layout replaces with -D build=FOLDER, and release 1.1's layout, rebuilt from
+# its commit by make release-layout
 [vars]
 build = "build/nvc"
+release_1_1 = "build/release-1.1/build/nvc/eco/final/6_final.def"
 
 [files]
 synth = "$build/synth/nvc.v"
 def = "$build/final/6_final.def"
 gds = "$build/final/6_final.gds"
+
+# Release 1.2 is a new layout of release 1.1's function. The chip's floorplan and top-level routing stay, so the
+# outline, the pins with their shapes and order, and the ports are those of release 1.1.
+[frozen]
+start = "$release_1_1"
+keep = ["pins", "pin_order", "outline", "ports"]
+reason = "release 1.2 is pin compatible with release 1.1: the chip keeps its floorplan and its routing to the block"
+
+# release 1.2's targets: 5% less standard-cell power at full load (42.41 mW less 5% of the standard cells'
+# 23.6 mW), no more cell area than release 1.1 with the spare cells included, and the timing margins kept
+[[goal]]
+figure = "power_mw"
+max = 41.2
+
+[[goal]]
+figure = "cell_area_um2"
+max = 9006.6
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.030
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.008
 
 [[mode]]
 name = "func"

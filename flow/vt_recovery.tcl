@@ -1,0 +1,176 @@
+foreach variable {NVC_ODB NVC_OUT NVC_LIBS NVC_SDC NVC_RCX_RULES NVC_SETUP_TARGET} {
+  if {![info exists ::env($variable)]} {
+    puts "FAIL threshold recovery: $variable is not set"
+    exit 1
+  }
+}
+
+foreach lib $::env(NVC_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(NVC_ODB)
+set block [ord::get_db_block]
+
+# functional constraints at the slow corner, on extracted wires
+# Only setup can be lost: a cell that moves to a higher threshold voltage gets slower, clock cells are left as
+# they are, and the registers' own checks do not change, so every hold check keeps or gains slack.
+set ::clock_tree_built 1
+read_sdc $::env(NVC_SDC)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(NVC_RCX_RULES)
+write_spef $::env(NVC_OUT).spef
+read_spef $::env(NVC_OUT).spef
+
+# worst setup slack in ps
+proc worst_setup {} {
+  return [expr {[sta::worst_slack_cmd max] * 1e12}]
+}
+
+set target $::env(NVC_SETUP_TARGET)
+set start_slack [worst_setup]
+puts "threshold recovery: worst setup slack [format %.1f $start_slack] ps at the start, target $target ps"
+if {$start_slack < $target} {
+  puts "threshold recovery: the layout starts below the target, so no cell changes"
+}
+
+# clock network
+# Every buffer, inverter and clock gate between the clock port and the registers' clock pins stays as built, so
+# that the insertion delay does not move.
+set clock_cells {}
+set front [list [[$block findBTerm clk] getNet]]
+while {[llength $front] > 0} {
+  set next {}
+  foreach net $front {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[dict exists $clock_cells [$inst getName]] || ![regexp {^(BUF|CKINV|INV|ICG)} $master]} {
+        continue
+      }
+      dict set clock_cells [$inst getName] 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+  }
+  set front $next
+}
+puts "threshold recovery: [dict size $clock_cells] clock network cells kept"
+
+# candidates: logic cells on LVT or SLVT
+set candidates {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base flavor]} {
+    continue
+  }
+  if {[dict exists $clock_cells [$inst getName]] || [$inst isDoNotTouch] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  if {[llength [get_lib_cells -quiet */${base}_ASAP7_75t_R]] == 0} {
+    continue
+  }
+  lappend candidates $inst
+}
+puts "threshold recovery: [llength $candidates] candidates on LVT or SLVT"
+
+proc output_slack {inst} {
+  set slack 1e30
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set value [get_property [sta::db_to_sta_pin $iterm] slack_max]
+      if {[string is double -strict $value] && $value < $slack} {
+        set slack $value
+      }
+    }
+  }
+  return $slack
+}
+
+proc flavor_of {inst} {
+  regexp {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] -> flavor
+  return $flavor
+}
+
+proc set_flavor {inst flavor} {
+  regsub {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] "_ASAP7_75t_$flavor" master
+  replace_cell [$inst getName] [get_lib_cells */$master]
+}
+
+# rounds from the cells with the most slack down
+# A cell moves to RVT where its slack exceeds the target by the round's margin, else an SLVT cell tries LVT.
+# Cells on paths that then miss the target go back, and stay there for the rounds that follow.
+set kept {}
+set moved 0
+if {$start_slack >= $target} {
+  foreach margin {80 50 30 15} {
+    set changed {}
+    foreach inst $candidates {
+      set name [$inst getName]
+      if {[dict exists $kept $name]} {
+        continue
+      }
+      set flavor [flavor_of $inst]
+      if {$flavor eq "R"} {
+        continue
+      }
+      set slack [output_slack $inst]
+      if {$slack > $target + $margin} {
+        lappend changed [list $inst $flavor]
+        set_flavor $inst R
+      } elseif {$flavor eq "SL" && $slack > $target + $margin / 2.0} {
+        lappend changed [list $inst $flavor]
+        set_flavor $inst L
+      }
+    }
+    set reverted 0
+    while {[worst_setup] < $target} {
+      set back 0
+      foreach entry $changed {
+        lassign $entry inst flavor
+        set name [$inst getName]
+        if {[dict exists $kept $name]} {
+          continue
+        }
+        if {[output_slack $inst] < $target} {
+          set_flavor $inst $flavor
+          dict set kept $name 1
+          incr back
+        }
+      }
+      incr reverted $back
+      if {$back == 0} {
+        # the miss lies on no changed cell's output: take the whole round back
+        foreach entry $changed {
+          lassign $entry inst flavor
+          set_flavor $inst $flavor
+          dict set kept [$inst getName] 1
+          incr back
+        }
+        incr reverted $back
+        break
+      }
+    }
+    set moved [expr {$moved + [llength $changed] - $reverted}]
+    puts "threshold recovery: margin $margin ps, [llength $changed] cells changed, $reverted taken back, worst setup slack [format %.1f [worst_setup]] ps"
+  }
+}
+
+# result by flavor
+set counts {R 0 L 0 SL 0}
+foreach inst [$block getInsts] {
+  if {[regexp {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] -> flavor] && [[$inst getMaster] getType] eq "CORE"} {
+    dict incr counts $flavor
+  }
+}
+puts "threshold recovery: $moved cells moved, worst setup slack [format %.1f [worst_setup]] ps; core cells RVT [dict get $counts R], LVT [dict get $counts L], SLVT [dict get $counts SL]"
+if {[worst_setup] < min($target, $start_slack) - 0.05} {
+  puts "FAIL threshold recovery: worst setup slack [format %.1f [worst_setup]] ps is below where it started"
+  exit 1
+}
+write_db $::env(NVC_OUT)
