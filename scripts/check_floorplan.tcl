@@ -478,16 +478,41 @@ check "pin sides" {
 }
 
 # scan chains
+# A lockup latch passes a shift path on from its D to its Q, and spare flops stand outside every chain.
+proc shift_reach {net} {
+  set found {}
+  foreach entry [reach $net] {
+    lassign $entry kind object parity
+    if {$kind eq "pin" && [[$object getMTerm] getName] eq "D" && [regexp {^DLL} [master_name [$object getInst]]]} {
+      set output [output_iterm [$object getInst]]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        foreach further [shift_reach [$output getNet]] {
+          lappend found [concat [lrange $further 0 2] [$object getInst] [lrange $further 3 end]]
+        }
+      }
+      continue
+    }
+    lappend found $entry
+  }
+  return $found
+}
+
 check "scan chains" {
   set scan_flops {}
+  set spare_flops {}
+  set latches {}
   set plain_flops {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
       continue
     }
-    if {[$master findMTerm SI] ne "NULL"} {
+    if {[$master findMTerm SI] ne "NULL" && [string match spare_* [$inst getName]]} {
+      dict set spare_flops $inst 1
+    } elseif {[$master findMTerm SI] ne "NULL"} {
       dict set scan_flops $inst 0
+    } elseif {[regexp {^DLL} [$master getName]]} {
+      dict set latches $inst 0
     } else {
       lappend plain_flops [$inst getName]
     }
@@ -520,12 +545,20 @@ check "scan chains" {
     while 1 {
       set next {}
       set ends {}
-      foreach entry [reach $net] {
+      set crossed {}
+      foreach entry [shift_reach $net] {
         lassign $entry kind object parity
         if {$kind eq "pin" && [[$object getMTerm] getName] eq "SI"} {
           lappend next [$object getInst]
+          lappend crossed {*}[lrange $entry 3 end]
         } elseif {$kind eq "port" && [string match scan_out* [$object getName]]} {
           lappend ends [$object getName]
+          lappend crossed {*}[lrange $entry 3 end]
+        }
+      }
+      foreach latch $crossed {
+        if {[dict exists $latches $latch]} {
+          dict set latches $latch [expr {$chain + 1}]
         }
       }
       if {[llength $next] == 0 && $ends eq [list "scan_out\[$chain\]"]} {
@@ -536,6 +569,10 @@ check "scan chains" {
         break
       }
       set flop [lindex $next 0]
+      if {[dict exists $spare_flops $flop]} {
+        lappend problems "chain $chain takes the spare flop [$flop getName]"
+        break
+      }
       if {![dict exists $scan_flops $flop] || [dict get $scan_flops $flop] != 0} {
         lappend problems "chain $chain meets [$flop getName] twice"
         break
@@ -566,12 +603,21 @@ check "scan chains" {
   if {[llength $outside] > 0} {
     lappend problems "[llength $outside] scan flops in no chain, such as [lrange $outside 0 2]"
   }
+  set stray {}
+  dict for {latch chain} $latches {
+    if {$chain == 0} {
+      lappend stray [$latch getName]
+    }
+  }
+  if {[llength $stray] > 0} {
+    lappend problems "[llength $stray] latches on no chain, such as [lrange $stray 0 2]"
+  }
   if {[llength $plain_flops] > 0} {
     lappend problems "[llength $plain_flops] flops without scan, such as [lrange $plain_flops 0 2]"
   }
   set longest [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
   report "scan chains" [expr {[llength $problems] == 0}] \
-    [expr {[llength $problems] == 0 ? "[dict size $scan_flops] flops in $chain_count chains, longest $longest against $max_chain_length" : [join [lrange $problems 0 9] "; "]}]
+    [expr {[llength $problems] == 0 ? "[dict size $scan_flops] flops in $chain_count chains, longest $longest against $max_chain_length, [dict size $latches] lockup latches, [dict size $spare_flops] spare flops outside" : [join [lrange $problems 0 9] "; "]}]
 }
 
 # scan enable tree
@@ -592,10 +638,17 @@ check "scan enable" {
       }
     }
   }
+  # spare flops have their scan enable tied low and sit in no chain
   set missing 0
+  set spares 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock] && [$master findMTerm SI] ne "NULL" && ![dict exists $enabled $inst]} {
+    if {[$master isBlock] || [$master findMTerm SI] eq "NULL" || [dict exists $enabled $inst]} {
+      continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+    } else {
       incr missing
     }
   }
@@ -618,7 +671,7 @@ check "scan enable" {
     set widest [expr {max($widest, $loads)}]
   }
   report "scan enable" [expr {$missing == 0 && [llength $inverted] == 0 && $widest <= $max_scan_enable_fanout}] \
-    "[dict size $enabled] scan flops enabled, $missing missed, [llength $inverted] inverted; widest net in the tree drives $widest pins against $max_scan_enable_fanout"
+    "[dict size $enabled] scan flops enabled, $missing missed, $spares spare flops apart, [llength $inverted] inverted; widest net in the tree drives $widest pins against $max_scan_enable_fanout"
 }
 
 # routing layers

@@ -17,6 +17,9 @@ MARGIN_CYCLES = 8
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL)")
+# A lockup latch on a shift path is transparent while the clock is low, so the bit passes half a period after
+# its launch and takes no shift of its own.
+LOCKUP_LATCH = re.compile(r"^DLL")
 SHIFT_LINE = re.compile(r"^SHIFT (\d+) ([01xXzZ]{24}) ([01xXzZ]{24})$")
 
 
@@ -30,23 +33,30 @@ def is_scan_flop(directions, cell):
     return "SI" in pins and "SE" in pins
 
 
-# scan inputs and scan_out ports that a net reaches through buffers and inverters, with the inversions on the way
-def scan_targets(connectivity, net, inverted, seen):
+# Spare flops are scan flops that sit in no chain.
+def is_spare(name):
+    return name.startswith("spare_")
+
+
+# scan inputs and scan_out ports that a net reaches through buffers, inverters and lockup latches, with the
+# inversions on the way and the latches passed
+def scan_targets(connectivity, net, inverted, seen, latches=()):
     targets = []
     for instance_name, pin in connectivity.net_loads(net):
         if instance_name is None:
             if pin.startswith("scan_out["):
-                targets.append(("port", pin, inverted))
+                targets.append(("port", pin, inverted, latches))
             continue
         if instance_name in seen:
             continue
         cell = connectivity.netlist.instances[instance_name].cell
-        if BUFFER.match(cell) or INVERTER.match(cell):
+        if BUFFER.match(cell) or INVERTER.match(cell) or (LOCKUP_LATCH.match(cell) and pin == "D"):
             seen.add(instance_name)
+            passed = latches + (instance_name,) if LOCKUP_LATCH.match(cell) else latches
             for _, output in connectivity.output_nets(instance_name):
-                targets.extend(scan_targets(connectivity, output, inverted ^ bool(INVERTER.match(cell)), seen))
+                targets.extend(scan_targets(connectivity, output, inverted ^ bool(INVERTER.match(cell)), seen, passed))
         elif pin == "SI" and is_scan_flop(connectivity.directions, cell):
-            targets.append(("flop", instance_name, inverted))
+            targets.append(("flop", instance_name, inverted, latches))
     return targets
 
 
@@ -56,6 +66,7 @@ def trace_chain(connectivity, index):
         return {"broken": f"the netlist has no port {net}", "flops": []}
 
     flops = []
+    lockups = []
     # the inversions on the wires into each flop's scan input and, last, into scan_out
     paths = []
     inverted = False
@@ -64,26 +75,27 @@ def trace_chain(connectivity, index):
         targets = scan_targets(connectivity, net, False, set())
         if not targets:
             place = f"after {flops[-1]}" if flops else "at its scan input"
-            return {"broken": f"ends {place}, after {len(flops)} flops", "flops": flops}
+            return {"broken": f"ends {place}, after {len(flops)} flops", "flops": flops, "lockups": lockups}
         if len(targets) > 1:
-            names = ", ".join(name for _, name, _ in targets[:3])
-            return {"broken": f"forks after {len(flops)} flops, to {names}", "flops": flops}
+            names = ", ".join(target[1] for target in targets[:3])
+            return {"broken": f"forks after {len(flops)} flops, to {names}", "flops": flops, "lockups": lockups}
 
-        kind, name, path_inverted = targets[0]
+        kind, name, path_inverted, latches = targets[0]
         inverted ^= path_inverted
         paths.append(path_inverted)
+        lockups.extend(latches)
         if kind == "port":
             if name != f"scan_out[{index}]":
-                return {"broken": f"reaches {name} after {len(flops)} flops", "flops": flops}
-            return {"flops": flops, "inverted": inverted, "paths": paths}
+                return {"broken": f"reaches {name} after {len(flops)} flops", "flops": flops, "lockups": lockups}
+            return {"flops": flops, "inverted": inverted, "paths": paths, "lockups": lockups}
 
         if name in on_chain:
-            return {"broken": f"loops back to {name}", "flops": flops}
+            return {"broken": f"loops back to {name}", "flops": flops, "lockups": lockups}
         on_chain.add(name)
         flops.append(name)
         instance = connectivity.netlist.instances[name]
         if "QN" not in instance.pins or instance.pins["QN"] is None:
-            return {"broken": f"ends at {name}, whose QN is open", "flops": flops}
+            return {"broken": f"ends at {name}, whose QN is open", "flops": flops, "lockups": lockups}
         # The scan flops have only QN, so each stage inverts.
         inverted = not inverted
         net = instance.pins["QN"]
@@ -94,10 +106,15 @@ def prepare(netlist_path, folder, lef_paths):
     directions, _ = netlist.read_pin_directions(lef_paths)
     connectivity = netlist.Connectivity(design, directions)
 
-    scan_flops = [name for name, instance in design.instances.items() if is_scan_flop(directions, instance.cell)]
-    plain_flops = [name for name, instance in design.instances.items()
-                   if SEQUENTIAL.match(instance.cell) and not is_scan_flop(directions, instance.cell)]
+    scan_flops = [name for name, instance in design.instances.items()
+                  if is_scan_flop(directions, instance.cell) and not is_spare(name)]
+    spare_flops = [name for name, instance in design.instances.items()
+                   if is_scan_flop(directions, instance.cell) and is_spare(name)]
     chains = [trace_chain(connectivity, index) for index in range(CHAIN_COUNT)]
+    lockups = {name for chain in chains for name in chain["lockups"]}
+    plain_flops = [name for name, instance in design.instances.items()
+                   if SEQUENTIAL.match(instance.cell) and not is_scan_flop(directions, instance.cell)
+                   and name not in lockups]
 
     traced = [len(chain["flops"]) for chain in chains if "broken" not in chain]
     bound = max([MAX_CHAIN_LENGTH] + traced)
@@ -114,9 +131,10 @@ def prepare(netlist_path, folder, lef_paths):
     with open(os.path.join(folder, "run.f"), "w") as run:
         run.write(f"+pattern={os.path.join(folder, 'pattern.hex')}\n+cycles={cycles}\n")
     with open(os.path.join(folder, "chains.json"), "w") as record:
-        json.dump({"scan_flops": len(scan_flops), "plain_flops": plain_flops, "chains": chains,
-                   "pattern": [flush, flush + PATTERN_CYCLES], "cycles": cycles}, record, indent=1)
-    print(f"scan shift: {len(scan_flops)} scan flops, {len(chains)} chains traced, {cycles} shift cycles")
+        json.dump({"scan_flops": len(scan_flops), "spare_flops": len(spare_flops), "plain_flops": plain_flops,
+                   "chains": chains, "pattern": [flush, flush + PATTERN_CYCLES], "cycles": cycles}, record, indent=1)
+    print(f"scan shift: {len(scan_flops)} scan flops and {len(spare_flops)} spare flops, {len(chains)} chains traced, "
+          f"{len(lockups)} lockup latches, {cycles} shift cycles")
 
 
 def read_shift_log(path, cycles):
@@ -180,7 +198,8 @@ def judge(folder, log_path, status):
         mismatches = sum(1 for cycle in range(expected - 1, len(rows))
                          if outputs[cycle] is not None
                          and outputs[cycle] != inputs[cycle - expected + 1] ^ int(chain["inverted"]))
-        print(f"chain {index}: {expected} flops, {'inverting' if chain['inverted'] else 'not inverting'}; {arrival}; "
+        print(f"chain {index}: {expected} flops, {len(chain['lockups'])} lockup latches, "
+              f"{'inverting' if chain['inverted'] else 'not inverting'}; {arrival}; "
               f"{mismatches} wrong and {unknown} unknown bits at scan_out")
         if length != expected or inverted != chain["inverted"] or mismatches or unknown:
             failures.append(f"chain {index}: {expected} flops in the netlist, {arrival}")
@@ -188,8 +207,11 @@ def judge(folder, log_path, status):
             failures.append(f"chain {index}: {expected} flops, more than {MAX_CHAIN_LENGTH}")
 
     on_chains = sum(len(chain["flops"]) for chain in traced["chains"])
-    if on_chains != traced["scan_flops"]:
-        failures.append(f"{on_chains} of {traced['scan_flops']} scan flops lie on a chain")
+    spares_on_chains = [name for chain in traced["chains"] for name in chain["flops"] if is_spare(name)]
+    if spares_on_chains:
+        failures.append(f"{len(spares_on_chains)} spare flops lie on a chain, such as {spares_on_chains[0]}")
+    if on_chains - len(spares_on_chains) != traced["scan_flops"]:
+        failures.append(f"{on_chains - len(spares_on_chains)} of {traced['scan_flops']} scan flops lie on a chain")
     if traced["plain_flops"]:
         failures.append(f"{len(traced['plain_flops'])} flops have no scan input, such as {traced['plain_flops'][0]}")
     if status != "0":
@@ -199,8 +221,9 @@ def judge(folder, log_path, status):
         print(failure)
     if failures:
         finish(False, f"{len(failures)} faults, {len(lengths)} of {len(traced['chains'])} chains whole")
-    finish(True, f"{len(lengths)} chains, {on_chains} flops, {min(lengths)} to {max(lengths)} a chain, "
-                 f"every pattern intact after its length")
+    lockups = sum(len(chain["lockups"]) for chain in traced["chains"])
+    finish(True, f"{len(lengths)} chains, {on_chains} flops, {min(lengths)} to {max(lengths)} a chain, {lockups} lockup "
+                 f"latches, {traced['spare_flops']} spare flops outside, every pattern intact after its length")
 
 
 # The scan chain description of the hand-off, read strictly: a line that fits no rule makes it unreadable.

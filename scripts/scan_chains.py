@@ -45,7 +45,11 @@ def main():
     broken = [f"chain {index} {chain['broken']}" for index, chain in enumerate(chains) if "broken" in chain]
     if broken:
         fail("; ".join(broken))
-    scan_flops = sum(1 for instance in design.instances.values() if check_scan_shift.is_scan_flop(directions, instance.cell))
+    scan_flops = sum(1 for name, instance in design.instances.items()
+                     if check_scan_shift.is_scan_flop(directions, instance.cell) and not check_scan_shift.is_spare(name))
+    spares = [name for chain in chains for name in chain["flops"] if check_scan_shift.is_spare(name)]
+    if spares:
+        fail(f"{len(spares)} spare flops lie on a chain, such as {spares[0]}")
     flops = sum(len(chain["flops"]) for chain in chains)
     if flops != scan_flops:
         fail(f"{flops} of {scan_flops} scan flops lie on a chain")
@@ -59,8 +63,9 @@ def main():
             description.writelines(flop_lines(chain))
             description.write(f"end {index}\n")
     lengths = [len(chain["flops"]) for chain in chains]
+    lockups = sum(len(chain["lockups"]) for chain in chains)
     print(f"scan chains: {len(chains)} chains of {min(lengths)} to {max(lengths)} flops, {flops} in all, "
-          f"into {os.path.basename(target)}")
+          f"{lockups} lockup latches, into {os.path.basename(target)}")
 
 
 if __name__ == "__main__":
