@@ -23,7 +23,7 @@ FINAL = $(BUILD_DIR)/final
 FLOW_SETTINGS = flow/config.mk $(FLOW_SDC) tools/tools.mk =$(TOOL_VERSIONS) =$(THREADS)
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/post_floorplan.tcl flow/scan_swap.tcl tools/scan_clock_gates.tcl
 GLOBAL_PLACE_INPUTS = flow/scan_stitch.tcl flow/spare_cells.tcl
-CTS_INPUTS = flow/post_cts.tcl flow/cts_sram_clock.tcl flow/clock_leaves.tcl
+CTS_INPUTS = flow/post_cts.tcl flow/cts_sram_clock.tcl flow/clock_leaves.tcl flow/scan_order.tcl flow/clock_edges.tcl
 
 .PHONY: all ci picture mutants model-tests synth place ci-flow ci-checks ci-checks-bad-case floorplan-bad-case equivalence early bench route gds signoff clean FORCE
 .PHONY: handoff handoff-bad-case
@@ -138,9 +138,9 @@ $(STAMPS)/route.done: $(STAMPS)/cts.done
 
 # threshold voltage recovery on the routed database
 # Logic cells with setup slack to spare move to a higher threshold voltage. Flavours share their footprints and
-# pins, so no wire changes. The target is the flow's extraction at the slow corner, which reads about 6 ps below
+# pins, so no wire changes. The target is the flow's extraction at the slow corner, which read 1.3 ps below
 # sign-off's.
-RECOVERY_SETUP_TARGET = 27
+RECOVERY_SETUP_TARGET = 30
 $(STAMPS)/recovery.sha: FORCE
 	@scripts/stamp.sh $@ flow/vt_recovery.tcl constraints/nvc_func.sdc =$(RECOVERY_SETUP_TARGET) $(FLOW_SETTINGS)
 
@@ -235,7 +235,7 @@ gds: $(STAMPS)/gds.done
 # RTL_DIR holds the sources that RTL_FILES name, which the bad cases copy and patch.
 CHECK_DONE ?= $(STAMPS)/finish.done
 RTL_DIR ?= rtl
-OWN_CHECKS = scan-shift reset-x reset-random enable-checks enable-proofs vt-share fetch-latency idle-ratio clock-slew spare-cells
+OWN_CHECKS = scan-shift reset-x reset-random enable-checks enable-proofs vt-share fetch-latency idle-ratio clock-slew spare-cells hold-fix insertion-delay
 OWN = $(BUILD_DIR)/own_checks
 CHECK_SECONDS ?= 1800
 MACROS = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' $(DESIGN_JSON))
@@ -292,6 +292,36 @@ scan-shift-bad-case: $(CHECK_DONE)
 	@$(call expect_failure,$(call scan_shift,$(OWN)/scan_shift_bad/broken.v,$(OWN)/scan_shift_bad/run),$(OWN)/scan_shift_bad/check.log,^chain 5: ends after)
 	@$(call expect_failure,$(call scan_shift,$(FINAL)/6_final.v,$(OWN)/scan_shift_bad/description,python3 tests/cases/scan_chains_flip_parity.py \
 	  $(OWN)/scan_shift_bad/description/nvc_scan_chains &&),$(OWN)/scan_shift_bad/description.log,^chain 7: the description gives)
+
+# hold-fix cells of the final netlist: the repair's hold buffers, those whose path ends at a scan input, and the
+# lockup latches of the scan chains
+.PHONY: hold-fix hold-fix-bad-case insertion-delay insertion-delay-bad-case
+hold-fix: $(CHECK_DONE)
+	@python3 scripts/check_hold_fix.py $(FINAL)/6_final.v $(CHECK_LEFS)
+
+# The check must fail on a copy of the netlist with a hold buffer in front of 101 more scan inputs.
+hold-fix-bad-case: $(CHECK_DONE)
+	@mkdir -p $(OWN)/hold_fix_bad
+	python3 tests/cases/hold_fix_scan_padding.py $(FINAL)/6_final.v $(OWN)/hold_fix_bad/padded.v $(CHECK_LEFS)
+	@$(call expect_failure,python3 scripts/check_hold_fix.py $(OWN)/hold_fix_bad/padded.v $(CHECK_LEFS),$(OWN)/hold_fix_bad/check.log,^FAIL hold buffers at scan inputs)
+
+# mean clock arrival at the registers at SS, TT and FF, one corner a session: $(1) folder
+# A session that stops early leaves its status, and the judge fails on it.
+INSERTION_DELAY = $(OWN)/insertion_delay
+insertion_delay_run = NVC_ODB=$(RESULTS)/6_final.odb NVC_LIBS="$(call corner_libs,$(2))" NVC_SDC=constraints/nvc_func.sdc \
+  NVC_CORNER=$(2) NVC_SPEF=$(call signoff_file,$(SIGNOFF_OUT)/parasitics/$(2).spef,$(RESULTS)/6_final.spef) \
+  timeout $(CHECK_SECONDS) $(call layout_script,scripts/insertion_delay.tcl,$(1)/$(2).log); echo $$? > $(1)/$(2).status
+insertion_delay_measure = rm -rf $(1) && mkdir -p $(1) && $(foreach corner,SS TT FF,$(call insertion_delay_run,$(1),$(corner));) true
+
+insertion-delay: $(CHECK_DONE)
+	@$(call insertion_delay_measure,$(INSERTION_DELAY))
+	@python3 scripts/check_insertion_delay.py $(INSERTION_DELAY)
+
+# The check must fail against a reference 20 ps later than the layout at every corner.
+insertion-delay-bad-case: $(CHECK_DONE)
+	@$(call insertion_delay_measure,$(OWN)/insertion_delay_bad)
+	python3 tests/cases/insertion_delay_late_reference.py $(OWN)/insertion_delay_bad $(OWN)/insertion_delay_bad/late.ref
+	@$(call expect_failure,python3 scripts/check_insertion_delay.py $(OWN)/insertion_delay_bad $(OWN)/insertion_delay_bad/late.ref,$(OWN)/insertion_delay_bad/check.log,^FAIL insertion delay SS: .* -20.0 ps)
 
 # control outputs after a reset from an unknown state, four-state RTL: $(1) sources, $(2) folder
 reset_x = mkdir -p $(2) && \
@@ -711,8 +741,8 @@ release-layout:
 
 # the release's own sign-off and hand-off, in its work tree
 release: release-layout
-	$(release_make) signoff; echo $$? > $(RELEASE_TREE)/signoff.status
-	$(release_make) handoff; echo $$? > $(RELEASE_TREE)/handoff.status
+	( $(release_make) signoff ); echo $$? > $(RELEASE_TREE)/signoff.status
+	( $(release_make) handoff ); echo $$? > $(RELEASE_TREE)/handoff.status
 	@echo "release $(RELEASE): make signoff exit $$(cat $(RELEASE_TREE)/signoff.status), make handoff exit $$(cat $(RELEASE_TREE)/handoff.status)"
 	@test "$$(cat $(RELEASE_TREE)/signoff.status)$$(cat $(RELEASE_TREE)/handoff.status)" = 00
 

@@ -8,7 +8,10 @@ specification and the test or run that covers it. Rows R1 to R12 come from
 that review. Rows S1 to S5 come from a second reading of the plan against the
 requirements. Rows E1 to E7 come from a reading of the release 1.1 change
 (STATUS.STOPPED and the ID version, made as an ECO on the routed release 1.0
-database) against the plan, before the patch was written.
+database) against the plan, before the patch was written. Rows P1 to P5 come
+from a reading of the release 1.2 plan (a pin-compatible re-spin for power,
+leakage and area, with spare cells) against the requirements, release 1.1's
+records and sign-off's documentation, before the re-spin started.
 
 .. list-table::
    :header-rows: 1
@@ -226,3 +229,55 @@ database) against the plan, before the patch was written.
      - Six planted faults in the release patch, each of which must fail the
        bench.
      - sign-off's faults check, 6 of 6 caught (run r16)
+   * - P1
+     - high
+     - DRC draws whose union must hold all 651 windows: the draw is weighted
+       by the signal wire in each window, so the windows over the outer bank
+       columns are seldom drawn, and covering them would take hundreds of
+       draws, to be repeated after any edit of the layout.
+     - No full-die target. At least eight passing draws on the final layout,
+       whose record gives the windows and the share of signal wire length
+       that they held and lists the windows never drawn by what they hold.
+     - ``make drc-draws`` on the release 1.2 layout (run r20)
+   * - P2
+     - medium
+     - Release 1.1 named by a commit whose hand-off fails and whose bad
+       cases patch sources that the checks do not read.
+     - Releases are named by commit: 1.0 is e067964, 1.1 is 96908c1.
+       ``make release`` rebuilds one in a work tree and compares its final
+       DEF with the released one.
+     - run r17 (release 1.1 rebuilt, DEF equal to run r16's, sign-off pass,
+       hand-off checks pass)
+   * - P3
+     - high
+     - Spare groups sized by grid reach alone hold about 10 buffers and 50
+       gates near the register port, while release 1.1's change needed 42
+       gates and a flop (about half again on spare types) and 14 buffers.
+     - Four buffers a group, and a cluster of groups over the register port,
+       sized by the change on record mapped onto the spare types. The
+       spare-mapping ECO is the next job.
+     - ``make spare-cells`` (coverage, share, contents, room near the
+       register port by type) and its bad case without the nearest group
+       (run r20)
+   * - P4
+     - medium
+     - A rebuilt tree with no bound on insertion delay moves every port's
+       timing at the chip: an FF insertion 20 ps shorter costs the chip 20 ps
+       of hold at the audio DSP and the fabric while the block still passes.
+       A hold floor of +5 ps leaves no room for the few picoseconds that a
+       chip-level analysis reads worse.
+     - Mean clock arrival at the registers within 10 ps of release 1.1's at
+       SS, TT and FF; the 1.2 timing views compared arc by arc with 1.1's;
+       hold at FF at least +8 ps.
+     - ``make insertion-delay`` and its bad case; ``make handoff-compare``;
+       sign-off's hold goal (run r20)
+   * - P5
+     - medium
+     - Copying the locked bench folder whole gives the project a
+       ``tb/pending`` beside ``signoff/pending``, and sign-off then stops
+       every run.
+     - ``tb/`` equals the locked copy apart from its list of open items;
+       misses stand in ``signoff/pending`` alone.
+     - CI's ``signoff run --only lock,design,bench,coverage,mutants`` (lock
+       pass since commit 79ea628)
+

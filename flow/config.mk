@@ -55,6 +55,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(NVC_ROOT)/flow/post_cts.tcl
 export NVC_SRAM_CLOCK_TCL = $(NVC_ROOT)/flow/cts_sram_clock.tcl
 export NVC_CLOCK_LEAVES_TCL = $(NVC_ROOT)/flow/clock_leaves.tcl
+export NVC_SCAN_ORDER_TCL = $(NVC_ROOT)/flow/scan_order.tcl
+export NVC_CLOCK_EDGES_TCL = $(NVC_ROOT)/flow/clock_edges.tcl
 export NVC_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export HOLD_SLACK_MARGIN = 10
 # The repair aims 20 ps past zero, because the accumulator loops came out of

@@ -1,8 +1,15 @@
-# register clock gates drive their registers directly
+# register clock gates drive their registers directly, with edges sized for them
 source $::env(NVC_CLOCK_LEAVES_TCL)
+source $::env(NVC_CLOCK_EDGES_TCL)
 
 # SRAM clock advance
 source $::env(NVC_SRAM_CLOCK_TCL)
+
+# scan chains in the order of the built tree
+source $::env(NVC_SCAN_ORDER_TCL)
+
+# edges again, for the leaves that took lockup latches
+source $::env(NVC_CLOCK_EDGES_TCL)
 
 # constraints against the built tree
 # The port budgets count from the mean clock arrival at the registers, which exists only once the tree is built.

@@ -29,9 +29,9 @@ proc worst_setup {} {
 set target $::env(NVC_SETUP_TARGET)
 set start_slack [worst_setup]
 puts "threshold recovery: worst setup slack [format %.1f $start_slack] ps at the start, target $target ps"
-if {$start_slack < $target} {
-  puts "threshold recovery: the layout starts below the target, so no cell changes"
-}
+# Where the layout starts below the target, the worst slack must not fall further, and only cells whose paths all
+# have slack beyond the target change.
+set floor [expr {min($target, $start_slack)}]
 
 # clock network
 # Every buffer, inverter and clock gate between the clock port and the registers' clock pins stays as built, so
@@ -107,58 +107,58 @@ proc set_flavor {inst flavor} {
 # Cells on paths that then miss the target go back, and stay there for the rounds that follow.
 set kept {}
 set moved 0
-if {$start_slack >= $target} {
-  foreach margin {80 50 30 15} {
-    set changed {}
-    foreach inst $candidates {
+foreach margin {80 50 30 15 8} {
+  set changed {}
+  foreach inst $candidates {
+    set name [$inst getName]
+    if {[dict exists $kept $name]} {
+      continue
+    }
+    set flavor [flavor_of $inst]
+    if {$flavor eq "R"} {
+      continue
+    }
+    set slack [output_slack $inst]
+    if {$slack > $target + $margin} {
+      lappend changed [list $inst $flavor]
+      set_flavor $inst R
+    } elseif {$flavor eq "SL" && $slack > $target + $margin / 2.0} {
+      lappend changed [list $inst $flavor]
+      set_flavor $inst L
+    }
+  }
+  set reverted 0
+  while {[worst_setup] < $floor} {
+    set back 0
+    foreach entry $changed {
+      lassign $entry inst flavor
       set name [$inst getName]
       if {[dict exists $kept $name]} {
         continue
       }
-      set flavor [flavor_of $inst]
-      if {$flavor eq "R"} {
-        continue
-      }
-      set slack [output_slack $inst]
-      if {$slack > $target + $margin} {
-        lappend changed [list $inst $flavor]
-        set_flavor $inst R
-      } elseif {$flavor eq "SL" && $slack > $target + $margin / 2.0} {
-        lappend changed [list $inst $flavor]
-        set_flavor $inst L
+      if {[output_slack $inst] < $target} {
+        set_flavor $inst $flavor
+        dict set kept $name 1
+        incr back
       }
     }
-    set reverted 0
-    while {[worst_setup] < $target} {
-      set back 0
+    incr reverted $back
+    if {$back == 0} {
+      # the miss lies on no changed cell's output: take the whole round back
       foreach entry $changed {
         lassign $entry inst flavor
-        set name [$inst getName]
-        if {[dict exists $kept $name]} {
-          continue
-        }
-        if {[output_slack $inst] < $target} {
-          set_flavor $inst $flavor
-          dict set kept $name 1
-          incr back
-        }
-      }
-      incr reverted $back
-      if {$back == 0} {
-        # the miss lies on no changed cell's output: take the whole round back
-        foreach entry $changed {
-          lassign $entry inst flavor
+        if {![dict exists $kept [$inst getName]]} {
           set_flavor $inst $flavor
           dict set kept [$inst getName] 1
           incr back
         }
-        incr reverted $back
-        break
       }
+      incr reverted $back
+      break
     }
-    set moved [expr {$moved + [llength $changed] - $reverted}]
-    puts "threshold recovery: margin $margin ps, [llength $changed] cells changed, $reverted taken back, worst setup slack [format %.1f [worst_setup]] ps"
   }
+  set moved [expr {$moved + [llength $changed] - $reverted}]
+  puts "threshold recovery: margin $margin ps, [llength $changed] cells changed, $reverted taken back, worst setup slack [format %.1f [worst_setup]] ps"
 }
 
 # result by flavor
@@ -169,7 +169,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "threshold recovery: $moved cells moved, worst setup slack [format %.1f [worst_setup]] ps; core cells RVT [dict get $counts R], LVT [dict get $counts L], SLVT [dict get $counts SL]"
-if {[worst_setup] < min($target, $start_slack) - 0.05} {
+if {[worst_setup] < $floor - 0.05} {
   puts "FAIL threshold recovery: worst setup slack [format %.1f [worst_setup]] ps is below where it started"
   exit 1
 }
