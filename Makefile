@@ -140,7 +140,7 @@ $(STAMPS)/route.done: $(STAMPS)/cts.done
 # Logic cells with setup slack to spare move to a higher threshold voltage. Flavours share their footprints and
 # pins, so no wire changes. The target is the flow's extraction at the slow corner, which read 1.3 ps below
 # sign-off's.
-RECOVERY_SETUP_TARGET = 30
+RECOVERY_SETUP_TARGET = 31
 $(STAMPS)/recovery.sha: FORCE
 	@scripts/stamp.sh $@ flow/vt_recovery.tcl constraints/nvc_func.sdc =$(RECOVERY_SETUP_TARGET) $(FLOW_SETTINGS)
 
