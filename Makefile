@@ -225,6 +225,16 @@ power-table-bad-case: $(FINAL)/6_final.v
 power-compare:
 	@python3 scripts/power_table.py compare $(POWER_BEFORE) $(POWER_AFTER)
 
+# standard-cell leakage at SS in the idle window, from the power table, against half of release 1.1's
+.PHONY: leakage leakage-bad-case
+leakage: power-table
+	@python3 scripts/check_leakage.py $(OWN)/power_table.json
+
+# The check must fail on a copy of the table with the leakage doubled.
+leakage-bad-case: power-table
+	python3 tests/cases/leakage_doubled.py $(OWN)/power_table.json $(OWN)/power_table_doubled.json
+	@$(call expect_failure,python3 scripts/check_leakage.py $(OWN)/power_table_doubled.json,$(OWN)/leakage_bad.log,^FAIL leakage: .* limit)
+
 route: $(STAMPS)/route.done
 
 gds: $(STAMPS)/gds.done
@@ -235,7 +245,7 @@ gds: $(STAMPS)/gds.done
 # RTL_DIR holds the sources that RTL_FILES name, which the bad cases copy and patch.
 CHECK_DONE ?= $(STAMPS)/finish.done
 RTL_DIR ?= rtl
-OWN_CHECKS = scan-shift reset-x reset-random enable-checks enable-proofs vt-share fetch-latency idle-ratio clock-slew spare-cells hold-fix insertion-delay
+OWN_CHECKS = scan-shift reset-x reset-random enable-checks enable-proofs vt-share fetch-latency idle-ratio clock-slew spare-cells hold-fix insertion-delay leakage
 OWN = $(BUILD_DIR)/own_checks
 CHECK_SECONDS ?= 1800
 MACROS = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' $(DESIGN_JSON))

@@ -567,7 +567,20 @@ weights loaded again, because the memory contents are undefined.
 
 Scan is full: every flop is in one of 24 chains of at most 700 flops,
 stitched by location after placement, on ``scan_in[23:0]`` and
-``scan_out[23:0]``, with ``scan_en`` as the shift enable.
+``scan_out[23:0]``, with ``scan_en`` as the shift enable. Spare flops are
+the exception (Spare cells).
+
+Once the clock tree is built, each chain keeps its flops and its ports and
+is put in the order of the tree: flops of one clock net stay together, the
+latest first, and a local search shortens the scan wire. A shift path holds
+at the fast corner where the capturing flop is clocked later than the
+launching one by less than the launch's clock to QN (about 41 ps) less the
+scan input's hold time, the 8 ps hold uncertainty and the repair's 10 ps
+margin, counting back the clock path that both flops share. Where a link
+still captures late, a lockup latch (``scan_lockup_N``, transparent while
+the clock is low, clocked from the launching flop's clock net) sits in the
+path. Hold buffers are then needed on few shift paths, and the chain
+description and the scan shift check follow the final order.
 
 Clock-gate enables
 ~~~~~~~~~~~~~~~~~~
@@ -653,6 +666,19 @@ wrapper gates its macro's clock with the registered chip enable, and the
 layout flow puts a buffer between that gate and the macro wherever the
 SRAM needs its clock later to stay about 80 ps ahead of the registers that
 drive it (Timing budgets).
+
+The tree builder leaves a buffer behind every register clock gate. The
+layout flow takes these buffers out, so that each gate drives its cluster of
+about eight registers itself and the buffer's power is saved in every cycle
+that the gate is open. A gate whose edge at its registers would then be
+slower than 62 ps at the slow corner by the placement's estimate takes a
+larger size, up to ICGx5, and gets its buffer back where even that is too
+slow. Clock buffers whose edge is slower than 72 ps take a larger size. The
+direct leaves make the tree faster, so an LVT buffer before the tree's first
+buffer gives the time back to every clock pin alike. The mean clock arrival
+at the registers stays within 10 ps of release 1.1's at each corner (441.0,
+310.8 and 236.7 ps at SS, TT and FF), because the chip balances its clock
+and times its ports against it.
 
 Every pin of the tree is held to a transition of at most 88 ps, in both
 modes and at every corner, by ``set_max_transition -clock_path``. The figure
@@ -829,3 +855,220 @@ about 80 ps ahead of the registers that drive it, so that the 50 ps hold at
 the SRAM inputs is met by skew rather than by buffers. This costs the address
 and write-data paths 80 ps of their slack. RVT and LVT cells come first, and
 SLVT only where timing needs it, within the specification's 28% of cells.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Synthesis and timing repair use all three flavours. Once the layout is
+routed, a recovery stage moves logic cells whose setup slack exceeds a
+target to RVT, or from SLVT to LVT where less slack remains. The flavours
+share their footprints and pins, so no wire changes. Clock cells, registers,
+latches and spare cells keep their cells, so the clock tree and every hold
+check stay as they are or gain. The target is 31 ps at the slow corner by
+the flow's own extraction, which read 1.3 ps below sign-off's. Cells on the
+few paths below the target first move one step to a lower threshold voltage.
+Standard-cell leakage at the slow corner in the idle window must be at most
+half of release 1.1's 0.753 mW.
+
+Spare cells
+-----------
+
+The layout carries spare cells for metal-only changes. They stand in groups
+over the whole standard-cell area, so that every logic cell has a group
+centre within 40 um, measured as x plus y. The spare cells make up at most
+1.5% of the placed standard cells, counted without fill, taps and decaps,
+and every figure of the design counts them apart from the logic cells.
+
+Each group holds 17 cells, all RVT. Groups are numbered from 0, south to
+north and then west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - cell
+     - count
+     - instances
+   * - NAND2
+     - NAND2x1_ASAP7_75t_R
+     - 2
+     - ``spare_gN_nand2_0``, ``spare_gN_nand2_1``
+   * - NOR2
+     - NOR2x1_ASAP7_75t_R
+     - 2
+     - ``spare_gN_nor2_0``, ``spare_gN_nor2_1``
+   * - AOI21
+     - AOI21x1_ASAP7_75t_R
+     - 2
+     - ``spare_gN_aoi21_0``, ``spare_gN_aoi21_1``
+   * - OAI21
+     - OAI21x1_ASAP7_75t_R
+     - 2
+     - ``spare_gN_oai21_0``, ``spare_gN_oai21_1``
+   * - INV
+     - INVx1_ASAP7_75t_R
+     - 2
+     - ``spare_gN_inv_0``, ``spare_gN_inv_1``
+   * - BUF
+     - BUFx2_ASAP7_75t_R
+     - 4
+     - ``spare_gN_buf_0`` to ``spare_gN_buf_3``
+   * - scan flop
+     - SDFHx1_ASAP7_75t_R
+     - 2
+     - ``spare_gN_flop_0``, ``spare_gN_flop_1``
+   * - tie low
+     - TIELOx1_ASAP7_75t_R
+     - 1
+     - ``spare_gN_tie``
+
+The groups are placed after global placement and scan stitching, each cell
+on the free legal site nearest its group's point, and detailed placement
+moves the logic cells off them. The cells of a group stay within about
+2 um of each other.
+
+The standard-cell area is the core rows, cut around the macros and their
+halos. Rows of equal extent form nine rectangles: the four bank-group
+channels, four parts of the spine and the north band. Each rectangle gets
+the regular grid with the fewest points that leaves no point of it farther
+than 38 um from a grid point, which keeps 2 um for the sampling of the
+coverage and for the cells settling around their point. Grid points whose
+whole area other groups already reach are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - grid
+     - pitch
+     - groups kept
+   * - each bank-group channel
+     - 1 x 3
+     - 56.7 um
+     - 3
+   * - spine, south of the distribution RAM
+     - 2 x 1
+     - 30.5 um
+     - 2
+   * - spine, beside the state RAM
+     - 1 x 2
+     - 23.1 um
+     - 2
+   * - spine, between the activation copies
+     - 2 x 1
+     - 34.6 um
+     - 2
+   * - spine, north part
+     - 2 x 2
+     - 43.0 x 27.9 um
+     - 3
+   * - north band
+     - 7 x 1
+     - 43.4 um
+     - 5
+
+A change of the register map lands in the register port (``u_regs``) and
+the sequencer (``u_seq``) at the north end of the spine. A cluster of groups
+on a 10 um square lattice around the centroid of the register port's
+registers, nearest points first, brings the groups whose centres lie within
+40 um of that centroid to 16. The layout holds 42 groups, 26 on the grid and
+16 in the cluster, which is 714 cells.
+
+That number is sized for release 1.1's change, which is kept as a netlist of
+its 42 gates in ``eco/stopped_change.v``. Synthesis maps it onto the five
+spare gate types alone. A plain area mapping puts 69 of its 127 gates on
+NOR2, so the mapping weights the areas of NOR2, INV and OAI21 up by 2, 2.5
+and 1.5 to spread the gates over the types. With the change's 14 buffers and
+its register, the 16 groups near the register port hold the whole change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - release 1.1's change
+     - held near the register port
+   * - NAND2
+     - 13
+     - 32
+   * - NOR2
+     - 32
+     - 32
+   * - AOI21
+     - 23
+     - 32
+   * - OAI21
+     - 28
+     - 32
+   * - INV
+     - 32
+     - 32
+   * - BUF
+     - 14
+     - 64
+   * - scan flop
+     - 1
+     - 32
+
+The TIELO cell of a group drives the group's tie net, which ties every
+input of its gates and the D, SI and SE inputs of its flops. Outputs are
+left open. The gates, the tie cell and the tie net are fixed and dont_touch,
+since timing repair would otherwise give each tied pin a tie cell of its
+own. The flops are fixed but not dont_touch, because the clock tree builder
+cannot take a dont_touch flop as a sink. Spare flops are in no scan chain,
+and their QN outputs are open.
+
+The clock pin of a spare flop joins the clock net of the nearest functional
+flop before the clock tree is built, so it is on the tree. A spare flop
+therefore shares the branch and the clock gating of the logic around it: an
+idle branch stays gated with its spare flops, and a spare flop taken into
+use is clocked like its neighbours with no change to the tree. A change
+that needs a flop on another branch moves the clock pin's connection to that
+branch, which is a metal change too.
+
+A change is synthesized, its new gates are mapped onto the spare gate
+types, and the mapped cells are assigned to spare cells in the groups
+nearest the logic that they change. Each spare cell taken into use is
+disconnected from its tie net and wired to its new inputs and loads. Only
+the metal and via layers change, and every cell, used or not, stays where it
+is. Spare cells are x1 drives, so the rewired paths must be timed, and spare
+buffers are added where a wire is long.
+
+Release 1.2 targets
+-------------------
+
+Release 1.2 is a new layout of release 1.1's function with the same outline,
+pins, pin order and ports, and these targets beyond the specification's.
+Sign-off judges the first four as goals, and the project's own checks the
+rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - judged by
+   * - block power in the workload's active window at TT
+     - 41.2 mW, 5% of the standard cells' 23.6 mW below release 1.1's 42.41 mW
+     - sign-off goal ``power_mw``
+   * - standard-cell area, spare cells included
+     - 9,006.6 um2, release 1.1's
+     - sign-off goal ``cell_area_um2``
+   * - setup slack at SS, hold slack at FF
+     - +30 ps, +8 ps
+     - sign-off goals
+   * - standard-cell leakage at SS, idle window
+     - half of release 1.1's 0.753 mW
+     - ``make power-table``
+   * - hold buffers whose path ends at a scan input
+     - 100
+     - ``make hold-fix``
+   * - hold buffers and lockup latches
+     - 2,000
+     - ``make hold-fix``
+   * - mean clock arrival at the registers at SS, TT and FF
+     - within 10 ps of 441.0, 310.8 and 236.7 ps
+     - ``make insertion-delay``
+   * - spare cells
+     - as in Spare cells
+     - ``make spare-cells``
+

@@ -122,6 +122,12 @@ names = [
 ]
 reason = "the low byte of each 16-bit feature word is dropped by design"
 
+# The scan chains cross to later clock branches through lockup latches, which the layout flow adds after the tree.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, transparent while the clock is low, hold each shift path that captures on a later clock branch than it launches from"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
