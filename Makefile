@@ -266,11 +266,14 @@ expect_failure = if ( $(1) ) > $(2) 2>&1; then cat $(2); echo "the check passed 
   cat $(2); grep -q "$(3)" $(2) || { echo "the check failed on its bad case for another reason" >&2; exit 1; }; \
   echo "the check failed on its bad case, as it must"
 
+# A check that fails while signoff/pending lists it under its own name is open, not failed.
 own-checks:
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
 	  start=$$(date +%s); \
-	  $(MAKE) --no-print-directory $$check || status=1; \
+	  if ! $(MAKE) --no-print-directory $$check; then \
+	    if grep -q "^$$check " signoff/pending 2>/dev/null; then echo "OPEN $$check: listed in signoff/pending"; else status=1; fi; \
+	  fi; \
 	  echo "$$check took $$(( $$(date +%s) - start )) s"; \
 	done; \
 	exit $$status

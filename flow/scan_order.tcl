@@ -562,6 +562,10 @@ dict for {chain chain_data} $chains {
     set slack [expr {$slack - ([dict get $launch_data measured] - [dict get $launch_data launch])}]
     set estimate [estimated_slack $launch $capture]
     lappend differences [expr {$slack - $estimate}]
+    # the reset synchronizer's first stage must feed its second stage alone
+    if {[dict exists $second_stages $launch]} {
+      continue
+    }
     if {$slack < $lockup_target || $estimate < $estimate_floor} {
       dict lappend lockups $chain [list $launch $capture]
     }

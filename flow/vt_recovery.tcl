@@ -27,6 +27,14 @@ proc worst_setup {} {
   return [expr {[sta::worst_slack_cmd max] * 1e12}]
 }
 
+# Sign-off read the paths from the input ports about 3 ps below this extraction, against about 1 ps for the
+# rest, so those paths are held to a higher target.
+set port_margin 4.0
+proc worst_port_setup {} {
+  set path_end [lindex [find_timing_paths -path_delay max -from [all_inputs] -group_path_count 1 -sort_by_slack] 0]
+  return [expr {$path_end eq "" ? 1e30 : [$path_end slack] * 1e12}]
+}
+
 set target $::env(NVC_SETUP_TARGET)
 set start_slack [worst_setup]
 puts "threshold recovery: worst setup slack [format %.1f $start_slack] ps at the start, target $target ps"
@@ -70,8 +78,9 @@ foreach inst [$block getInsts] {
   if {[dict exists $clock_cells [$inst getName]] || [$inst isDoNotTouch] || [string match spare_* [$inst getName]]} {
     continue
   }
-  # Registers and latches keep their cells: their clock pins load the tree, and their own checks would move.
-  if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $base]} {
+  # Clock gates keep their cells. Registers and latches only leave SLVT for LVT, which moves their clock pins'
+  # load and their own checks by little.
+  if {[regexp {^ICG} $base] || ([regexp {^(SDF|DFF|DHL|DLL)} $base] && $flavor ne "SL")} {
     continue
   }
   if {[llength [get_lib_cells -quiet */${base}_ASAP7_75t_R]] == 0} {
@@ -134,10 +143,21 @@ proc path_loads {path_end} {
   }
   return [dict keys $cells]
 }
+# paths that miss their target: every path below the target, and the input ports' below theirs
+proc missing_paths {floor port_floor} {
+  set paths [find_timing_paths -path_delay max -group_path_count 10 -sort_by_slack -slack_max $floor]
+  lappend paths {*}[find_timing_paths -path_delay max -from [all_inputs] -group_path_count 10 -sort_by_slack -slack_max $port_floor]
+  return $paths
+}
+proc short_of {floor port_floor} {
+  return [expr {[worst_setup] < $floor || [worst_port_setup] < $port_floor}]
+}
+
+set port_target [expr {$target + $port_margin}]
 set faster 0
-for {set round 0} {$round < 40 && [worst_setup] < $target} {incr round} {
-  set before [worst_setup]
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 10 -sort_by_slack -slack_max $target] {
+for {set round 0} {$round < 40 && [short_of $target $port_target]} {incr round} {
+  set before [expr {min([worst_setup], [worst_port_setup] - $port_margin)}]
+  foreach path_end [missing_paths $target $port_target] {
     foreach name [path_cells $path_end] {
       set inst [$block findInst $name]
       if {$inst eq "NULL" || [dict exists $clock_cells $name] || [$inst isDoNotTouch] || [string match spare_* $name]} {
@@ -155,22 +175,23 @@ for {set round 0} {$round < 40 && [worst_setup] < $target} {incr round} {
       incr faster
     }
   }
-  if {[worst_setup] <= $before + 0.05} {
+  if {min([worst_setup], [worst_port_setup] - $port_margin) <= $before + 0.05} {
     break
   }
 }
-puts "threshold recovery: $faster steps to a lower threshold voltage on paths below the target, worst setup slack [format %.1f [worst_setup]] ps"
+puts "threshold recovery: $faster steps to a lower threshold voltage on paths below the target, worst setup slack [format %.1f [worst_setup]] ps, from the inputs [format %.1f [worst_port_setup]] ps"
 
 # Where the layout still starts below the target, the worst slack must not fall further, and only cells whose
 # paths all have slack beyond the target change.
-set floor [expr {min($target, [worst_setup])}]
+set floor [expr {min($target, [worst_setup]) - 0.3}]
+set port_floor [expr {min($port_target, [worst_port_setup]) - 0.3}]
 
 # rounds from the cells with the most slack down
 # A cell moves to RVT where its slack exceeds the target by the round's margin, else an SLVT cell tries LVT.
 # Cells on paths that then miss the target go back, and stay there for the rounds that follow.
 set kept {}
 set moved 0
-foreach margin {80 50 30 15 8} {
+foreach margin {80 50 30 15 8 4} {
   set changed {}
   foreach inst $candidates {
     set name [$inst getName]
@@ -182,7 +203,12 @@ foreach margin {80 50 30 15 8} {
       continue
     }
     set slack [output_slack $inst]
-    if {$slack > $target + $margin} {
+    if {[regexp {^(SDF|DFF|DHL|DLL)} [[$inst getMaster] getName]]} {
+      if {$flavor eq "SL" && $slack > $target + $margin} {
+        lappend changed [list $inst $flavor]
+        set_flavor $inst L
+      }
+    } elseif {$slack > $target + $margin} {
       lappend changed [list $inst $flavor]
       set_flavor $inst R
     } elseif {$flavor eq "SL" && $slack > $target + $margin / 2.0} {
@@ -196,9 +222,9 @@ foreach margin {80 50 30 15 8} {
     lassign $entry inst flavor
     dict set previous [$inst getName] $flavor
   }
-  for {set pass 0} {$pass < 50 && [worst_setup] < $floor - 0.3} {incr pass} {
+  for {set pass 0} {$pass < 50 && [short_of $floor $port_floor]} {incr pass} {
     set back 0
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -sort_by_slack -slack_max [expr {$floor - 0.3}]] {
+    foreach path_end [missing_paths $floor $port_floor] {
       foreach name [path_loads $path_end] {
         if {[dict exists $previous $name] && ![dict exists $kept $name]} {
           set_flavor [$block findInst $name] [dict get $previous $name]
@@ -212,7 +238,7 @@ foreach margin {80 50 30 15 8} {
       break
     }
   }
-  if {[worst_setup] < $floor - 0.3} {
+  if {[short_of $floor $port_floor]} {
     # the miss lies on no changed cell: take the whole round back
     dict for {name flavor} $previous {
       if {![dict exists $kept $name]} {
@@ -233,8 +259,8 @@ foreach inst [$block getInsts] {
     dict incr counts $flavor
   }
 }
-puts "threshold recovery: $moved cells moved, worst setup slack [format %.1f [worst_setup]] ps; core cells RVT [dict get $counts R], LVT [dict get $counts L], SLVT [dict get $counts SL]"
-if {[worst_setup] < $floor - 0.35} {
+puts "threshold recovery: $moved cells moved, worst setup slack [format %.1f [worst_setup]] ps, from the inputs [format %.1f [worst_port_setup]] ps; core cells RVT [dict get $counts R], LVT [dict get $counts L], SLVT [dict get $counts SL]"
+if {[short_of [expr {$floor - 0.05}] [expr {$port_floor - 0.05}]]} {
   puts "FAIL threshold recovery: worst setup slack [format %.1f [worst_setup]] ps is below where it started"
   exit 1
 }

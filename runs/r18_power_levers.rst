@@ -1,0 +1,134 @@
+r18 Power, leakage and hold-fix levers for release 1.2
+======================================================
+
+Release 1.1's power had been read only as sign-off's total. The power table
+now splits the standard cells by kind and by threshold voltage. On the 1.1
+layout (run r16's database and sign-off parasitics, the own idle-ratio runs'
+activity) it gives 42.405 mW for the block at TT in the active window, equal
+to sign-off's ``power_mw``, and 0.753 mW of standard-cell leakage at SS in
+the idle window, the figure that release 1.2 must halve.
+
+.. list-table:: release 1.1, standard cells (mW)
+   :header-rows: 1
+
+   * - corner, window
+     - clock network
+     - sequential
+     - combinational
+     - hold-fix
+     - total
+   * - TT active
+     - 6.954
+     - 7.595
+     - 8.634
+     - 0.468
+     - 23.651
+   * - SS idle
+     - 0.689
+     - 0.379
+     - 0.653
+     - 0.007
+     - 1.728
+
+Leakage at SS in the idle window was 0.109 mW on RVT (40,126 cells), 0.089
+on LVT (5,661) and 0.555 on SLVT (6,098): an SLVT cell leaks about 91 nW,
+an LVT one 16 and an RVT one 2.7. Full adders on SLVT alone gave 0.101 mW.
+The clock network's largest parts were 1,610 register clock gates (1.07 mW)
+and 1,553 BUFx2 behind them (1.44 mW). The 1,294 hold buffers on scan links
+drew only 0.053 mW, so removing them saves cells and area, not power.
+
+Each lever below was tried as a full layout of the folded RTL with spare
+cells (4 or 8 threads), and its power read by the idle-ratio check on the
+layout's own netlist and the flow's parasitics. These read about 0.3 mW
+above sign-off's, which gave 40.97 mW for the layout that the idle-ratio
+check read as 41.30 (runs c1 and c1 sign-off, below).
+
+.. list-table:: standard cells at TT in the active window
+   :header-rows: 1
+
+   * - layout
+     - change
+     - mW
+     - result
+   * - base
+     - release 1.1's flow on the folded RTL
+     - 23.632
+     - 3,111 hold buffers; mean arrival 24 ps later than 1.1's at SS
+   * - lx2
+     - the repair's own power recovery after the tree
+     - 23.616
+     - it changed no cell: the stock hook stops at a report with two
+       corners, and the call in the clock-tree hook gave nothing back
+   * - lx3
+     - register clock gates drive their registers, 1,503 buffers out
+     - 23.303
+     - clock 7.06 to 6.55 mW; some leaf edges up to 430 ps at SS (broke the
+       clock checks, see below)
+   * - lx4
+     - lx3 and the kit's delay cells for hold
+     - 22.924
+     - hold cells 3,359 to 2,837
+   * - c1
+     - lx4 with spare cells and threshold recovery (target 27 ps)
+     - 22.521
+     - SLVT 6,943 to 1,872 cells; sign-off: 40.97 mW, setup +28.3 ps,
+       leakage 0.364 mW; failed clocks and electrical on the slow leaves
+   * - lx5
+     - size recovery after the tree repair
+     - 22.639
+     - no gain: less slack was left for the threshold recovery
+   * - density 0.66 / 0.72
+     - placement density
+     - 22.640 / 22.784
+     - no gain; 0.72 lost setup
+   * - cluster 24 / 40
+     - clock tree sink clusters of 24 / 40
+     - 22.890 / 22.608
+     - 40 saved 0.24 mW of clock but started the recovery at 9.4 ps
+   * - c9
+     - c1 with gates sized for their edges, a root buffer, scan order and
+       the recovery mending its worst paths first (target 31 ps)
+     - 22.594
+     - the release layout (run r19)
+
+The direct leaves first left edges far over the 88 ps limit, since an ICGx1
+is a weak driver. Gates are now sized for a 62 ps edge at SS by the
+placement's estimate (1,513 of them took ICGx2 to ICGx5, 30 got their
+buffer back), and the worst clock-tree pin came to 81.7 ps. The leaves made
+the tree 17 ps faster at SS than release 1.1's; an RVT root buffer then made
+it 9 ps late at FF, and an LVT one left it 2.7 ps early, 1.7 and 3.8 ps late
+at SS, TT and FF (``make insertion-delay``).
+
+The scan order after the tree (``flow/scan_order.tcl``) was tried without
+lockup latches, with a latch wherever the timer read a shift path under
+0 ps, and wherever under 12 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - scan order
+     - lockup latches
+     - hold buffers at scan inputs
+     - hold-fix cells
+   * - by location (release 1.1's stitch)
+     - 0
+     - 995
+     - 2,403
+   * - by tree, no latches
+     - 0
+     - 506
+     - 1,859
+   * - by tree, latches under 0 ps (kept)
+     - 213
+     - 194
+     - 1,701
+   * - by tree, latches under 12 ps
+     - 591
+     - 115
+     - 2,107
+
+None reached 100 hold buffers at scan inputs with fewer than 2,000 hold-fix
+cells. About 20 of the remaining buffers sit between a ``scan_in`` port and
+its chain's first flop, and most others are padded by the repair after
+global routing on links between flops under different register clock
+gates. The miss stands in ``signoff/pending``.
