@@ -138,9 +138,9 @@ $(STAMPS)/route.done: $(STAMPS)/cts.done
 
 # threshold voltage recovery on the routed database
 # Logic cells with setup slack to spare move to a higher threshold voltage. Flavours share their footprints and
-# pins, so no wire changes. The target is the flow's extraction at the slow corner, which read 1.3 ps below
-# sign-off's.
-RECOVERY_SETUP_TARGET = 31
+# pins, so no wire changes. The target is the flow's extraction at the slow corner, which read within about
+# 1.5 ps of sign-off's either way (runs r18 and r19), so it keeps 3 ps over the +30 ps goal.
+RECOVERY_SETUP_TARGET = 33
 $(STAMPS)/recovery.sha: FORCE
 	@scripts/stamp.sh $@ flow/vt_recovery.tcl constraints/nvc_func.sdc =$(RECOVERY_SETUP_TARGET) $(FLOW_SETTINGS)
 

@@ -864,8 +864,10 @@ routed, a recovery stage moves logic cells whose setup slack exceeds a
 target to RVT, or from SLVT to LVT where less slack remains. The flavours
 share their footprints and pins, so no wire changes. Clock cells, registers,
 latches and spare cells keep their cells, so the clock tree and every hold
-check stay as they are or gain. The target is 31 ps at the slow corner by
-the flow's own extraction, which read 1.3 ps below sign-off's. Cells on the
+check stay as they are or gain. The target is 33 ps at the slow corner by
+the flow's own extraction, which read within about 1.5 ps of sign-off's
+either way, and 37 ps on the paths from the input ports, which sign-off read
+about 3 ps lower. Cells on the
 few paths below the target first move one step to a lower threshold voltage.
 Standard-cell leakage at the slow corner in the idle window must be at most
 half of release 1.1's 0.753 mW.

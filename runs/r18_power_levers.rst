@@ -132,3 +132,48 @@ cells. About 20 of the remaining buffers sit between a ``scan_in`` port and
 its chain's first flop, and most others are padded by the repair after
 global routing on links between flops under different register clock
 gates. The miss stands in ``signoff/pending``.
+
+Leakage against setup
+---------------------
+
+The threshold recovery trades leakage against setup margin, and on this
+layout the two release 1.2 targets could not both be met:
+
+.. list-table:: recovery on the release layout, leakage at SS in the idle window
+   :header-rows: 1
+
+   * - recovery
+     - SLVT cells left
+     - leakage (mW)
+     - setup
+   * - target 27 ps (c1)
+     - 1,872
+     - 0.364
+     - sign-off +28.3 ps, under the +30 ps goal
+   * - target 31 ps, rounds down to 4 ps (c10)
+     - 1,994
+     - 0.383
+     - sign-off +27.9 ps on ``reg_wdata[6]``: the input ports' paths read
+       about 3 ps below the flow's extraction
+   * - target 31 ps, input ports' paths 4 ps higher, registers allowed from
+       SLVT to LVT (c11)
+     - 1,974
+     - 0.3805
+     - flow's extraction +30.7 ps, from the inputs +35.2 ps; sign-off +29.7
+       ps on ``u_sampler.exponent[0]``, under the goal
+   * - as c11 with registers kept, and a second try of every SLVT cell on
+       LVT alone
+     - 1,946
+     - 0.3807
+     - +30.7 ps
+   * - as c11 with a target of 33 ps (c12, the release)
+     - 2,155
+     - 0.3964
+     - flow's extraction +32.7 ps, from the inputs +36.9 ps (run r19)
+
+The SLVT cells that remain sit on paths within a few picoseconds of the
+target (full adders and majority gates of the MAC lanes' accumulators and
+the gate units' multiplies among them). Since the flow's extraction read
+the sampler's worst path 1 ps above sign-off and the c1 layout's 1.3 ps
+below it, the release keeps 3 ps over the setup goal, and the leakage
+target stands in ``signoff/pending`` with 0.3964 mW.

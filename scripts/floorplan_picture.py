@@ -13,7 +13,7 @@ SCAN_AND_CLOCK_PINS = {"CLK", "SE", "SI"}
 
 # shades by unit, in drawing order
 UNITS = [
-    ("eco", "added by the 1.1 ECO (eco_*, STOPPED)", ("eco_", "u_regs.stopped"), 0x000000),
+    ("spare", "spare cell groups (spare_*)", ("spare_",), 0x000000),
     ("control", "sequencer, register port (u_seq, u_regs)", ("u_seq", "u_regs"), 0x4E79A7),
     ("load", "weight load (u_wload)", ("u_wload",), 0x76B7B2),
     ("front", "front end (u_front)", ("u_front",), 0xEDC948),
@@ -150,7 +150,7 @@ def assign_units(logic, nets):
     while pending:
         decided = {}
         for name in pending:
-            votes = Counter(units[other] for other in neighbours[name] if units[other] and units[other] not in ("other", "eco"))
+            votes = Counter(units[other] for other in neighbours[name] if units[other] and units[other] not in ("other", "spare"))
             if votes:
                 decided[name] = votes.most_common(1)[0][0]
         if not decided:
@@ -189,7 +189,7 @@ def main():
     units = assign_units(logic, nets)
     counts = Counter(units.values())
     for unit in UNIT_NAMES:
-        if unit not in ("other", "eco") and counts[unit] == 0:
+        if unit not in ("other", "spare") and counts[unit] == 0:
             fail(f"no standard cells of unit {unit}")
     named = sum(1 for name in logic if unit_of_name(name))
     print(f"standard cells {len(logic)}, {named} named by unit, macros {len(macros)}")
