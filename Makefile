@@ -566,16 +566,17 @@ spare-cells-bad-case: $(CHECK_DONE) $(SPARE_MAPPED)
 	  $(CHECK_LEFS),$(OWN)/spare_cells_bad/check.log,^FAIL register port: .* short of)
 
 # windows that sign-off's DRC draws held on the final layout, and the signal wire in them
-# Each draw is sign-off's DRC alone with a seed of its own, in a folder of its own. The record takes the full
-# sign-off run and the draws.
+# Each draw is sign-off's DRC alone with a seed of its own, in a folder of its own, on few threads so that
+# draws can run side by side (make -j). The record takes the full sign-off run and the draws.
 .PHONY: drc-draws drc-draws-record drc-draws-bad-case
 DRC_SEEDS = 31 32 33 34 35 36 37 38
 DRC_DRAW_OUT = build/signoff/nvc.drc
 DRC_DRAWS ?= $(SIGNOFF_OUT) $(foreach seed,$(DRC_SEEDS),$(DRC_DRAW_OUT)$(seed))
 DRC_DRAWS_MIN ?= 8
+DRC_DRAW_THREADS ?= 3
 
 $(foreach seed,$(DRC_SEEDS),drc-draw-$(seed)): drc-draw-%: $(CHECK_DONE)
-	signoff run signoff/nvc.toml -D build=$(BUILD_DIR) --only drc --seed $* --out $(DRC_DRAW_OUT)$* > $(BUILD_DIR)/drc_draw_$*.log 2>&1; \
+	signoff run signoff/nvc.toml -D build=$(BUILD_DIR) --only drc --seed $* --out $(DRC_DRAW_OUT)$* -j $(DRC_DRAW_THREADS) > $(BUILD_DIR)/drc_draw_$*.log 2>&1; \
 	  status=$$?; grep "^PASS\|^FAIL\|^SIGNOFF" $(BUILD_DIR)/drc_draw_$*.log; exit $$status
 
 drc-draws: $(foreach seed,$(DRC_SEEDS),drc-draw-$(seed))
@@ -617,13 +618,14 @@ handoff_sdc_check = ( $(3) NVC_LIBS="$(call corner_libs,$(1))" NVC_NETLIST=$(HAN
 handoff_sdc = NVC_LIBS="$(call corner_libs,$(2))" NVC_ODB=$(RESULTS)/6_final.odb NVC_SDC=constraints/nvc_$(1).sdc \
   NVC_CORNER=$(2) NVC_SPEF=$(call signoff_file,$(SIGNOFF_OUT)/parasitics/$(2).spef,$(RESULTS)/6_final.spef) NVC_OUT=$(HANDOFF)/nvc_$(1)_$(2).sdc \
   timeout $(CHECK_SECONDS) $(call layout_script,scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/sdc_$(1)_$(2).log) || { tail -30 $(HANDOFF_WORK)/sdc_$(1)_$(2).log; exit 1; }; \
-  grep -h "^MEAN ARRIVAL\|^CARRIED" $(HANDOFF_WORK)/sdc_$(1)_$(2).log && \
+  grep -h "^MEAN ARRIVAL\|^REFERENCE\|^CARRIED" $(HANDOFF_WORK)/sdc_$(1)_$(2).log && \
   $(call handoff_sdc_check,$(2),$(HANDOFF_WORK)/own_$(1)_$(2).log,NVC_SDC=constraints/nvc_$(1).sdc NVC_RECORD=$(HANDOFF_WORK)/nvc_$(1)_$(2).own) && \
   $(call handoff_sdc_check,$(2),$(HANDOFF_WORK)/check_$(1)_$(2).log,NVC_SDC=$(HANDOFF)/nvc_$(1)_$(2).sdc NVC_REFERENCE=$(HANDOFF_WORK)/nvc_$(1)_$(2).own)
 
 # The timing model would count the clock port's driving cell into every arc, so its constraints have none. Only
-# outputs that drive nothing and the unread feature bits go without parasitics, 45 drivers with sign-off's
-# extraction, so a view with more than 100 was made from a file that does not fit the layout.
+# outputs that drive nothing and the unread feature bits go without parasitics, 98 drivers with sign-off's
+# extraction besides the open outputs of the spare cells, so a view with more than 100 others was made from a
+# file that does not fit the layout.
 HANDOFF_DONE ?= $(STAMPS)/gds.done
 HANDOFF_TOP_RTL ?= rtl/nvc.sv
 HANDOFF_REGISTERS ?= u_regs.stopped
@@ -644,7 +646,9 @@ handoff-views: $(HANDOFF_DONE)
 	@$(call timing_view,TT,$(TYPICAL_CELL_LIBS))
 	@$(call timing_view,FF,$(FAST_CELL_LIBS))
 	@grep -h "^PARASITICS\|unannotated drivers" $(HANDOFF_WORK)/timing_*.log
-	@awk 'FNR == 1 { files++ } /^Found [0-9]+ unannotated drivers/ { found++; if ($$2 > 100) bad = 1 } END { exit bad || found != files }' \
+	@awk 'FNR == 1 { files++; listing = 0 } /^Found [0-9]+ unannotated drivers/ { found++; listing = 1; next } \
+	  /^Found [0-9]+ partially/ { listing = 0 } listing && $$1 !~ /^spare_/ { others[FILENAME]++ } \
+	  END { for (file in others) if (others[file] > 100) bad = 1; exit bad || found != files }' \
 	  $(HANDOFF_WORK)/timing_*.log || { echo "hand-off: a timing view lacks the parasitics of some nets" >&2; exit 1; }
 	@$(call handoff_sdc,func,SS)
 	@$(call handoff_sdc,func,TT)

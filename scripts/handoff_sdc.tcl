@@ -46,6 +46,7 @@ set signoff_procedures /opt/signoff/sdc.tcl
 set statements {}
 set pending {}
 set arrivals {}
+set means {}
 set references 0
 
 interp create reader
@@ -89,17 +90,30 @@ proc query {args} {
   return "\x01\[[sdc_line $args]\]"
 }
 
+# The block's own constraints count from the clock pin of the register nearest the mean arrival, which sign-off's
+# at_mean_arrival picks, so the delivered numbers are that pin's early and late arrival at this corner.
 proc reference_words {clock} {
-  global arrivals corner
+  global arrivals means corner
   if {![dict exists $arrivals $clock]} {
-    lassign [register_arrival $clock] early late count
+    lassign [register_arrival $clock] mean_early mean_late count
+    set words [::at_mean_arrival $clock]
+    set position [lsearch $words -reference_pin]
+    if {$position < 0} {
+      error "at_mean_arrival gives no reference pin for $clock"
+    }
+    set pin [lindex $words [expr {$position + 1}]]
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
     dict set arrivals $clock [list $early $late]
+    dict set means $clock [list $mean_early $mean_late]
     set name [string map {{[} _ {]} _} $clock]
-    set mean [format %.1f [expr {($early + $late) / 2}]]
-    emit "# Port delays count from the mean arrival of $clock at the block's $count flops, $mean ps at corner $corner."
-    emit "# Each check takes the early mean on its early side and the late mean on its late side, as for a reference pin."
+    set mean [format %.1f [expr {($mean_early + $mean_late) / 2}]]
+    emit "# Port delays count from the arrival of $clock at [get_full_name $pin], the register nearest the mean arrival of"
+    emit "# the block's $count flops, $mean ps at corner $corner. Each check takes the early arrival on its early side and"
+    emit "# the late arrival on its late side."
     emit "set nvc_${name}_arrival_early [format %.1f $early]"
     emit "set nvc_${name}_arrival_late [format %.1f $late]"
+    puts "REFERENCE $corner $clock: [get_full_name $pin], [format %.1f $early] ps early, [format %.1f $late] ps late"
   }
   return [list -clock $clock "\x02$clock"]
 }
@@ -209,9 +223,9 @@ puts $stream ""
 puts $stream [join $statements "\n"]
 close $stream
 
-dict for {clock times} $arrivals {
+dict for {clock times} $means {
   lassign $times early late
   puts [format "MEAN ARRIVAL %s %s %s: %.1f ps early, %.1f ps late, %.1f ps between them" $mode $corner $clock $early $late [expr {($early + $late) / 2}]]
 }
 set commands [llength [lsearch -all -regexp $statements {^[a-z]}]]
-puts "CARRIED $mode $corner: $commands commands into [file tail $::env(NVC_OUT)], $references port delays against the mean arrival"
+puts "CARRIED $mode $corner: $commands commands into [file tail $::env(NVC_OUT)], $references port delays against the reference arrival"

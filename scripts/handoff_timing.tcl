@@ -10,6 +10,6 @@ read_sdc $::env(NVC_SDC)
 # parasitics
 read_spef $::env(NVC_SPEF)
 puts "PARASITICS $::env(NVC_SPEF)"
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 
 write_timing_model -library_name $::env(NVC_LIBRARY) -cell_name nvc $::env(NVC_OUT)

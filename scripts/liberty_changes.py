@@ -47,6 +47,7 @@ def main():
         fail(f"the pins differ: {sorted(set(before) ^ set(after))[:5]}")
     changed = 0
     largest_elsewhere = 0.0
+    kinds = {}
     for pin in sorted(before):
         differences = []
         for key in sorted(set(before[pin]) | set(after[pin])):
@@ -59,12 +60,33 @@ def main():
             signed = max((b - a for a, b in zip(old, new)), key=abs)
             if largest > TOLERANCE:
                 differences.append((key, signed))
+                kind = kind_of(key)
+                low, high, pins = kinds.get(kind, ((0.0, ""), (0.0, ""), set()))
+                if signed < low[0]:
+                    low = (signed, pin)
+                if signed > high[0]:
+                    high = (signed, pin)
+                kinds[kind] = (low, high, pins | {pin})
             else:
                 largest_elsewhere = max(largest_elsewhere, largest)
         if differences:
             changed += 1
             print(f"{pin}: " + "; ".join(f"{key} {'added or removed' if value is None else f'{value:+.2f}'}" for key, value in differences))
+    for kind in sorted(kinds):
+        (low, low_pin), (high, high_pin), pins = kinds[kind]
+        print(f"by kind: {kind}: {len(pins)} pins, from {low:+.2f} ({low_pin or 'none'}) to {high:+.2f} ({high_pin or 'none'})")
     print(f"pins changed: {changed} of {len(before)}; elsewhere every figure within {largest_elsewhere:.2f}")
+
+
+# the kind of a table, for the summary: an arc's type and whether it gives a delay, a transition or a constraint
+def kind_of(key):
+    words = key.split()
+    if len(words) < 4:
+        return words[0]
+    timing_type, table = words[1], words[3]
+    if "transition" in table:
+        return f"{timing_type} output transition"
+    return f"{timing_type} {'constraint' if 'constraint' in table else 'delay'}"
 
 
 if __name__ == "__main__":
