@@ -9,6 +9,58 @@ and the floorplan in the specification (Herford-NVC vocoder engine
 specification). Figures here come from sign-off run r11 (commit 057d9ce)
 unless another run is named.
 
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of release 1.1's function for the chip's next
+revision: the same register map, ports, outline, pins and pin order, and a
+clock insertion delay within 10 ps of release 1.1's at each corner, so that
+the chip's floorplan, its routing to the block and its clock balance stay.
+Every mask is new. What chip integration sees change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - change in release 1.2
+   * - register map, ports, outline, pins and pin order
+     - unchanged; ``nvc.lef`` is release 1.1's byte for byte, and sign-off's
+       frozen check holds the pins, their order, the outline and the ports
+       to release 1.1's rebuilt layout (run r19)
+   * - clock insertion delay
+     - the mean clock arrival at the registers, from which every port budget
+       counts, is 438.7, 313.8 and 242.1 ps at SS, TT and FF, against
+       441.0, 310.8 and 236.7 ps in release 1.1 (within the 10 ps that the
+       chip's clock balance allows). The spread is wider: the timing views'
+       clock tree path at the smallest input slew runs from 326.5 to 490.9 ps
+       at SS, against 307.3 to 463.4 ps, because the registers on the
+       ungated branch keep the new root buffer's delay while the gated
+       leaves lost their buffers
+   * - timing views
+     - 310 of the 342 pins change by more than 0.5 ps at each corner
+       (``make handoff-compare``). At SS the setup constraints of the
+       functional inputs move by -53 to +128 ps and their hold constraints
+       by -100 to +56 ps, and the clock-to-output arcs of the functional
+       outputs by -103 to +164 ps; scan ports move by up to 214 ps. Every
+       port still meets its budget from the mean arrival (sign-off's port
+       budgets and port skew, run r19), so the chip's own timing of the
+       ports must be run again on the new views
+   * - netlist and scan chains
+     - a new netlist: 13,237 scan flops in 24 chains of 551 to 552, ordered
+       after the clock tree, with 163 lockup latches (``scan_lockup_N``);
+       ``nvc_scan_chains`` gives each chain's order and inversion. 84 spare
+       flops are in no chain
+   * - spare cells
+     - 714 cells in 42 groups (``spare_gN_*``), fixed, inputs tied low,
+       outputs open; they are for metal-only changes of this layout
+       (specification, Spare cells)
+   * - power
+     - 41.06 mW at TT in the active window, against 42.41 mW (sign-off, run
+       r19); the power table below is release 1.2's
+   * - layout
+     - every mask is new
+
+
 Release 1.1
 -----------
 
@@ -57,9 +109,9 @@ they were. What chip integration sees change:
 Views
 -----
 
-``make handoff`` writes the views of release 1.1 below into
-``build/nvc/eco/handoff`` from the signed-off layout after the ECO, and
-``make handoff-1.0`` writes those of release 1.0 into ``build/nvc/handoff``.
+``make handoff`` writes the views of release 1.2 below into
+``build/nvc/handoff`` from the signed-off layout. Those of earlier releases
+are built from their commits (``make release-handoff`` for release 1.1).
 They are built, not committed. With ``BUILD_DIR`` set,
 they come from the layout of that build folder, which is first built to GDS
 where it is not yet. The logs of the layout sessions, the constraints that

@@ -169,3 +169,30 @@ r04 on.
      - n/a (incremental route of 171 nets)
      - 0
      - 34,404
+   * - r17 release 1.1 rebuilt from its commit
+     - 96908c1 (from 79ea628)
+     - its own sign-off: SIGNOFF PASS, lock not applicable in the work tree; final DEF equal to r16's
+     - +35.2
+     - 0
+     - +9.8
+     - n/a (release 1.1's layout)
+     - 0
+     - 34,404
+   * - r18 power, leakage and hold-fix levers for release 1.2
+     - d828b34 to b591026
+     - layouts to GDS with own power readings; one sign-off (c1): power 40.97 mW, setup +28.3 ps
+     - +28.3 (c1)
+     - 0
+     - +10.2 (c1)
+     - 8 (c10)
+     - 0
+     - 34,271 (c1)
+   * - r19 release 1.2 sign-off with --record
+     - b591026 (record 9e8ed3f)
+     - SIGNOFF PASS, 30 passed, frozen and goals judged
+     - +32.8
+     - 0
+     - +10.1
+     - 8
+     - 0
+     - 34,249
