@@ -569,7 +569,7 @@ spare-cells-bad-case: $(CHECK_DONE) $(SPARE_MAPPED)
 # Each draw is sign-off's DRC alone with a seed of its own, in a folder of its own, on few threads so that
 # draws can run side by side (make -j). The record takes the full sign-off run and the draws.
 .PHONY: drc-draws drc-draws-record drc-draws-bad-case
-DRC_SEEDS = 31 32 33 34 35 36 37 38
+DRC_SEEDS = 31 32 33 34 35 36 39 40
 DRC_DRAW_OUT = build/signoff/nvc.drc
 DRC_DRAWS ?= $(SIGNOFF_OUT) $(foreach seed,$(DRC_SEEDS),$(DRC_DRAW_OUT)$(seed))
 DRC_DRAWS_MIN ?= 8
