@@ -765,6 +765,8 @@ release: release-layout
 
 # release 1.1's hand-off views, built in its work tree, against this release's: every arc of the timing views by
 # corner, and the abstract
+# The views take sign-off's parasitics where that release's sign-off has run in the work tree (make release),
+# and the flow's own extraction otherwise.
 .PHONY: release-handoff handoff-compare
 HANDOFF_BEFORE = build/release-1.1/build/nvc/eco/handoff
 release-handoff:

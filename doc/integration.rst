@@ -7,7 +7,8 @@ pins on M9, and one clock. The ports and registers are specified in the
 interface document (Herford-NVC interface), and the function, the budgets
 and the floorplan in the specification (Herford-NVC vocoder engine
 specification). Figures here come from sign-off run r11 (commit 057d9ce)
-unless another run is named.
+unless another run is named; those of release 1.2 come from runs r19 and
+r20.
 
 Release 1.2
 -----------
@@ -242,13 +243,13 @@ The block's own static drop is 0.63% (4.4 mV) at the workload's power with
 every M9 pin held at the supply, so the chip's own drop down to M9 adds to
 it within the specification's 3% a rail.
 
-The table gives the block's power on the layout of run r11 (commit
-057d9ce), from ``make power-table``. Each corner is reported in a session of
-its own with that corner's cell libraries and sign-off's parasitics, over the
+The table gives the block's power on the layout of release 1.2 (run r20),
+from ``make power-table``. Each corner is reported in a session of its own
+with that corner's cell libraries and sign-off's parasitics, over the
 workload's active window (6,164 to 50,298 ns) and the idle window between two
 samples (50,339 to 52,114 ns), with the activity that the idle-ratio check
 records on the routed netlist. The leakage rows hold the standard cells'
-leakage in the idle state.
+leakage in the idle state, the 714 spare cells included.
 
 The SRAM models are typical-only, so every SRAM figure is an estimate and is
 the same at every corner. Reads are charged by the Liberty at 1.345 pJ for
@@ -267,65 +268,67 @@ which the Liberty's own leakage is 0.1289 mW.
      - run
    * - SS
      - active window
-     - 19.6
+     - 18.0
      - 18.8
-     - 38.4
-     - r11
+     - 36.8
+     - r20
    * - SS
      - idle window
-     - 1.72
+     - 1.45
      - 8.40
-     - 10.1
-     - r11
+     - 9.85
+     - r20
    * - SS
      - leakage
-     - 0.748
+     - 0.396
      - 8.40
-     - 9.15
-     - r11
+     - 8.80
+     - r20
    * - TT
      - active window
-     - 23.6
+     - 22.3
      - 18.8
-     - 42.4
-     - r11
+     - 41.1
+     - r20
    * - TT
      - idle window
-     - 1.35
+     - 1.39
      - 8.40
-     - 9.75
-     - r11
+     - 9.79
+     - r20
    * - TT
      - leakage
-     - 0.107
+     - 0.0502
      - 8.40
-     - 8.51
-     - r11
+     - 8.45
+     - r20
    * - FF
      - active window
-     - 30.6
+     - 28.9
      - 18.8
-     - 49.4
-     - r11
+     - 47.6
+     - r20
    * - FF
      - idle window
-     - 1.67
+     - 1.76
      - 8.40
-     - 10.1
-     - r11
+     - 10.2
+     - r20
    * - FF
      - leakage
-     - 0.0672
+     - 0.0314
      - 8.40
-     - 8.47
-     - r11
+     - 8.43
+     - r20
 
-At the typical corner the active window's 42.4 mW, of which the SRAMs draw
-18.8 mW, is sign-off's power figure for run r11, and the standard cells draw
-5.7% of their active power while idle. Sign-off's leakage figure of 2.8 mW
-takes the macros at their Liberty's leakage, without the rest of the idle
-figure. The slow corner's standard cells leak most, because its libraries
-are characterized at 100 C.
+At the typical corner the active window's 41.1 mW, of which the SRAMs draw
+18.8 mW, is sign-off's power figure for runs r19 and r20 (42.4 mW in release
+1.1), and the standard cells draw 6.2% of their active power while idle.
+Of the standard cells' 22.3 mW, the clock network draws 6.65, the
+registers 7.63, the other logic 7.78, the hold buffers 0.15, the lockup
+latches 0.06 and the spare cells 0.03 (the JSON record beside the table
+splits every figure further, by master and Vt class). The slow corner's standard cells leak most, because its
+libraries are characterized at 100 C.
 
 Clock and reset
 ---------------
