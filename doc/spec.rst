@@ -1060,7 +1060,7 @@ rest.
      - sign-off goals
    * - standard-cell leakage at SS, idle window
      - half of release 1.1's 0.753 mW
-     - ``make power-table``
+     - ``make leakage``
    * - hold buffers whose path ends at a scan input
      - 100
      - ``make hold-fix``

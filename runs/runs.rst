@@ -196,3 +196,12 @@ r04 on.
      - 8
      - 0
      - 34,249
+   * - r20 release 1.2
+     - 9e8ed3f (hand-off a80faa8)
+     - SIGNOFF PASS with the release bars from a clean clone, 31 passed; own checks pass but two open targets; hand-off checks pass; nine passing DRC draws
+     - +32.8
+     - 0
+     - +10.1
+     - 8
+     - 0
+     - 34,249
