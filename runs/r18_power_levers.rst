@@ -177,3 +177,67 @@ the gate units' multiplies among them). Since the flow's extraction read
 the sampler's worst path 1 ps above sign-off and the c1 layout's 1.3 ps
 below it, the release keeps 3 ps over the setup goal, and the leakage
 target stands in ``signoff/pending`` with 0.3964 mW.
+
+Worst endpoints of the sign-off run on layout c1
+-----------------------------------------------
+
+(``scripts/worst_endpoints.py`` on that run's folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - start
+     - end
+     - slack (ps)
+     - unit
+   * - setup at SS
+     - ``u_gate0.entry_addend[0]$_DFFE_PP_/QN``
+     - ``u_gate0.pre_tag[9]$_DFFE_PP_/D``
+     - +28.3
+     - gate unit 0
+   * - setup at SS
+     - ``u_sampler.position[2]$_DFFE_PP_/QN``
+     - ``u_sampler.exponent[7]$_DFFE_PP_/D``
+     - +30.3
+     - softmax and sampler
+   * - setup at SS
+     - ``reg_wdata[4]``
+     - ``u_regs.seed[4]$_SDFFE_PP0P_/D``
+     - +30.4
+     - input ``reg_wdata`` to register port
+   * - setup at SS
+     - ``u_operand1.operand[2]$_DFFE_PP_/QN``
+     - ``u_mac1.u_lane11.product[15]$_DFFE_PP_/D``
+     - +30.8
+     - operand path 1 to MAC port 1
+   * - setup at SS
+     - ``reg_addr[2]``
+     - ``clockgate$_25/ENA``
+     - +30.8
+     - input ``reg_addr`` to register port (register clock gate)
+   * - hold at FF
+     - ``scan_in[21]``
+     - ``u_gate1.u_activation.lookup_fraction[0]$_DFFE_PP_/SI``
+     - +10.3
+     - input ``scan_in`` to gate unit 1
+   * - hold at FF
+     - ``u_mac1.u_lane6.acc[18]$_DFFE_PP_/QN``
+     - ``u_mac1.u_lane0.acc[16]$_DFFE_PP_/SI``
+     - +10.5
+     - MAC port 1
+   * - hold at FF
+     - ``u_seq.pcm_write$_SDFF_PP0_/QN``
+     - ``u_front.history[6]$_DFFE_PP_/SI``
+     - +10.5
+     - sequencer to feature and PCM front end
+   * - hold at FF
+     - ``u_mac1.u_lane9.dump1[14]$_DFFE_PP_/QN``
+     - ``u_mac1.u_lane13.dump0[16]$_DFFE_PP_/SI``
+     - +10.7
+     - MAC port 1
+   * - hold at FF
+     - ``u_operand0.index_word[110]$_DFFE_PP_/QN``
+     - ``u_operand0.index_word[119]$_DFFE_PP_/SI``
+     - +10.9
+     - operand path 0

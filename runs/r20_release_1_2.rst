@@ -211,3 +211,67 @@ window's signal wire or none, most of them over the macros or along the
 die's edge. The other 132 hold 13.9% of the signal wire. No window that no
 draw held was checked.
 
+
+Worst endpoints
+---------------
+
+The five worst setup endpoints at SS and hold endpoints at FF of the release run's sign-off (``scripts/worst_endpoints.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - start
+     - end
+     - slack (ps)
+     - unit
+   * - setup at SS
+     - ``reg_wdata[13]``
+     - ``u_regs.num_samples[13]$_SDFFE_PP0P_/D``
+     - +32.8
+     - input ``reg_wdata`` to register port
+   * - setup at SS
+     - ``u_seq.tag[28]$_SDFF_PP0_/QN``
+     - ``u_group2.bank_address[2][2]$_DFFE_PP_/D``
+     - +33.9
+     - sequencer to weight bank group 2
+   * - setup at SS
+     - ``reg_wdata[13]``
+     - ``u_regs.frame_len[13]$_SDFFE_PP0P_/D``
+     - +34.2
+     - input ``reg_wdata`` to register port
+   * - setup at SS
+     - ``reg_wdata[6]``
+     - ``u_regs.scale1[6]$_SDFFE_PP0P_/D``
+     - +34.8
+     - input ``reg_wdata`` to register port
+   * - setup at SS
+     - ``u_seq.tag[28]$_SDFF_PP0_/QN``
+     - ``u_group2.bank_address[2][5]$_DFFE_PP_/D``
+     - +34.9
+     - sequencer to weight bank group 2
+   * - hold at FF
+     - ``u_gate0.prefetch_word[9][44]$_DFFE_PP_/QN``
+     - ``u_gate0.prefetch_count[0]$_SDFFE_PP0P_/SI``
+     - +10.1
+     - gate unit 0
+   * - hold at FF
+     - ``u_mac0.u_lane6.dump0[0]$_DFFE_PP_/QN``
+     - ``u_mac0.u_lane0.acc[3]$_DFFE_PP_/SI``
+     - +10.6
+     - MAC port 0
+   * - hold at FF
+     - ``u_mac0.u_lane12.acc[0]$_DFFE_PP_/QN``
+     - ``u_mac0.u_lane14.acc[3]$_DFFE_PP_/SI``
+     - +10.6
+     - MAC port 0
+   * - hold at FF
+     - ``u_operand0.index_word[0]$_DFFE_PP_/QN``
+     - ``u_operand0.index_word[16]$_DFFE_PP_/SI``
+     - +11.1
+     - operand path 0
+   * - hold at FF
+     - ``u_gate1.act_collect[1]$_DFFE_PP_/QN``
+     - ``u_gate1.act_wdata[26]$_SDFF_PP0_/SI``
+     - +11.1
+     - gate unit 1
