@@ -1,9 +1,29 @@
 Herford-NVC interface
 =====================
 
-This is the interface of release 1.1. Release 1.0 differs only in the
-register port: its ID reads 0x4E564301, and STATUS bit 6 (STOPPED) reads
-zero.
+This is the interface of release 1.3. Earlier releases differ only in the
+ID and in the STATUS bits that they read as zero. Release 1.2 has the
+function of release 1.1.
+
+.. list-table:: Releases
+   :header-rows: 1
+
+   * - release
+     - ID
+     - STATUS bit 6
+     - STATUS bit 7
+   * - 1.3
+     - 0x4E564303
+     - STOPPED
+     - FEAT_LATE
+   * - 1.1 and 1.2
+     - 0x4E564302
+     - STOPPED
+     - reads 0
+   * - 1.0
+     - 0x4E564301
+     - reads 0
+     - reads 0
 
 The block has one clock, ``clk``, and every interface is synchronous to its
 rising edge. Inputs are sampled at the edge and outputs change after it.
@@ -114,8 +134,9 @@ to a read-only register, are ignored and never set CFG_ERROR.
    * - 0x000
      - ID
      - read
-     - 0x4E564302
-     - block identifier and version (0x4E564301 in release 1.0)
+     - 0x4E564303
+     - block identifier and version (0x4E564302 in releases 1.1 and 1.2,
+       0x4E564301 in release 1.0)
    * - 0x001
      - CTRL
      - write
@@ -127,7 +148,7 @@ to a read-only register, are ignored and never set CFG_ERROR.
      - read
      - 0
      - bit 0 RUNNING, bit 1 LOADED, bit 2 START_PENDING, bit 3 DONE, bit 4
-       FEAT_WAIT, bit 5 CFG_ERROR, bit 6 STOPPED
+       FEAT_WAIT, bit 5 CFG_ERROR, bit 6 STOPPED, bit 7 FEAT_LATE
    * - 0x003
      - FRAME_LEN
      - read, write
@@ -200,6 +221,20 @@ register, so a word left from the previous run is still delivered first.
 FEAT_WAIT is set while a frame job waits for an incomplete feature frame,
 one cycle after the wait begins, and is cleared when the frame is taken.
 
+FEAT_LATE keeps the fact that a frame job after the run's first sample found
+its frame incomplete, for firmware that reads STATUS about once a frame and
+so misses FEAT_WAIT. It is set from the cycle after any cycle in which
+FEAT_WAIT is 1 and SAMPLE_COUNT is not zero, so it rises one cycle after
+FEAT_WAIT. The first frame job of a run waits for its features by design and
+does not set it, since SAMPLE_COUNT is still zero. With FRAME_LEN 1 the
+second frame job is the first that can set it. FEAT_LATE is cleared by an
+accepted START and by reset, and nothing else changes it. STOP,
+LOAD_RESTART, a refused START and the end of a run leave it as it is. The
+clear takes effect one cycle after the edge that accepts the START, or two
+cycles after it when the START is written together with STOP or
+LOAD_RESTART. No read can tell, because the earliest read after a write is
+acknowledged two cycles after it and already shows FEAT_LATE clear.
+
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
@@ -223,7 +258,8 @@ Requests that meet
    * - weight load word offered during a run
      - waits with ``wld_ready`` low until the run ends
    * - START while the load is incomplete
-     - held until the load completes
+     - held until the load completes. The START counts as accepted and
+       clears STOPPED and FEAT_LATE
    * - features offered early
      - accepted into the one-frame buffer; further words wait
    * - PCM back-pressure
@@ -241,9 +277,11 @@ Requests that meet
        value, which the accepted START has cleared
    * - STOP while a run waits for features (FEAT_WAIT, every root clock gate
        off)
-     - the run ends at once: RUNNING clears, DONE and STOPPED are set
+     - the run ends at once: RUNNING clears, DONE and STOPPED are set.
+       FEAT_LATE is set if SAMPLE_COUNT is not zero, since FEAT_WAIT was 1
+       for at least one cycle
    * - START while RUNNING
-     - ignored, CFG_ERROR set; STOPPED keeps its value
+     - ignored, CFG_ERROR set; STOPPED and FEAT_LATE keep their values
    * - START while STOPPED is set and no run is in progress
      - accepted, STOPPED cleared at the edge that accepts the write, with
        CFG_ERROR
@@ -252,8 +290,20 @@ Requests that meet
    * - STATUS read in the cycle in which STOPPED changes
      - the read shows the value of the acknowledge cycle: the new value if
        STOPPED changed at the edge that begins that cycle, else the old one
+   * - only the first frame job of a run waits for features
+     - FEAT_LATE stays clear
+   * - STOP, LOAD_RESTART or the end of a run while FEAT_LATE is set
+     - FEAT_LATE stays set
+   * - START accepted while FEAT_LATE is set
+     - FEAT_LATE cleared one cycle after the accepting edge, or two with
+       STOP or LOAD_RESTART in the same write; every STATUS read after the
+       write shows it clear
+   * - STATUS read in the cycle in which FEAT_LATE is set
+     - the read shows the value of the acknowledge cycle, as for STOPPED. A
+       read acknowledged in the first cycle of FEAT_WAIT shows FEAT_WAIT set
+       and FEAT_LATE still clear
    * - reset in mid-run, or after a stopped run
-     - STOPPED cleared with the other status bits
+     - STOPPED and FEAT_LATE cleared with the other status bits
 
 Reset
 -----
