@@ -38,6 +38,11 @@ def is_spare(name):
     return name.startswith("spare_")
 
 
+# A spare flop that a metal change has taken leaves its tie net and is a scan flop like any other.
+def is_unused_spare(name, instance):
+    return is_spare(name) and re.match(r"^spare_g\d+_tie_net$", instance.pins.get("SI") or "") is not None
+
+
 # scan inputs and scan_out ports that a net reaches through buffers, inverters and lockup latches, with the
 # inversions on the way and the latches passed
 def scan_targets(connectivity, net, inverted, seen, latches=()):
@@ -107,9 +112,9 @@ def prepare(netlist_path, folder, lef_paths):
     connectivity = netlist.Connectivity(design, directions)
 
     scan_flops = [name for name, instance in design.instances.items()
-                  if is_scan_flop(directions, instance.cell) and not is_spare(name)]
+                  if is_scan_flop(directions, instance.cell) and not is_unused_spare(name, instance)]
     spare_flops = [name for name, instance in design.instances.items()
-                   if is_scan_flop(directions, instance.cell) and is_spare(name)]
+                   if is_scan_flop(directions, instance.cell) and is_unused_spare(name, instance)]
     chains = [trace_chain(connectivity, index) for index in range(CHAIN_COUNT)]
     lockups = {name for chain in chains for name in chain["lockups"]}
     plain_flops = [name for name, instance in design.instances.items()
@@ -131,7 +136,8 @@ def prepare(netlist_path, folder, lef_paths):
     with open(os.path.join(folder, "run.f"), "w") as run:
         run.write(f"+pattern={os.path.join(folder, 'pattern.hex')}\n+cycles={cycles}\n")
     with open(os.path.join(folder, "chains.json"), "w") as record:
-        json.dump({"scan_flops": len(scan_flops), "spare_flops": len(spare_flops), "plain_flops": plain_flops,
+        json.dump({"scan_flops": len(scan_flops), "spare_flops": len(spare_flops), "unused_spares": spare_flops,
+                   "plain_flops": plain_flops,
                    "chains": chains, "pattern": [flush, flush + PATTERN_CYCLES], "cycles": cycles}, record, indent=1)
     print(f"scan shift: {len(scan_flops)} scan flops and {len(spare_flops)} spare flops, {len(chains)} chains traced, "
           f"{len(lockups)} lockup latches, {cycles} shift cycles")
@@ -207,7 +213,8 @@ def judge(folder, log_path, status):
             failures.append(f"chain {index}: {expected} flops, more than {MAX_CHAIN_LENGTH}")
 
     on_chains = sum(len(chain["flops"]) for chain in traced["chains"])
-    spares_on_chains = [name for chain in traced["chains"] for name in chain["flops"] if is_spare(name)]
+    unused = set(traced["unused_spares"])
+    spares_on_chains = [name for chain in traced["chains"] for name in chain["flops"] if name in unused]
     if spares_on_chains:
         failures.append(f"{len(spares_on_chains)} spare flops lie on a chain, such as {spares_on_chains[0]}")
     if on_chains - len(spares_on_chains) != traced["scan_flops"]:

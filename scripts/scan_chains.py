@@ -46,10 +46,12 @@ def main():
     if broken:
         fail("; ".join(broken))
     scan_flops = sum(1 for name, instance in design.instances.items()
-                     if check_scan_shift.is_scan_flop(directions, instance.cell) and not check_scan_shift.is_spare(name))
-    spares = [name for chain in chains for name in chain["flops"] if check_scan_shift.is_spare(name)]
+                     if check_scan_shift.is_scan_flop(directions, instance.cell)
+                     and not check_scan_shift.is_unused_spare(name, instance))
+    spares = [name for chain in chains for name in chain["flops"]
+              if check_scan_shift.is_unused_spare(name, design.instances[name])]
     if spares:
-        fail(f"{len(spares)} spare flops lie on a chain, such as {spares[0]}")
+        fail(f"{len(spares)} spare flops on their tie nets lie on a chain, such as {spares[0]}")
     flops = sum(len(chain["flops"]) for chain in chains)
     if flops != scan_flops:
         fail(f"{flops} of {scan_flops} scan flops lie on a chain")
