@@ -71,12 +71,16 @@ spare-cells-1-3-bad-case: $(CHECK_DONE)
 	@$(call expect_failure,python3 scripts/check_spare_use.py $(FINAL)/6_final.def $(OWN)/spare_cells_1_3_bad/change_list.txt \
 	  $(CHECK_LEFS),$(OWN)/spare_cells_1_3_bad/unwired.log,^  spare_g[0-9]*_nor2_[01] A is on .* in the layout$(comma) on eco_unwired_a in the change list)
 
-# Slack of every endpoint, setup at SS and hold at FF, one corner a session, on each layout with its own
-# sign-off's parasitics. Where sign-off did not judge the DEF, the flow's extraction stands in, with a note.
-# $(1) sign-off folder, $(2) DEF, $(3) corner, $(4) results
-parasitics_of = $$(if python3 scripts/judged_layout.py $(1)/report.json $(2) && [ -f $(1)/parasitics/$(3).spef ]; then \
-  echo $(1)/parasitics/$(3).spef; else echo "note: sign-off in $(1) did not judge $(2), so $(4)/6_final.spef serves at $(3)" >&2; \
-  echo $(4)/6_final.spef; fi)
+# Slack of every endpoint, setup at SS and hold at FF, one corner a session, on both layouts with parasitics of one
+# source: sign-off's where its reports name both DEFs, else the flow's own extraction of each, with a note.
+# $(1) folder
+untouched_source = if [ -z "$(UNTOUCHED_SOURCE)" ] && python3 scripts/judged_layout.py $(BASE_SIGNOFF_OUT)/report.json $(BASE_FINAL)/6_final.def && \
+  [ -f $(BASE_SIGNOFF_OUT)/parasitics/SS.spef ] && python3 scripts/judged_layout.py $(SIGNOFF_OUT)/report.json $(FINAL)/6_final.def && \
+  [ -f $(SIGNOFF_OUT)/parasitics/SS.spef ]; then echo signoff > $(1)/source; else echo flow > $(1)/source; \
+  echo "note: sign-off's parasitics of both layouts are not at hand, so the flow's extraction of each serves"; fi
+
+# $(1) folder, $(2) sign-off folder, $(3) corner, $(4) results
+parasitics_of = $$(if [ "$$(cat $(1)/source)" = signoff ]; then echo $(2)/parasitics/$(3).spef; else echo $(4)/6_final.spef; fi)
 
 # $(1) folder, $(2) session, $(3) database, $(4) corner, $(5) slack, $(6) parasitics, $(7) register of the port budgets
 endpoint_slack = NVC_ODB=$(3) NVC_LIBS="$(call corner_libs,$(4))" NVC_SDC=constraints/nvc_func.sdc NVC_SPEF=$(6) \
@@ -89,13 +93,13 @@ reference_of = $$(awk '$$2 == "reference" { print $$3 }' $(1))
 
 # Release 1.3 is timed twice, with the port budgets of its own constraints and with those of release 1.2.
 # $(1) folder, $(2) setup parasitics of the change's layout
-untouched_sessions = rm -rf $(1) && mkdir -p $(1) && \
+untouched_sessions = rm -rf $(1) && mkdir -p $(1) && $(call untouched_source,$(1)) && \
   awk '$$1 == "net" { print $$2 }' $(CHANGE_LIST) > $(1)/nets.txt && \
-  $(call endpoint_slack,$(1),base_setup,$(BASE_RESULTS)/6_final.odb,SS,slack_max,$(call parasitics_of,$(BASE_SIGNOFF_OUT),$(BASE_FINAL)/6_final.def,SS,$(BASE_RESULTS))) && \
-  $(call endpoint_slack,$(1),base_hold,$(BASE_RESULTS)/6_final.odb,FF,slack_min,$(call parasitics_of,$(BASE_SIGNOFF_OUT),$(BASE_FINAL)/6_final.def,FF,$(BASE_RESULTS))) && \
+  $(call endpoint_slack,$(1),base_setup,$(BASE_RESULTS)/6_final.odb,SS,slack_max,$(call parasitics_of,$(1),$(BASE_SIGNOFF_OUT),SS,$(BASE_RESULTS))) && \
+  $(call endpoint_slack,$(1),base_hold,$(BASE_RESULTS)/6_final.odb,FF,slack_min,$(call parasitics_of,$(1),$(BASE_SIGNOFF_OUT),FF,$(BASE_RESULTS))) && \
   $(call untouched_setup,$(1),$(2)) && \
-  $(call endpoint_slack,$(1),hold,$(RESULTS)/6_final.odb,FF,slack_min,$(call parasitics_of,$(SIGNOFF_OUT),$(FINAL)/6_final.def,FF,$(RESULTS))) && \
-  $(call endpoint_slack,$(1),hold_held,$(RESULTS)/6_final.odb,FF,slack_min,$(call parasitics_of,$(SIGNOFF_OUT),$(FINAL)/6_final.def,FF,$(RESULTS)),$(call reference_of,$(1)/base_hold.txt))
+  $(call endpoint_slack,$(1),hold,$(RESULTS)/6_final.odb,FF,slack_min,$(call parasitics_of,$(1),$(SIGNOFF_OUT),FF,$(RESULTS))) && \
+  $(call endpoint_slack,$(1),hold_held,$(RESULTS)/6_final.odb,FF,slack_min,$(call parasitics_of,$(1),$(SIGNOFF_OUT),FF,$(RESULTS)),$(call reference_of,$(1)/base_hold.txt))
 
 # $(1) folder, $(2) setup parasitics of the change's layout
 untouched_setup = $(call endpoint_slack,$(1),setup,$(RESULTS)/6_final.odb,SS,slack_max,$(2)) && \
@@ -104,14 +108,14 @@ untouched_setup = $(call endpoint_slack,$(1),setup,$(RESULTS)/6_final.odb,SS,sla
 untouched_check = python3 scripts/check_untouched_slack.py $(BASE_FINAL)/6_final.def $(FINAL)/6_final.def $(CHANGE_LIST) $(1) $(CHECK_LEFS)
 
 untouched-slack: $(CHECK_DONE)
-	@$(call untouched_sessions,$(OWN)/untouched_slack,$(call parasitics_of,$(SIGNOFF_OUT),$(FINAL)/6_final.def,SS,$(RESULTS)))
+	@$(call untouched_sessions,$(OWN)/untouched_slack,$(call parasitics_of,$(OWN)/untouched_slack,$(SIGNOFF_OUT),SS,$(RESULTS)))
 	@$(call untouched_check,$(OWN)/untouched_slack) --table $(OWN)/untouched_slack/through.txt
 
 # The check must fail where the net at one register outside the change carries 10 fF more at SS.
 untouched-slack-bad-case: $(CHECK_DONE)
 	@rm -rf $(OWN)/untouched_slack_bad
-	@$(call untouched_sessions,$(OWN)/untouched_slack_bad,$(call parasitics_of,$(SIGNOFF_OUT),$(FINAL)/6_final.def,SS,$(RESULTS)))
-	@python3 tests/cases/spef_net_heavier.py $(call parasitics_of,$(SIGNOFF_OUT),$(FINAL)/6_final.def,SS,$(RESULTS)) \
+	@$(call untouched_sessions,$(OWN)/untouched_slack_bad,$(call parasitics_of,$(OWN)/untouched_slack_bad,$(SIGNOFF_OUT),SS,$(RESULTS)))
+	@python3 tests/cases/spef_net_heavier.py $(call parasitics_of,$(OWN)/untouched_slack_bad,$(SIGNOFF_OUT),SS,$(RESULTS)) \
 	  $(OWN)/untouched_slack_bad/heavy.spef $(BASE_FINAL)/6_final.def $(FINAL)/6_final.def $(CHANGE_LIST) \
 	  $(OWN)/untouched_slack_bad/setup.txt $(CHECK_LEFS) > $(OWN)/untouched_slack_bad/endpoint
 	@$(call untouched_setup,$(OWN)/untouched_slack_bad,$(OWN)/untouched_slack_bad/heavy.spef)
