@@ -11,7 +11,10 @@ requirements. Rows E1 to E7 come from a reading of the release 1.1 change
 database) against the plan, before the patch was written. Rows P1 to P5 come
 from a reading of the release 1.2 plan (a pin-compatible re-spin for power,
 leakage and area, with spare cells) against the requirements, release 1.1's
-records and sign-off's documentation, before the re-spin started.
+records and sign-off's documentation, before the re-spin started. Rows M1 to
+M5 come from a reading of the release 1.3 plan (STATUS.FEAT_LATE and the ID
+version, made in metal only on release 1.2's spare cells) before the patch
+was written.
 
 .. list-table::
    :header-rows: 1
@@ -280,4 +283,53 @@ records and sign-off's documentation, before the re-spin started.
        misses stand in ``signoff/pending`` alone.
      - CI's ``signoff run --only lock,design,bench,coverage,mutants`` (lock
        pass since commit 79ea628)
-
+   * - M1
+     - high
+     - Found as whole cones, as release 1.1's stage finds them, read data
+       bits 0 and 7 would be rebuilt from x1 RVT spare gates, about twice the
+       depth of release 1.1's rebuilt cones, which already cost
+       ``reg_rdata[0]`` 74 ps against a locked 480 ps budget.
+     - Release 1.2's read logic stays. Each new term enters at the end of
+       its bit's cone: the RTL ORs it in after the read data, and the netlist
+       masks the conjunct with the most slack at the bit's last gate, which
+       is the same function (specification, Release 1.3). The budget was set
+       against release 1.2's slack before mapping.
+     - sign-off setup at SS on ``reg_rdata[0]`` +62.8 ps and ``reg_rdata[7]``
+       +49.6 ps, against release 1.2's +85.1 and +95.3 ps (runs r21 and r22)
+   * - M2
+     - high
+     - The draft cleared the bit with the START decode, on the block's worst
+       paths, and set it from the 24 count bits, which also drive the read
+       data. A metal change cannot buffer a tap at its driver.
+     - Every term from a register output or the count's own enable: the
+       clear from ``cmd_start``, the set from a one-bit register equal to
+       SAMPLE_COUNT not zero, with an assertion in the RTL. Each tapped net's
+       release 1.2 slack is read before mapping.
+     - sign-off's setup and hold goals; the run record's worst endpoints and
+       each tapped net's slack before and after (run r22)
+   * - M3
+     - medium
+     - No bench reset came while FEAT_LATE would be 1, so a fault that keeps
+       the bit through reset passed the bench.
+     - The bench run ``feat_late`` resets while the bit is 1 and reads at the
+       earliest cycle after an accepted START.
+     - sign-off's faults check, 8 of 8 caught, among them kept by reset and
+       kept by START (run r22)
+   * - M4
+     - medium
+     - Sign-off's DRC samples windows, and release 1.1's default draw left
+       115 of 225 changed objects outside its windows.
+     - Draws go on until every new wire and every spare cell taken lies in a
+       passing draw's windows.
+     - ``make change-windows`` against release 1.2's DEF, and its bad cases
+       (run r22)
+   * - M5
+     - high
+     - The draft edited the sources and ``signoff/nvc.toml`` and rebuilt the
+       base from a work tree, so ``make gds`` would lay out 1.3's RTL from
+       scratch, a layout that is never delivered.
+     - The sources, scripts and ``signoff/nvc.toml`` stay release 1.2's; the
+       change is a patch in ``eco/`` applied to a copy and a stage on the
+       tree's own 1.2 database, with its own configuration.
+     - ``make base-check`` (final DEF equal to run r20's) and the release run
+       of ``signoff/nvc_feat_late.toml`` from a clean checkout (run r22)

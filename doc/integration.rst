@@ -8,7 +8,62 @@ interface document (Herford-NVC interface), and the function, the budgets
 and the floorplan in the specification (Herford-NVC vocoder engine
 specification). Figures here come from sign-off run r11 (commit 057d9ce)
 unless another run is named; those of release 1.2 come from runs r19 and
-r20.
+r20, and those of release 1.3 from runs r22 and r23.
+
+Release 1.3
+-----------
+
+Release 1.3 is a metal revision of release 1.2. It adds STATUS bit 7,
+FEAT_LATE, and reads 0x4E564303 in ID (interface, Registers). Every cell of
+release 1.2 keeps its master and place, fill and taps included, and only
+metal and via masks are made anew. What chip integration sees change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - change in release 1.3
+   * - register map
+     - ID 0x4E564303 (0x4E564302 in 1.1 and 1.2), STATUS bit 7 FEAT_LATE,
+       which 1.2 reads as 0. Firmware that must run on both reads ID first.
+       Nothing else of the register map or the commands changes
+   * - ports, pins, outline, abstract
+     - unchanged; ``nvc.lef`` is release 1.2's byte for byte, and sign-off's
+       frozen check holds the base layers, pins, their order, the outline and
+       the ports to the rebuilt release 1.2 layout
+   * - timing views
+     - 34 of the 342 pins change by more than 0.5 ps at SS (31 at TT, 26 at
+       FF), all on the register port (``make handoff-compare``). The late
+       clock-to-output arcs of ``reg_rdata[7]`` and ``reg_rdata[0]`` grow by
+       34.3 and 23.0 ps at SS, since each passes two spare stages now; those
+       of the other read data bits by up to 9.6 ps, since the change loads
+       copies of the read selects of ID and STATUS; the hold constraints of
+       ``reg_req``, ``reg_we`` and ``reg_addr`` by up to 6.6 ps, since two
+       register port clock leaves carry one more sink each. Sign-off reads
+       ``reg_rdata[7]`` at +61.0 ps and ``reg_rdata[0]`` at +62.7 ps at SS,
+       against +95.3 and +85.1 ps in release 1.2 (run r22)
+   * - netlist and scan chains
+     - no cell added, removed, moved or resized; 14 spare cells are taken and
+       now count as logic cells (``nvc_change_list`` in the hand-off gives
+       each with its connections, and the 34 nets edited). The two new
+       registers, ``spare_g35_flop_0`` (FEAT_LATE) and ``spare_g35_flop_1``
+       (SAMPLE_COUNT not zero), are scan flops of chain 7, which grows from
+       552 to 554 flops; ``nvc_scan_chains`` gives the new order and
+       inversion
+   * - layout
+     - shapes change on M2 to M7 and V1 to V6, 12 masks, by at most 2.6 um2
+       a layer; well, fin, active, gate, gate cut, the selects, LIG, LISD, V0,
+       M1, V7, M8, V8, M9 and the threshold voltage markers are unchanged
+       (``make masks``)
+   * - spare cells left
+     - 700 of 714, every type in every group but the four groups that gave
+       cells; within 40 um of the register port 30 NAND2, 30 NOR2, 31 AOI21,
+       30 OAI21, 29 INV, 62 buffers and 30 flops remain, and every logic cell
+       still has a group with each type within 37.4 um (``make
+       spare-cells-1-3``)
+   * - power
+     - 41.07 mW at TT in the active window, against 41.06 mW (sign-off, run
+       r22); the two new registers run on free clock leaves
 
 Release 1.2
 -----------

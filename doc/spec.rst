@@ -1074,3 +1074,122 @@ rest.
      - as in Spare cells
      - ``make spare-cells``
 
+
+Release 1.3: metal-only change
+------------------------------
+
+Release 1.3 adds STATUS bit 7, FEAT_LATE, and reads 0x4E564303 in ID
+(interface, Registers). It is made in metal and via layers only, on release
+1.2's routed database: every cell of release 1.2, fill and taps included,
+keeps its master, orientation and place, and the change is wired from the
+spare cells. The sources, the layout scripts and ``signoff/nvc.toml`` stay
+release 1.2's, so ``make gds`` rebuilds release 1.2, whose final DEF must
+equal run r20's. ``eco/feat_late.patch`` (RTL, model and model tests) and
+``eco/feat_late_bench.patch`` (testbench) apply to a copy under ``build/``,
+which is synthesized for the equivalence check. ``signoff/nvc_feat_late.toml``
+signs the change off.
+
+Function in the netlist
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every term of the change comes from a register output or from the sample
+count's own enable, so that no tap loads the register port's worst paths
+(the write data inputs, +32.8 ps at SS in release 1.2) or the 24 count bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register or bit
+     - next state or value
+     - taps on release 1.2
+   * - SAMPLE_COUNT not zero
+     - the count's step term while the count's clock gate is enabled, else
+       its own value
+     - the enable of the count's clock gate, and the term that the count's
+       lowest bit takes with its own output
+   * - FEAT_LATE
+     - cleared by reset and by the registered start command, else set by
+       FEAT_WAIT with SAMPLE_COUNT not zero, else held
+     - outputs of ``cmd_start``, ``feat_wait`` and the reset synchronizer
+   * - read data bit 0
+     - release 1.2's value, or 1 while ID is read
+     - the read select of ID, and one conjunct of the bit's last gate
+   * - read data bit 7
+     - release 1.2's value, or FEAT_LATE while STATUS is read
+     - the read select of STATUS, and one conjunct of the bit's last gate
+
+Each read data bit of release 1.2 ends in an AOI21 whose B input is the
+complement of the acknowledge, so the bit reads ``acknowledge and not (A1
+and A2)``. The new term masks one conjunct of that AND side: the bit then
+reads ``acknowledge and (not (A1 and A2) or term)``, which is release 1.2's
+bit ORed with the term and the acknowledge. The RTL patch writes it as that
+OR, after release 1.2's read data, and the equivalence check proves the two
+equal. The conjunct is the one with the most setup slack among A1, A2 and
+the inputs of the AND cells that drive them alone, so the two spare stages
+(NAND2 and INV for bit 0, OAI21 and INV for bit 7) sit off the bit's worst
+path, and both stages sit beside the conjunct's load, so that release 1.2's
+driver keeps the long wire. An OR after the last gate would put the two
+stages on every path of the bit.
+
+``scripts/eco_spares.py`` finds the taps by function and the conjuncts by
+release 1.2's slack, takes for each gate the nearest unused spare of its
+type, and proves with z3 that the edited netlist gives the patched
+synthesis's read data bits 0 and 7 and the two registers' next states, and
+that every other output and register keeps its function.
+
+Clock, scan and hold
+~~~~~~~~~~~~~~~~~~~~
+
+The two new registers are spare scan flops of the group at the register
+port. Each is moved off its spare clock net, which lies behind a register
+clock gate, onto the nearest clock leaf of the register port that no clock
+gate precedes, one register a leaf. These leaves are BUFx2 with four or five
+sinks; both registers on one leaf made that leaf's registers 12.5 ps later
+at SS (run r21). Their synchronous reset is in their data logic. Each joins
+the scan chain of the nearest scan flop, just ahead of it, with that flop's
+scan enable, and drives the link through a spare buffer. Hold on their data
+and scan inputs is read from the placement's estimate at FF against 20 ps,
+and a pin short of it takes one more spare buffer ahead of it.
+
+Routing
+~~~~~~~
+
+Only the nets whose pins change are routed. A net that loses a pin (a tie
+net, a cut scan link, a masked conjunct, a clock net that a flop leaves)
+loses its wires, which would still reach the pin. A net that only gains a
+pin keeps its wires, and the router adds the way to the new pin. The nets
+that are routed whole, and the new ones, take twice the layer spacing, which
+halves the coupling of the new wires into the nets beside them. Every other
+net is held as special wiring while the detailed router runs, and the
+router's check of the whole design must find no violation.
+
+Release 1.3 targets
+~~~~~~~~~~~~~~~~~~~
+
+Every limit of the specification holds, with release 1.2's goals (power at
+most 41.2 mW, setup at least +30 ps at SS, hold at least +8 ps at FF), and:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - judged by
+   * - cells added, removed, moved and resized
+     - 0
+     - sign-off goals, ``[frozen]`` base layers
+   * - nets rerouted
+     - the nets that the ECO stage edits
+     - sign-off goal ``nets_rerouted``
+   * - paths that the change neither edits nor taps
+     - release 1.2's slack within 1 ps, setup at SS and hold at FF
+     - ``make untouched-slack``
+   * - masks
+     - metal and via layers only
+     - ``make masks``
+   * - DRC on the new metal
+     - every edited net and spare cell taken inside a passing draw's windows
+     - ``make change-windows``
+   * - spare cells left
+     - every logic cell within 40 um of a group with each type
+     - ``make spare-cells-1-3``
