@@ -294,8 +294,8 @@ was written.
        masks the conjunct with the most slack at the bit's last gate, which
        is the same function (specification, Release 1.3). The budget was set
        against release 1.2's slack before mapping.
-     - sign-off setup at SS on ``reg_rdata[0]`` +62.8 ps and ``reg_rdata[7]``
-       +49.6 ps, against release 1.2's +85.1 and +95.3 ps (runs r21 and r22)
+     - sign-off setup at SS on ``reg_rdata[0]`` +62.7 ps and ``reg_rdata[7]``
+       +61.0 ps, against release 1.2's +85.1 and +95.3 ps (runs r21 and r22)
    * - M2
      - high
      - The draft cleared the bit with the START decode, on the block's worst
