@@ -205,3 +205,30 @@ r04 on.
      - 8
      - 0
      - 34,249
+   * - r21 release 1.3 ECO stage on release 1.2's spare cells, and release 1.0 rebuilt
+     - 61fca2b to af47309 (1.0: e067964)
+     - ECO stage to GDS, sign-off timing and frozen checks of each try; release 1.0's layout rebuilt, DEF equal to r13's
+     - +31.1 (try 3)
+     - 0
+     - +10.1 (try 3)
+     - n/a (34 nets routed on the 1.2 database)
+     - 0
+     - 34,249
+   * - r22 release 1.3 sign-off with --record
+     - af47309 (record 587f158)
+     - SIGNOFF PASS, 30 passed, frozen, goals and faults judged
+     - +31.1
+     - 0
+     - +10.1
+     - n/a (34 nets routed on the 1.2 database)
+     - 0
+     - 34,249
+   * - r23 release 1.3
+     - a5722c7
+     - SIGNOFF PASS with the release bars from a clean clone, 31 passed; base DEF equal to r20's; own checks pass but three open targets; hand-off checks pass; change windows held by three passing DRC draws
+     - +31.1
+     - 0
+     - +10.1
+     - n/a (34 nets routed on the 1.2 database)
+     - 0
+     - 34,249
