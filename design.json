@@ -58,7 +58,8 @@
       "+test=reset_load +seed=6",
       "+test=reset_traffic +seed=1",
       "+test=reset_traffic +seed=7",
-      "+test=stopped +seed=8"
+      "+test=stopped +seed=8",
+      "+test=feat_late +seed=9"
     ]
   },
   "spec": "doc/spec.rst",

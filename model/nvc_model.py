@@ -124,13 +124,14 @@ class SampleResult:
     gru_b_state: np.ndarray
 
 
-# the samples of a run, with DONE, STOPPED and SAMPLE_COUNT as STATUS shows them at its end
+# the samples of a run, with DONE, STOPPED, FEAT_LATE and SAMPLE_COUNT as STATUS shows them at its end
 class RunResults(list):
-    def __init__(self, samples, num_samples):
+    def __init__(self, samples, num_samples, feat_late=False):
         super().__init__(samples)
         self.done = True
         self.sample_count = len(samples)
         self.stopped = self.sample_count < num_samples
+        self.feat_late = feat_late
 
 
 class Engine:
@@ -251,11 +252,13 @@ class Engine:
         self.record("exponents", exponents)
         return SampleResult(code, pcm, self.gru_b_state.copy())
 
-    def run(self, frames, frame_len, num_samples, seed, stop_after=None):
+    def run(self, frames, frame_len, num_samples, seed, stop_after=None, late_frames=()):
         if frame_len < 1:
             raise ValueError("FRAME_LEN must be 1 or more")
         if stop_after is not None and stop_after < 0:
             raise ValueError("stop_after must be 0 or more")
+        if any(frame < 0 for frame in late_frames):
+            raise ValueError("late frame indices must be 0 or more")
 
         # a stop at or after the last sample leaves a finished run
         written = num_samples if stop_after is None else min(stop_after, num_samples)
@@ -268,13 +271,22 @@ class Engine:
             if index % frame_len == 0:
                 self.frame_job(frames[index // frame_len])
             results.append(self.sample())
-        return RunResults(results, num_samples)
+
+        # late features
+        # A stopped run that ends on the boundary of a late frame is taken to end in that frame's wait, since the
+        # wait lasts until its features arrive.
+        if written < num_samples and written % frame_len == 0:
+            reached = written // frame_len
+        else:
+            reached = (written - 1) // frame_len
+        feat_late = any(1 <= frame <= reached for frame in late_frames)
+        return RunResults(results, num_samples, feat_late)
 
 
-def run(network, frames, frame_len, num_samples, seed, trace=None, stop_after=None):
+def run(network, frames, frame_len, num_samples, seed, trace=None, stop_after=None, late_frames=()):
     engine = Engine(network)
     engine.trace = trace
-    return engine.run(frames, frame_len, num_samples, seed, stop_after)
+    return engine.run(frames, frame_len, num_samples, seed, stop_after, late_frames)
 
 
 def read_hex(path):

@@ -57,6 +57,7 @@ module nvc
   logic        feat_wait;
   logic        run_stopped;
   logic [23:0] sample_count;
+  logic        sample_nonzero;
   logic [7:0]  last_code;
   logic        loaded;
   logic [12:0] load_count;
@@ -303,6 +304,7 @@ module nvc
     .feat_wait        (feat_wait),
     .run_stopped      (run_stopped),
     .sample_count     (sample_count),
+    .sample_nonzero   (sample_nonzero),
     .load_count       (load_count),
     .last_code        (last_code),
     .hb_state         (hb_state)
@@ -359,6 +361,7 @@ module nvc
     .feat_wait        (feat_wait),
     .run_stopped      (run_stopped),
     .sample_count     (sample_count),
+    .sample_nonzero   (sample_nonzero),
     .last_code        (last_code),
     .wld_ready        (wld_ready),
     .write_valid      (write_valid),

@@ -70,6 +70,7 @@ package nvc_pkg;
   localparam logic [9:0] REG_LAST_CODE    = 10'h009;
   localparam logic [9:0] REG_BASE_FIRST   = 10'h010;
   localparam logic [9:0] REG_HB_FIRST     = 10'h020;
-  localparam logic [31:0] BLOCK_ID        = 32'h4E56_4302;
+  localparam logic [31:0] BLOCK_ID        = 32'h4E56_4303;
+  localparam logic [31:0] BLOCK_ID_1_2    = 32'h4E56_4302;
 
 endpackage

@@ -26,6 +26,7 @@ module nvc_regs
   input  logic         feat_wait,
   input  logic         run_stopped,
   input  logic [23:0]  sample_count,
+  input  logic         sample_nonzero,
   input  logic [12:0]  load_count,
   input  logic [7:0]   last_code,
   input  logic [255:0] hb_state
@@ -66,9 +67,11 @@ module nvc_regs
   logic                start_delayed;
   logic                cfg_error;
   logic                stopped;
+  logic                feat_late;
   logic [SELECTS-1:0]  address_select;
   logic [SELECTS-1:0]  read_select;
   logic [31:0]         read_value;
+  logic [31:0]         read_data_1_2;
 
   // request sampling
   assign sample = reg_req & ~acknowledge;
@@ -173,6 +176,18 @@ module nvc_regs
       stopped <= 1'b1;
   end
 
+  // late features
+  // The registered start clears the flag one or two edges after the accepting write, which no read can see. Every
+  // term comes from a register, because the start decode is on the port's worst paths.
+  always_ff @(posedge clk) begin
+    if (rst)
+      feat_late <= 1'b0;
+    else if (cmd_start)
+      feat_late <= 1'b0;
+    else if (feat_wait && sample_nonzero)
+      feat_late <= 1'b1;
+  end
+
   // read select
   always_comb begin
     address_select = '0;
@@ -205,7 +220,7 @@ module nvc_regs
   always_comb begin
     read_value = '0;
     if (read_select[SELECT_ID])
-      read_value = read_value | BLOCK_ID;
+      read_value = read_value | BLOCK_ID_1_2;
     if (read_select[SELECT_STATUS])
       read_value = read_value | {25'd0, stopped, cfg_error, feat_wait, done, start_pending, loaded, running};
     if (read_select[SELECT_FRAME_LEN])
@@ -232,7 +247,16 @@ module nvc_regs
     end
   end
 
-  assign reg_rdata = reg_ack ? read_value : 32'd0;
+  assign read_data_1_2 = reg_ack ? read_value : 32'd0;
+
+  // release 1.3 terms
+  // The new bits are ORed in after release 1.2's read data, so that the metal change leaves the existing cones as
+  // they are.
+  always_comb begin
+    reg_rdata = read_data_1_2;
+    reg_rdata[0] = read_data_1_2[0] | (reg_ack & read_select[SELECT_ID] & BLOCK_ID[0]);
+    reg_rdata[7] = read_data_1_2[7] | (reg_ack & read_select[SELECT_STATUS] & feat_late);
+  end
 
   // invariants
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(reg_ack) || !reg_ack);
@@ -243,5 +267,6 @@ module nvc_regs
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(running || start_pending) || {frame_len, num_samples, seed, scale1, scale2} == $past({frame_len, num_samples, seed, scale1, scale2}));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) frame_len != 16'd0);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !$rose(stopped) || (running === 1'b0 && $past(running)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !$rose(feat_late) || $past(feat_wait && sample_nonzero));
 
 endmodule

@@ -18,6 +18,7 @@ module nvc_seq
   output logic        feat_wait,
   output logic        run_stopped,
   output logic [23:0] sample_count,
+  output logic        sample_nonzero,
   output logic [7:0]  last_code,
 
   input  logic        wld_ready,
@@ -509,6 +510,7 @@ module nvc_seq
       frame_position <= '0;
       settle_count <= '0;
       sample_count <= '0;
+      sample_nonzero <= 1'b0;
       last_code <= ZERO_CODE;
       half <= 1'b0;
       pcm_write <= 1'b0;
@@ -547,6 +549,7 @@ module nvc_seq
             clear_count <= '0;
             frame_position <= '0;
             sample_count <= '0;
+            sample_nonzero <= 1'b0;
             last_code <= ZERO_CODE;
             half <= 1'b0;
             front_clear <= 1'b1;
@@ -625,6 +628,7 @@ module nvc_seq
             run_state <= RUN_SAMPLE;
             pcm_write <= 1'b1;
             sample_count <= sample_count + 24'd1;
+            sample_nonzero <= 1'b1;
             last_code <= result_code;
             half <= ~half;
             frame_position <= frame_position + 16'd1 >= frame_len ? 16'd0 : frame_position + 16'd1;
@@ -763,6 +767,7 @@ module nvc_seq
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(layer_start && active));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !active || current.bias || (step != STEP_BIAS0 && step != STEP_BIAS1));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) run_state != RUN_CLEAR || (!gate_busy0 && !gate_busy1));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) sample_nonzero == (sample_count != 24'd0));
 
   // dump registers
   // The last word's dump lands at the edge after the seventh tag stage, so the port must have a free register then.

@@ -430,6 +430,68 @@ def test_zero_samples_not_stopped():
         assert outcome(results) == (True, False, 0), stop_after
 
 
+# FEAT_LATE at the end of a run
+
+def late_run(late_frames, stop_after=None):
+    case = gen_cases.CASES[2]
+    frames = gen_cases.case_frames(case)
+    return nvc_model.run(NETWORK, frames, case.frame_len, case.num_samples, case.seed, stop_after=stop_after, late_frames=late_frames)
+
+
+def test_no_late_frames():
+    assert not late_run(()).feat_late
+    assert not late_run((), stop_after=gen_cases.CASES[2].frame_len).feat_late
+
+
+def test_first_frame_late():
+    case = gen_cases.CASES[2]
+    assert not late_run({0}).feat_late
+    for stop_after in (0, 1, case.frame_len):
+        assert not late_run({0}, stop_after).feat_late, stop_after
+
+
+def test_later_frame_late():
+    case = gen_cases.CASES[2]
+    frame_count = -(-case.num_samples // case.frame_len)
+    assert frame_count >= 2
+    for frame in range(1, frame_count):
+        results = late_run({frame})
+        assert results.feat_late, frame
+        assert outcome(results) == (True, False, case.num_samples), frame
+    assert late_run({0, 1}).feat_late
+
+
+def test_stop_before_late_frame():
+    case = gen_cases.CASES[2]
+    first = case.frame_len
+    for stop_after in range(first):
+        assert not late_run({1}, stop_after).feat_late, stop_after
+
+    # a stop on the late frame's boundary ends the run in its wait, and later stops find the wait behind them
+    assert late_run({1}, first).feat_late
+    assert late_run({1}, first + 1).feat_late
+
+
+def test_late_frame_after_run_end():
+    case = gen_cases.CASES[2]
+    frame_count = -(-case.num_samples // case.frame_len)
+    assert not late_run({frame_count}).feat_late
+    assert not late_run({frame_count}, case.num_samples).feat_late
+
+
+def test_late_frames_at_frame_length_one():
+    frames = gen_cases.random_features(3, 4)
+    assert not nvc_model.run(NETWORK, frames, 1, 4, 1, late_frames={0}).feat_late
+    assert not nvc_model.run(NETWORK, frames, 1, 4, 1, stop_after=0, late_frames={1}).feat_late
+    assert nvc_model.run(NETWORK, frames, 1, 4, 1, stop_after=1, late_frames={1}).feat_late
+    assert nvc_model.run(NETWORK, frames, 1, 4, 1, late_frames={3}).feat_late
+
+
+def test_zero_samples_not_late():
+    for late_frames in ({0}, {1}):
+        assert not nvc_model.run(NETWORK, [], 8, 0, 1, late_frames=late_frames).feat_late
+
+
 # test cases
 
 def test_case_files_match_model():
