@@ -28,8 +28,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.888,
-      "target_ns": 0.888
+      "period_ns": 0.8,
+      "target_ns": 0.8
     }
   ],
   "reset": {

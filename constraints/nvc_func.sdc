@@ -1,13 +1,13 @@
 source /opt/signoff/sdc.tcl
 
 # core clock
-create_clock -name clk -period 888 [get_ports clk]
+create_clock -name clk -period 800 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # clock-tree transition
 # One limit in both modes, from the functional period (the specification, Clock structure).
-set_max_transition -clock_path 88 [get_clocks clk]
+set_max_transition -clock_path 80 [get_clocks clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -53,9 +53,15 @@ set_output_delay {*}$outside -max 445 [get_ports wld_ready]
 set_output_delay {*}$outside -min 0 [get_ports wld_ready]
 
 # register port, north edge
-set_input_delay {*}$outside -max 480 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+# The layout flow sets NVC_REGISTER_PORT_MARGIN and times these ports that much tighter, so that its repair keeps
+# the setup margin that a register-map change in spare cells needs. Sign-off reads the budgets as written.
+set register_port_margin 0
+if {[info exists ::env(NVC_REGISTER_PORT_MARGIN)]} {
+  set register_port_margin $::env(NVC_REGISTER_PORT_MARGIN)
+}
+set_input_delay {*}$outside -max [expr {480 + $register_port_margin}] [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_output_delay {*}$outside -max 480 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$outside -max [expr {480 + $register_port_margin}] [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
 # scan, south edge

@@ -7,7 +7,7 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # clock-tree transition
 # One limit in both modes, from the functional period (the specification, Clock structure).
-set_max_transition -clock_path 88 [get_clocks clk]
+set_max_transition -clock_path 80 [get_clocks clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
