@@ -10,6 +10,7 @@ include tools/checks.mk
 include tools/handoff.mk
 include tools/spare_map.mk
 include scripts/release_1_3.mk
+include scripts/trace.mk
 
 DESIGN_JSON ?= design.json
 RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
@@ -110,20 +111,20 @@ equivalence: $(STAMPS)/global_place.done
 	$(call equivalence,$(BUILD_DIR)/equivalence,$(PLACED)/nvc_no_scan_out.v,$(RTL_FILES),$(SYNTH_DIR)/hints)
 
 early: $(STAMPS)/global_place.done
-	signoff run signoff/nvc.toml --early $(PLACED)/nvc.def --out build/signoff/nvc.early
+	signoff run signoff/nvc_1g25.toml --early $(PLACED)/nvc.def --out build/signoff/nvc_1g25.early
 
 # testbench, design rules and mutants on the RTL
 bench:
-	signoff run signoff/nvc.toml --only lock,design,bench --out build/signoff/nvc.bench
+	signoff run signoff/nvc_1g25.toml --only lock,design,bench --out build/signoff/nvc_1g25.bench
 
 mutants:
-	signoff run signoff/nvc.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/nvc.mutants
+	signoff run signoff/nvc_1g25.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/nvc_1g25.mutants
 
 model-tests:
 	OPENBLAS_NUM_THREADS=1 python3 tests/model/test_model.py
 
 # everything CI runs
-ci: model-tests eco-model-tests eco-bench mutants ci-flow ci-checks-bad-case floorplan-bad-case equivalence early
+ci: model-tests mutants trace-compare trace-compare-bad-case ci-flow ci-checks-bad-case floorplan-bad-case equivalence early
 
 # clock tree, routing and the final views
 $(STAMPS)/cts.sha: FORCE
@@ -138,17 +139,19 @@ $(STAMPS)/route.done: $(STAMPS)/cts.done
 	touch $@
 
 # threshold voltage recovery on the routed database
-# Logic cells with setup slack to spare move to a higher threshold voltage. Flavours share their footprints and
-# pins, so no wire changes. The target is the flow's extraction at the slow corner, which read within about
-# 1.5 ps of sign-off's either way (runs r18 and r19), so it keeps 3 ps over the +30 ps goal.
-RECOVERY_SETUP_TARGET = 33
+# Logic cells with setup slack to spare move to a higher threshold voltage, and cells on paths below the target
+# move to a lower one. Flavours share their footprints and pins, so no wire changes. The targets are the flow's
+# extraction at the slow corner, which read within about 1.5 ps of sign-off's either way (runs r18 and r19): a
+# few ps over the grade's zero, and 3 ps over the register port's +35 ps.
+RECOVERY_SETUP_TARGET = 5
+RECOVERY_REGISTER_PORT_TARGET = 38
 $(STAMPS)/recovery.sha: FORCE
-	@scripts/stamp.sh $@ flow/vt_recovery.tcl constraints/nvc_func.sdc =$(RECOVERY_SETUP_TARGET) $(FLOW_SETTINGS)
+	@scripts/stamp.sh $@ flow/vt_recovery.tcl constraints/nvc_func.sdc =$(RECOVERY_SETUP_TARGET) =$(RECOVERY_REGISTER_PORT_TARGET) $(FLOW_SETTINGS)
 
 $(STAMPS)/recovery.done: $(STAMPS)/route.done $(STAMPS)/recovery.sha
 	NVC_ODB=$(RESULTS)/5_3_fillcell.odb NVC_OUT=$(RESULTS)/5_route.odb NVC_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" \
 	  NVC_SDC=constraints/nvc_func.sdc NVC_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
-	  NVC_SETUP_TARGET=$(RECOVERY_SETUP_TARGET) $(call layout_script,flow/vt_recovery.tcl,$(BUILD_DIR)/recovery.log) || \
+	  NVC_SETUP_TARGET=$(RECOVERY_SETUP_TARGET) NVC_REGISTER_PORT_TARGET=$(RECOVERY_REGISTER_PORT_TARGET) $(call layout_script,flow/vt_recovery.tcl,$(BUILD_DIR)/recovery.log) || \
 	  { tail -30 $(BUILD_DIR)/recovery.log; exit 1; }
 	@grep "^threshold recovery\|^FAIL" $(BUILD_DIR)/recovery.log
 	touch $@
@@ -226,7 +229,7 @@ power-table-bad-case: $(FINAL)/6_final.v
 power-compare:
 	@python3 scripts/power_table.py compare $(POWER_BEFORE) $(POWER_AFTER)
 
-# standard-cell leakage at SS in the idle window, from the power table, against half of release 1.1's
+# standard-cell leakage at SS in the idle window, from the power table, against release 1.1's
 .PHONY: leakage leakage-bad-case
 leakage: power-table
 	@python3 scripts/check_leakage.py $(OWN)/power_table.json
@@ -259,7 +262,7 @@ WORKLOAD_PLUSARGS = $(shell python3 -c 'import json, sys; print(next(run for run
 
 # Sign-off's parasitics and slack serve where its report names a DEF equal to this build's present one. Elsewhere
 # the parasitics come from the flow's final report. $(1) sign-off's file, $(2) the file to take in its place
-SIGNOFF_OUT ?= build/signoff/nvc
+SIGNOFF_OUT ?= build/signoff/nvc_1g25
 signoff_file = $$(if python3 scripts/judged_layout.py $(SIGNOFF_OUT)/report.json $(FINAL)/6_final.def && [ -f $(1) ]; then echo $(1); else echo $(2); fi)
 
 # a check must fail on its bad case, with a line that names the fault: $(1) command, $(2) log, $(3) expected text
@@ -331,11 +334,11 @@ insertion-delay: $(CHECK_DONE)
 	@$(call insertion_delay_measure,$(INSERTION_DELAY))
 	@python3 scripts/check_insertion_delay.py $(INSERTION_DELAY)
 
-# The check must fail against a reference 20 ps later than the layout at every corner.
+# The check must fail on a copy whose FF session lost its measurement.
 insertion-delay-bad-case: $(CHECK_DONE)
-	@$(call insertion_delay_measure,$(OWN)/insertion_delay_bad)
-	python3 tests/cases/insertion_delay_late_reference.py $(OWN)/insertion_delay_bad $(OWN)/insertion_delay_bad/late.ref
-	@$(call expect_failure,python3 scripts/check_insertion_delay.py $(OWN)/insertion_delay_bad $(OWN)/insertion_delay_bad/late.ref,$(OWN)/insertion_delay_bad/check.log,^FAIL insertion delay SS: .* -20.0 ps)
+	@$(call insertion_delay_measure,$(OWN)/insertion_delay_measured)
+	python3 tests/cases/insertion_delay_cut_session.py $(OWN)/insertion_delay_measured $(OWN)/insertion_delay_bad
+	@$(call expect_failure,python3 scripts/check_insertion_delay.py $(OWN)/insertion_delay_bad,$(OWN)/insertion_delay_bad/check.log,^FAIL insertion delay: .*FF.log holds 0 measurements)
 
 # control outputs after a reset from an unknown state, four-state RTL: $(1) sources, $(2) folder
 reset_x = mkdir -p $(2) && \
@@ -365,7 +368,7 @@ reset_random = mkdir -p $(2) && \
   for start in $(RANDOM_STARTS); do \
     for run in $(RANDOM_START_RUNS); do \
       log=$(2)/start$$start.$$run.log; \
-      timeout $(CHECK_SECONDS) $(call simulate_random_start,$(2)/files.f,$$start,$$(echo +$$run | sed 's/+seed/ +seed/') +period_ns=0.888) > $$log 2>&1; \
+      timeout $(CHECK_SECONDS) $(call simulate_random_start,$(2)/files.f,$$start,$$(echo +$$run | sed 's/+seed/ +seed/') +period_ns=0.8) > $$log 2>&1; \
       if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "start $$start, $$run: BENCH PASS"; \
       else echo "start $$start, $$run: $$(grep -m1 'BENCH FAIL\|Error\|error' $$log || tail -n 1 $$log)"; status=1; fi; \
     done; \
@@ -571,13 +574,13 @@ spare-cells-bad-case: $(CHECK_DONE) $(SPARE_MAPPED)
 # draws can run side by side (make -j). The record takes the full sign-off run and the draws.
 .PHONY: drc-draws drc-draws-record drc-draws-bad-case
 DRC_SEEDS = 31 32 33 34 35 36 39 40
-DRC_DRAW_OUT = build/signoff/nvc.drc
+DRC_DRAW_OUT = build/signoff/nvc_1g25.drc
 DRC_DRAWS ?= $(SIGNOFF_OUT) $(foreach seed,$(DRC_SEEDS),$(DRC_DRAW_OUT)$(seed))
 DRC_DRAWS_MIN ?= 8
 DRC_DRAW_THREADS ?= 3
 
 $(foreach seed,$(DRC_SEEDS),drc-draw-$(seed)): drc-draw-%: $(CHECK_DONE)
-	signoff run signoff/nvc.toml -D build=$(BUILD_DIR) --only drc --seed $* --out $(DRC_DRAW_OUT)$* -j $(DRC_DRAW_THREADS) > $(BUILD_DIR)/drc_draw_$*.log 2>&1; \
+	signoff run signoff/nvc_1g25.toml -D build=$(BUILD_DIR) --only drc --seed $* --out $(DRC_DRAW_OUT)$* -j $(DRC_DRAW_THREADS) > $(BUILD_DIR)/drc_draw_$*.log 2>&1; \
 	  status=$$?; grep "^PASS\|^FAIL\|^SIGNOFF" $(BUILD_DIR)/drc_draw_$*.log; exit $$status
 
 drc-draws: $(foreach seed,$(DRC_SEEDS),drc-draw-$(seed))
@@ -712,42 +715,46 @@ SIGNOFF_FLAGS ?= --release
 clean:
 	rm -rf $(BUILD_DIR)
 
-# release 1.2's sign-off with the release bars, then the own checks, which run even where sign-off fails
+# the grade's sign-off with the release bars, then the own checks, which run even where sign-off fails
 # The command stands on a line of its own, so that make -n only prints it.
-# The frozen check starts from release 1.1's layout, rebuilt from its commit.
-signoff-1.2: $(STAMPS)/gds.done
-	$(MAKE) --no-print-directory release-layout RELEASE=1.1
-	signoff run signoff/nvc.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) -j $(THREADS); echo $$? > $(BUILD_DIR)/signoff.status
+# The frozen check starts from release 1.3's layout, rebuilt from its commit.
+signoff: $(STAMPS)/gds.done
+	$(MAKE) --no-print-directory release-layout RELEASE=1.3
+	signoff run signoff/nvc_1g25.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) -j $(THREADS); echo $$? > $(BUILD_DIR)/signoff.status
 	@$(MAKE) --no-print-directory own-checks
 	@exit $$(cat $(BUILD_DIR)/signoff.status)
 
-handoff-1.2: handoff-views
+handoff: handoff-views
 
-handoff-1.2-bad-case: handoff-views-bad-case
+handoff-bad-case: handoff-views-bad-case
 
 # earlier releases, each rebuilt from its commit in a work tree under build/
 # Tags do not travel with the repository, so a release is named by its commit. The rebuilt final DEF must equal the
-# one of the release's sign-off run (r13 for 1.0, r16 for 1.1, r20 for 1.2). The release's own make runs at the thread count
+# one of the release's sign-off run (r13 for 1.0, r16 for 1.1, r20 for 1.2, r23 for 1.3). The release's own make runs at the thread count
 # that its runs used, since the layout repeats exactly only at that count.
 .PHONY: release release-layout
 RELEASE ?= 1.1
 RELEASE_COMMIT_1.0 = e067964
 RELEASE_COMMIT_1.1 = 96908c1
 RELEASE_COMMIT_1.2 = 8cd0527
+RELEASE_COMMIT_1.3 = a5722c7
 RELEASE_LAYOUT_1.0 = gds
 RELEASE_LAYOUT_1.1 = eco
 RELEASE_LAYOUT_1.2 = gds
+RELEASE_LAYOUT_1.3 = eco-layout
 RELEASE_DEF_1.0 = build/nvc/final/6_final.def
 RELEASE_DEF_1.1 = build/nvc/eco/final/6_final.def
 RELEASE_DEF_1.2 = build/nvc/final/6_final.def
+RELEASE_DEF_1.3 = build/nvc/feat_late/final/6_final.def
 RELEASE_SHA_1.0 = 98c40755fb0f6810189b235bb3de3f4230f09d393a0fa56d1d281db3c9653690
 RELEASE_SHA_1.1 = 36aedb11c0cff02d9b814768e93fc1d4c3f0f8bdc7051264d94c3f7556a54bdf
 RELEASE_SHA_1.2 = be7c0d77e80e79131c0255803a6b64d74b82a8176cb49e626b6cc5c6d77a06fd
+RELEASE_SHA_1.3 = eb1aa1aa9f1156055eee51494737538ca0d5d54f6476b1bb993a43085e4f4dfe
 RELEASE_TREE = build/release-$(RELEASE)
 release_make = cd $(RELEASE_TREE) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make THREADS=8
 
 release-layout:
-	@test -n "$(RELEASE_COMMIT_$(RELEASE))" || { echo "release: no release $(RELEASE); there are 1.0, 1.1 and 1.2" >&2; exit 1; }
+	@test -n "$(RELEASE_COMMIT_$(RELEASE))" || { echo "release: no release $(RELEASE); there are 1.0, 1.1, 1.2 and 1.3" >&2; exit 1; }
 	git worktree prune
 	@if [ -e $(RELEASE_TREE)/.git ]; then \
 	  git -C $(RELEASE_TREE) checkout -q --detach $(RELEASE_COMMIT_$(RELEASE)) && \
@@ -769,15 +776,16 @@ release: release-layout
 	@test "$$(cat $(RELEASE_TREE)/signoff.status)$$(cat $(RELEASE_TREE)/handoff.status)" = 00
 
 # two releases' hand-off views: every arc of the timing views by corner, and the abstract
-# By default release 1.3's views (make handoff) against release 1.2's in this tree (make handoff-1.2). For release
-# 1.2 against 1.1, release-handoff builds 1.1's views in its work tree; they take sign-off's parasitics where that
-# release's sign-off has run there (make release), and the flow's own extraction otherwise.
+# By default the grade's views (make handoff) against release 1.3's, which release-handoff builds in release
+# 1.3's work tree. Those take sign-off's parasitics where that release's sign-off has run there (make release),
+# and the flow's own extraction otherwise.
 .PHONY: release-handoff handoff-compare
-HANDOFF_BEFORE ?= $(HANDOFF)
-HANDOFF_AFTER ?= $(ECO_DIR)/handoff
+HANDOFF_RELEASE ?= 1.3
+HANDOFF_BEFORE ?= build/release-1.3/build/nvc/feat_late/handoff
+HANDOFF_AFTER ?= $(HANDOFF)
 release-handoff:
-	$(MAKE) --no-print-directory release-layout RELEASE=1.1
-	$(release_make) handoff
+	$(MAKE) --no-print-directory release-layout RELEASE=$(HANDOFF_RELEASE)
+	cd build/release-$(HANDOFF_RELEASE) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make THREADS=8 handoff
 
 handoff-compare:
 	@test -f $(HANDOFF_BEFORE)/nvc.lef -a -f $(HANDOFF_AFTER)/nvc.lef || { echo "FAIL hand-off comparison: build the hand-off views of both releases first" >&2; exit 1; }
@@ -787,150 +795,3 @@ handoff-compare:
 	done
 	@if cmp -s $(HANDOFF_BEFORE)/nvc.lef $(HANDOFF_AFTER)/nvc.lef; then echo "abstract: equal to the earlier release's byte for byte"; \
 	  else echo "abstract: differs from the earlier release's:"; diff $(HANDOFF_BEFORE)/nvc.lef $(HANDOFF_AFTER)/nvc.lef | head -40; fi
-
-# release 1.3: STATUS.FEAT_LATE and the ID version, a metal-only change on the spare cells of the routed
-# release 1.2 database
-# The released sources, scripts and sign-off configuration stay as they are, so that make gds rebuilds release
-# 1.2. The patches apply to a copy of the sources; the copy is synthesized for the equivalence check, and the
-# change is wired from the spare cells of the 1.2 database.
-.PHONY: base-check eco-source eco-synth eco-map eco-layout eco eco-model-tests eco-bench eco-checks eco-bad-cases
-BASE_DEF_SHA = be7c0d77e80e79131c0255803a6b64d74b82a8176cb49e626b6cc5c6d77a06fd
-ECO_PATCHES = eco/feat_late.patch eco/feat_late_bench.patch
-ECO_RUNS = +test=feat_late +seed=9
-ECO_DIR = $(BUILD_DIR)/feat_late
-ECO_SRC = $(ECO_DIR)/src
-ECO_DESIGN = $(ECO_DIR)/design.json
-ECO_SYNTH = $(ECO_DIR)/synth
-ECO_WORK = $(ECO_DIR)/layout
-ECO_RESULTS = $(FLOW_WORK)/results/asap7/nvc/feat_late
-ECO_FINAL = $(ECO_DIR)/final
-ECO_SIGNOFF_OUT ?= build/signoff/nvc-feat-late
-ECO_COPIED = rtl tb model tests/model
-
-# the rebuilt release 1.2 layout must be run r20's
-base-check: $(STAMPS)/gds.done
-	@echo "$(BASE_DEF_SHA)  $(FINAL)/6_final.def" | sha256sum --quiet -c || \
-	  { echo "FAIL release 1.2 base: the final DEF differs from run r20's ($(BASE_DEF_SHA))" >&2; exit 1; }
-	@echo "PASS release 1.2 base: the final DEF equals run r20's"
-
-$(STAMPS)/eco_source.sha: FORCE
-	@scripts/stamp.sh $@ $(ECO_PATCHES) $(ECO_COPIED) $(DESIGN_JSON) scripts/eco_design.py "=$(ECO_RUNS)"
-
-$(STAMPS)/eco_source.done: $(STAMPS)/eco_source.sha
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl tb model $(ECO_SRC)/
-	cp -r tests/model $(ECO_SRC)/tests/
-	ln -s $(abspath tests/cases) $(ECO_SRC)/tests/cases
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	python3 scripts/eco_design.py $(DESIGN_JSON) $(ECO_SRC) $(ECO_DESIGN) "$(ECO_RUNS)"
-	touch $@
-
-eco-source: $(STAMPS)/eco_source.done
-
-$(STAMPS)/eco_synth.sha: $(STAMPS)/eco_source.done FORCE
-	@scripts/stamp.sh $@ $(ECO_PATCHES) rtl tools/synth.tcl $(FLOW_SDC) =$(TOOL_VERSIONS) =$(THREADS)
-
-$(STAMPS)/eco_synth.done: $(STAMPS)/eco_synth.sha
-	rm -rf $(ECO_SYNTH)
-	mkdir -p $(ECO_SYNTH)
-	$(call synthesize,$(ECO_SYNTH),$(FLOW_SDC),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN)))
-	@$(call synthesis_summary,$(ECO_SYNTH))
-	touch $@
-
-eco-synth: $(STAMPS)/eco_synth.done
-
-# the patched model's tests, and the patched bench and design rules, as CI runs them
-eco-model-tests: eco-source
-	cd $(ECO_SRC) && OPENBLAS_NUM_THREADS=1 python3 tests/model/test_model.py
-
-ECO_BENCH_OUT ?= build/signoff/nvc-feat-late.bench
-eco-bench: eco-source
-	signoff run signoff/nvc_feat_late.toml -D build=$(BUILD_DIR) --only lock,design,bench --out $(ECO_BENCH_OUT)
-
-# release 1.2's slack at every net, setup at SS and hold at FF, from sign-off's parasitics where its report names
-# this DEF
-$(ECO_DIR)/slack_%.txt: $(STAMPS)/finish.done flow/eco_slack.tcl
-	@mkdir -p $(ECO_DIR)
-	NVC_LIBS="$(if $(filter setup,$*),$(SLOW_CELL_LIBS),$(FAST_CELL_LIBS)) $(MACRO_LIBS)" NVC_ODB=$(RESULTS)/6_final.odb \
-	  NVC_SDC=constraints/nvc_func.sdc NVC_SLACK=$(if $(filter setup,$*),slack_max,slack_min) \
-	  NVC_SPEF=$(call signoff_file,$(SIGNOFF_OUT)/parasitics/$(if $(filter setup,$*),SS,FF).spef,$(RESULTS)/6_final.spef) NVC_OUT=$@.tmp \
-	  $(call layout_script,flow/eco_slack.tcl,$(ECO_DIR)/slack_$*.log) || { tail -30 $(ECO_DIR)/slack_$*.log; exit 1; }
-	@grep "^eco slack" $(ECO_DIR)/slack_$*.log
-	mv $@.tmp $@
-
-# the change on the spare cells, proved against the patched synthesis
-$(STAMPS)/eco_map.sha: $(STAMPS)/eco_synth.done $(STAMPS)/finish.done FORCE
-	@scripts/stamp.sh $@ scripts/eco_spares.py scripts/eco_cones.py scripts/netlist.py scripts/check_spare_cells.py \
-	  $(ECO_SYNTH)/nvc.v $(FINAL)/6_final.v $(FINAL)/6_final.def $(ECO_DIR)/slack_setup.txt $(ECO_DIR)/slack_hold.txt
-
-$(ECO_DIR)/edit.tcl: $(ECO_DIR)/slack_setup.txt $(ECO_DIR)/slack_hold.txt $(STAMPS)/eco_map.sha
-	python3 scripts/eco_spares.py $(FINAL)/6_final.v $(FINAL)/6_final.def $(ECO_SYNTH)/nvc.v $(ECO_DIR)/slack_setup.txt \
-	  $(ECO_DIR)/slack_hold.txt $@.tmp $(CHECK_LEFS) -- $(SLOW_CELL_LIBS) $(MACRO_LIBS) > $(ECO_DIR)/spares.log 2>&1 || { cat $(ECO_DIR)/spares.log; exit 1; }
-	@cat $(ECO_DIR)/spares.log
-	mv $@.tmp $@
-
-eco-map: $(ECO_DIR)/edit.tcl
-
-# the wiring on the 1.2 database, then the flow's final report and GDS on it
-# The new wires take twice the spacing, which halved their coupling into release 1.2's nets (run r21).
-ECO_HOLD_TARGET = 20
-ECO_WIDE_SPACING = 1
-$(STAMPS)/eco_layout.sha: $(ECO_DIR)/edit.tcl FORCE
-	@scripts/stamp.sh $@ $(ECO_DIR)/edit.tcl flow/eco_spares.tcl $(RESULTS)/6_final.odb =$(ECO_HOLD_TARGET) =$(ECO_WIDE_SPACING) $(FLOW_SETTINGS)
-
-$(STAMPS)/eco_layout.done: $(STAMPS)/eco_layout.sha
-	rm -rf $(ECO_WORK) $(ECO_RESULTS) $(ECO_FINAL)
-	mkdir -p $(ECO_WORK) $(ECO_RESULTS) $(ECO_FINAL)
-	NVC_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" NVC_FAST_LIBS="$(FAST_CELL_LIBS) $(MACRO_LIBS)" NVC_ODB=$(RESULTS)/6_final.odb \
-	  NVC_SDC=$(FLOW_SDC) NVC_EDIT=$(ECO_DIR)/edit.tcl NVC_HOLD_TARGET=$(ECO_HOLD_TARGET) NVC_WIDE_SPACING=$(ECO_WIDE_SPACING) NVC_OUT=$(ECO_WORK) \
-	  $(call layout_script,flow/eco_spares.tcl,$(ECO_WORK)/eco.log) || { tail -30 $(ECO_WORK)/eco.log; exit 1; }
-	@grep "^clock\|^scan\|^hold\|^setup\|^wide\|^nets \|^routing\|^spare\|^FAIL" $(ECO_WORK)/eco.log
-	cp $(ECO_WORK)/eco.odb $(ECO_RESULTS)/6_1_fill.odb
-	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	$(call layout_flow,FLOW_VARIANT=feat_late do-6_report do-gds)
-	cp $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/
-	cp $(ECO_WORK)/change_list.txt $(ECO_FINAL)/
-	touch $@
-
-eco-layout: $(STAMPS)/eco_layout.done
-eco: eco-layout
-
-# release 1.3 sign-off: the base rebuilt and compared with run r20, the change, sign-off of the change's
-# configuration with the release bars, the DRC draws that hold the change, then the own checks on the changed
-# database and the patched sources
-ECO_VARIABLES = CHECK_DONE= HANDOFF_DONE= RESULTS=$(ECO_RESULTS) FINAL=$(ECO_FINAL) DESIGN_JSON=$(ECO_DESIGN) \
-  SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) OWN=$(ECO_DIR)/own_checks HANDOFF=$(ECO_DIR)/handoff HANDOFF_WORK=$(ECO_DIR)/handoff_work \
-  RTL_DIR=$(ECO_SRC)/rtl HANDOFF_TOP_RTL=$(ECO_SRC)/rtl/nvc.sv OWN_CHECKS="$(OWN_CHECKS_1_3)"
-OWN_CHECKS_1_3 = scan-shift reset-x reset-random enable-checks enable-proofs vt-share fetch-latency idle-ratio clock-slew \
-  hold-fix insertion-delay leakage spare-cells-1-3 masks untouched-slack change-windows
-
-signoff: base-check eco-layout
-	signoff run signoff/nvc_feat_late.toml -D build=$(BUILD_DIR) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) -j $(THREADS); echo $$? > $(ECO_DIR)/signoff.status
-	-@$(MAKE) --no-print-directory -j 2 eco-drc-draws
-	@$(MAKE) --no-print-directory eco-checks
-	@exit $$(cat $(ECO_DIR)/signoff.status)
-
-eco-checks: eco-layout
-	@$(MAKE) --no-print-directory own-checks $(ECO_VARIABLES)
-
-eco-bad-cases: eco-layout
-	@$(MAKE) --no-print-directory own-bad-cases $(ECO_VARIABLES)
-
-# The hand-off also carries the change list: each spare cell taken with its connections, and each net edited.
-handoff: eco-layout
-	@$(MAKE) --no-print-directory handoff-views $(ECO_VARIABLES)
-	cp $(ECO_FINAL)/change_list.txt $(ECO_DIR)/handoff/nvc_change_list.txt
-
-handoff-bad-case: eco-layout
-	@$(MAKE) --no-print-directory handoff-views-bad-case $(ECO_VARIABLES)
-
-# sign-off's DRC on the change's layout with seeds of their own, so that every new wire and every spare cell
-# taken lies in a drawn window (make change-windows)
-ECO_DRC_SEEDS ?= 46 52
-$(foreach seed,$(ECO_DRC_SEEDS),eco-drc-draw-$(seed)): eco-drc-draw-%: eco-layout
-	signoff run signoff/nvc_feat_late.toml -D build=$(BUILD_DIR) --only drc --seed $* --out $(ECO_SIGNOFF_OUT).drc$* -j $(DRC_DRAW_THREADS) > $(ECO_DIR)/drc_draw_$*.log 2>&1; \
-	  status=$$?; grep "^PASS\|^FAIL\|^SIGNOFF" $(ECO_DIR)/drc_draw_$*.log; exit $$status
-
-eco-drc-draws: $(foreach seed,$(ECO_DRC_SEEDS),eco-drc-draw-$(seed))
