@@ -38,7 +38,10 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # clock gates
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
+# The register port's registers keep their enable multiplexers. A gate's clock pin lies a level above its
+# registers in the tree, so an enable decoded from the port's inputs would reach it with less of the 290 ps
+# that the port leaves inside the block.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8 -except {u_regs}
 
 # sources, flat
 # Keeping nvc_mac_lane and nvc_gate as modules of their own made their inner paths about 17 ps longer by the
