@@ -53,15 +53,9 @@ set_output_delay {*}$outside -max 445 [get_ports wld_ready]
 set_output_delay {*}$outside -min 0 [get_ports wld_ready]
 
 # register port, north edge
-# The layout flow sets NVC_REGISTER_PORT_MARGIN and times these ports that much tighter, so that its repair keeps
-# the setup margin that a register-map change in spare cells needs. Sign-off reads the budgets as written.
-set register_port_margin 0
-if {[info exists ::env(NVC_REGISTER_PORT_MARGIN)]} {
-  set register_port_margin $::env(NVC_REGISTER_PORT_MARGIN)
-}
-set_input_delay {*}$outside -max [expr {480 + $register_port_margin}] [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$outside -max 480 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_output_delay {*}$outside -max [expr {480 + $register_port_margin}] [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$outside -max 480 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
 # scan, south edge

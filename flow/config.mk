@@ -57,6 +57,9 @@ export NVC_SRAM_CLOCK_TCL = $(NVC_ROOT)/flow/cts_sram_clock.tcl
 export NVC_CLOCK_LEAVES_TCL = $(NVC_ROOT)/flow/clock_leaves.tcl
 export NVC_SCAN_ORDER_TCL = $(NVC_ROOT)/flow/scan_order.tcl
 export NVC_CLOCK_EDGES_TCL = $(NVC_ROOT)/flow/clock_edges.tcl
+# LVT clock buffers give a shorter tree than the first flavor's RVT ones. The 5% derate acts on the part of the
+# tree that launch and capture do not share, so a shorter tree leaves every path between branches more time.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export NVC_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export HOLD_SLACK_MARGIN = 10
 # The repair aims 20 ps past zero, because the accumulator loops came out of

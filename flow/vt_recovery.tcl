@@ -1,4 +1,4 @@
-foreach variable {NVC_ODB NVC_OUT NVC_LIBS NVC_SDC NVC_RCX_RULES NVC_SETUP_TARGET} {
+foreach variable {NVC_ODB NVC_OUT NVC_LIBS NVC_SDC NVC_RCX_RULES NVC_SETUP_TARGET NVC_REGISTER_PORT_TARGET} {
   if {![info exists ::env($variable)]} {
     puts "FAIL threshold recovery: $variable is not set"
     exit 1
@@ -27,12 +27,37 @@ proc worst_setup {} {
   return [expr {[sta::worst_slack_cmd max] * 1e12}]
 }
 
+# port groups with targets of their own
 # Sign-off read the paths from the input ports about 3 ps below this extraction, against about 1 ps for the
-# rest, so those paths are held to a higher target.
+# rest, so those paths are held 4 ps higher. The register port's read data and its inputs keep the margin that a
+# register-map change in spare cells needs (NVC_REGISTER_PORT_TARGET), since a metal change cannot make a cell
+# faster.
 set port_margin 4.0
+set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set register_outputs [get_ports {reg_ack reg_rdata[*]}]
+set other_inputs {}
+foreach port [all_inputs] {
+  if {![string match reg_* [get_name $port]]} {
+    lappend other_inputs $port
+  }
+}
+set port_groups [list \
+  [list inputs [list -from $other_inputs] $port_margin] \
+  [list register_in [list -from $register_inputs] [expr {$::env(NVC_REGISTER_PORT_TARGET) - $::env(NVC_SETUP_TARGET)}]] \
+  [list register_out [list -to $register_outputs] [expr {$::env(NVC_REGISTER_PORT_TARGET) - $::env(NVC_SETUP_TARGET)}]]]
+
+# worst slack of a group less its margin, so that every group compares with the one target
+proc group_worst {group} {
+  lassign $group name selection margin
+  set path_end [lindex [find_timing_paths -path_delay max {*}$selection -group_path_count 1 -sort_by_slack] 0]
+  return [expr {$path_end eq "" ? 1e30 : [$path_end slack] * 1e12 - $margin}]
+}
 proc worst_port_setup {} {
-  set path_end [lindex [find_timing_paths -path_delay max -from [all_inputs] -group_path_count 1 -sort_by_slack] 0]
-  return [expr {$path_end eq "" ? 1e30 : [$path_end slack] * 1e12}]
+  set worst 1e30
+  foreach group $::port_groups {
+    set worst [expr {min($worst, [group_worst $group])}]
+  }
+  return $worst
 }
 
 set target $::env(NVC_SETUP_TARGET)
@@ -143,28 +168,39 @@ proc path_loads {path_end} {
   }
   return [dict keys $cells]
 }
-# paths that miss their target: every path below the target, and the input ports' below theirs
+# paths that miss their target: every path below the target, and each port group's below its own
 proc missing_paths {floor port_floor} {
-  set paths [find_timing_paths -path_delay max -group_path_count 10 -sort_by_slack -slack_max $floor]
-  lappend paths {*}[find_timing_paths -path_delay max -from [all_inputs] -group_path_count 10 -sort_by_slack -slack_max $port_floor]
+  set paths [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -sort_by_slack -slack_max $floor]
+  foreach group $::port_groups {
+    lassign $group name selection margin
+    lappend paths {*}[find_timing_paths -path_delay max {*}$selection -group_path_count 100 -endpoint_path_count 1 -sort_by_slack -slack_max [expr {$port_floor + $margin}]]
+  }
   return $paths
 }
 proc short_of {floor port_floor} {
   return [expr {[worst_setup] < $floor || [worst_port_setup] < $port_floor}]
 }
 
-set port_target [expr {$target + $port_margin}]
+set port_target $target
 set faster 0
 for {set round 0} {$round < 40 && [short_of $target $port_target]} {incr round} {
-  set before [expr {min([worst_setup], [worst_port_setup] - $port_margin)}]
+  set steps 0
+  set names {}
   foreach path_end [missing_paths $target $port_target] {
     foreach name [path_cells $path_end] {
+      dict set names $name 1
+    }
+  }
+  foreach name [dict keys $names] {
+    if {1} {
       set inst [$block findInst $name]
       if {$inst eq "NULL" || [dict exists $clock_cells $name] || [$inst isDoNotTouch] || [string match spare_* $name]} {
         continue
       }
+      # Registers on such paths step too, since their clock to output is a large part of a port path. Clock gates
+      # and latches keep their cells.
       set master [[$inst getMaster] getName]
-      if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $master] || ![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base flavor]} {
+      if {[regexp {^(DHL|DLL|ICG)} $master] || ![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base flavor]} {
         continue
       }
       set next [expr {$flavor eq "R" ? "L" : "SL"}]
@@ -172,14 +208,16 @@ for {set round 0} {$round < 40 && [short_of $target $port_target]} {incr round} 
         continue
       }
       set_flavor $inst $next
-      incr faster
+      incr steps
     }
   }
-  if {min([worst_setup], [worst_port_setup] - $port_margin) <= $before + 0.05} {
+  incr faster $steps
+  # A round with no cell left to step ends the mending: what misses then lies on registers or SLVT cells.
+  if {$steps == 0} {
     break
   }
 }
-puts "threshold recovery: $faster steps to a lower threshold voltage on paths below the target, worst setup slack [format %.1f [worst_setup]] ps, from the inputs [format %.1f [worst_port_setup]] ps"
+puts "threshold recovery: $faster steps to a lower threshold voltage on paths below the target, worst setup slack [format %.1f [worst_setup]] ps, port groups [format %.1f [worst_port_setup]] ps past their targets"
 
 # Where the layout still starts below the target, the worst slack must not fall further, and only cells whose
 # paths all have slack beyond the target change.
@@ -259,7 +297,7 @@ foreach inst [$block getInsts] {
     dict incr counts $flavor
   }
 }
-puts "threshold recovery: $moved cells moved, worst setup slack [format %.1f [worst_setup]] ps, from the inputs [format %.1f [worst_port_setup]] ps; core cells RVT [dict get $counts R], LVT [dict get $counts L], SLVT [dict get $counts SL]"
+puts "threshold recovery: $moved cells moved, worst setup slack [format %.1f [worst_setup]] ps, port groups [format %.1f [worst_port_setup]] ps past their targets; core cells RVT [dict get $counts R], LVT [dict get $counts L], SLVT [dict get $counts SL]"
 if {[short_of [expr {$floor - 0.05}] [expr {$port_floor - 0.05}]]} {
   puts "FAIL threshold recovery: worst setup slack [format %.1f [worst_setup]] ps is below where it started"
   exit 1
