@@ -11,6 +11,7 @@ include tools/handoff.mk
 include tools/spare_map.mk
 include scripts/release_1_3.mk
 include scripts/trace.mk
+include scripts/port_groups.mk
 
 DESIGN_JSON ?= design.json
 RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
@@ -72,6 +73,17 @@ $(STAMPS)/place.done: $(STAMPS)/global_place.done
 	touch $@
 
 place: $(STAMPS)/place.done
+
+# placed timing by class of path, setup at SS and hold at FF, ideal clocks and the placement's wires
+.PHONY: placed-timing
+placed-timing: $(STAMPS)/place.done
+	@mkdir -p $(BUILD_DIR)/placed_timing
+	@for corner in SS FF; do \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 NVC_ODB=$(RESULTS)/3_place.odb NVC_LIBS="$$( [ $$corner = SS ] && echo $(SLOW_CELL_LIBS) || echo $(FAST_CELL_LIBS)) $(MACRO_LIBS)" \
+	    NVC_SDC=constraints/nvc_func.sdc NVC_CORNER=$$corner NVC_OUT=$(BUILD_DIR)/placed_timing/$$corner.txt \
+	    $(call layout_script,scripts/placed_timing.tcl,$(BUILD_DIR)/placed_timing/$$corner.log) || { tail -20 $(BUILD_DIR)/placed_timing/$$corner.log; exit 1; }; \
+	  grep "^CLASS" $(BUILD_DIR)/placed_timing/$$corner.txt | sed "s/^/$$corner /"; \
+	done
 
 # checks on the global placement
 # $(1) constraints, $(2) 1 to hold every endpoint constrained, $(3) log name, $(4) environment
@@ -249,7 +261,7 @@ gds: $(STAMPS)/gds.done
 # RTL_DIR holds the sources that RTL_FILES name, which the bad cases copy and patch.
 CHECK_DONE ?= $(STAMPS)/finish.done
 RTL_DIR ?= rtl
-OWN_CHECKS = scan-shift reset-x reset-random enable-checks enable-proofs vt-share fetch-latency idle-ratio clock-slew spare-cells hold-fix insertion-delay leakage
+OWN_CHECKS = scan-shift reset-x reset-random enable-checks enable-proofs vt-share fetch-latency idle-ratio clock-slew spare-cells hold-fix insertion-delay leakage port-groups
 OWN = $(BUILD_DIR)/own_checks
 CHECK_SECONDS ?= 1800
 MACROS = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' $(DESIGN_JSON))
@@ -726,7 +738,7 @@ signoff: $(STAMPS)/gds.done
 
 handoff: handoff-views
 
-handoff-bad-case: handoff-views-bad-case
+handoff-bad-case: handoff-views-bad-case handoff-slack-bad-case
 
 # earlier releases, each rebuilt from its commit in a work tree under build/
 # Tags do not travel with the repository, so a release is named by its commit. The rebuilt final DEF must equal the

@@ -214,4 +214,34 @@ foreach {path delay tolerance} {register max 0.5 register min 0.5 input max 2.0 
   set passed [expr {$path eq "register" ? abs($change) <= $tolerance : $change <= $tolerance}]
   verdict $passed "$subject $path $check slack" [format "%.1f ps, %+.1f ps against the block's own constraints" $slack $change]
 }
+
+# port paths with the delivered constraints
+# Every path from an input or to an output keeps 0 or more setup and hold slack at each corner. A port's slack is
+# that of its worst path. The corner is that of the session's cell libraries.
+set corners [lsort -unique [lmap lib $::env(NVC_LIBS) {expr {[regexp {_(SS|TT|FF)_nldm_} [file tail $lib] -> corner] ? $corner : [continue]}}]]
+set corner [expr {[llength $corners] == 1 ? [lindex $corners 0] : "of [join $corners {, }]"}]
+set ports [concat [all_inputs -no_clocks] [all_outputs]]
+foreach {delay check} {max setup min hold} {
+  set timed {}
+  foreach port $ports {
+    set slack [get_property $port slack_$delay]
+    if {[string is double -strict $slack] && abs($slack) < 1e20} {
+      lappend timed [list [get_full_name $port] $slack]
+    }
+  }
+  if {![llength $timed]} {
+    verdict 0 "$subject port $check slack at $corner" "no port path is timed"
+    continue
+  }
+  set timed [lsort -real -index 1 $timed]
+  lassign [lindex $timed 0] worst_port worst
+  set below [lmap item $timed {expr {[lindex $item 1] < 0 ? $item : [continue]}}]
+  set figure [format "%+.1f ps at %s" $worst $worst_port]
+  if {[llength $below]} {
+    verdict 0 "$subject port $check slack at $corner" "$figure, [llength $below] of [llength $timed] ports below 0:\
+      [join [lmap item [lrange $below 0 9] {format "%s %.1f" {*}$item}] {, }]"
+  } else {
+    verdict 1 "$subject port $check slack at $corner" "$figure, none of [llength $timed] ports below 0"
+  }
+}
 finish
