@@ -161,14 +161,33 @@ $(STAMPS)/recovery.sha: FORCE
 	@scripts/stamp.sh $@ flow/vt_recovery.tcl constraints/nvc_func.sdc =$(RECOVERY_SETUP_TARGET) =$(RECOVERY_REGISTER_PORT_TARGET) $(FLOW_SETTINGS)
 
 $(STAMPS)/recovery.done: $(STAMPS)/route.done $(STAMPS)/recovery.sha
-	NVC_ODB=$(RESULTS)/5_3_fillcell.odb NVC_OUT=$(RESULTS)/5_route.odb NVC_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" \
+	NVC_ODB=$(RESULTS)/5_3_fillcell.odb NVC_OUT=$(RESULTS)/5_4_recovery.odb NVC_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" \
 	  NVC_SDC=constraints/nvc_func.sdc NVC_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	  NVC_SETUP_TARGET=$(RECOVERY_SETUP_TARGET) NVC_REGISTER_PORT_TARGET=$(RECOVERY_REGISTER_PORT_TARGET) $(call layout_script,flow/vt_recovery.tcl,$(BUILD_DIR)/recovery.log) || \
 	  { tail -30 $(BUILD_DIR)/recovery.log; exit 1; }
 	@grep "^threshold recovery\|^FAIL" $(BUILD_DIR)/recovery.log
 	touch $@
 
-$(STAMPS)/finish.done: $(STAMPS)/recovery.done
+# hold ECO on the recovered database
+# Cells that the recovery made faster take hold slack from the paths that they start, and the flow's repair
+# aims at its own estimate, so endpoints under the target at FF by this extraction get a delay cell at their pin,
+# in front of the last gate on their path whose setup slack at SS allows it. Only the touched nets are routed again.
+HOLD_ECO_TARGET = 14
+HOLD_ECO = $(BUILD_DIR)/hold_eco
+$(STAMPS)/hold_eco.sha: FORCE
+	@scripts/stamp.sh $@ flow/hold_eco.tcl constraints/nvc_func.sdc =$(HOLD_ECO_TARGET) $(FLOW_SETTINGS)
+
+$(STAMPS)/hold_eco.done: $(STAMPS)/recovery.done $(STAMPS)/hold_eco.sha
+	rm -rf $(HOLD_ECO)
+	mkdir -p $(HOLD_ECO)
+	NVC_ODB=$(RESULTS)/5_4_recovery.odb NVC_OUT=$(RESULTS)/5_route.odb NVC_SLOW_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" \
+	  NVC_FAST_LIBS="$(FAST_CELL_LIBS) $(MACRO_LIBS)" NVC_SDC=constraints/nvc_func.sdc NVC_SPEF=$(RESULTS)/5_4_recovery.odb.spef \
+	  NVC_HOLD_TARGET=$(HOLD_ECO_TARGET) $(call layout_script,flow/hold_eco.tcl,$(HOLD_ECO)/hold_eco.log) || \
+	  { tail -30 $(HOLD_ECO)/hold_eco.log; exit 1; }
+	@grep "^hold eco\|^FAIL" $(HOLD_ECO)/hold_eco.log | grep -v "^hold eco: left" | head -20
+	touch $@
+
+$(STAMPS)/finish.done: $(STAMPS)/hold_eco.done
 	$(call layout_flow,do-finish)
 	mkdir -p $(FINAL)
 	cp $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(FINAL)/

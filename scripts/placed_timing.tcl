@@ -82,7 +82,7 @@ foreach class $classes {
     }
     lappend arguments -to $to_pins
   }
-  set paths [find_timing_paths {*}$arguments -path_delay $delay -group_path_count 5 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  set paths [find_timing_paths {*}$arguments -path_delay $delay -group_path_count 5 -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
   if {[llength $paths] == 0} {
     puts $out "CLASS $name no path"
     continue
@@ -94,7 +94,7 @@ foreach class $classes {
 }
 
 # the whole design
-set worst [find_timing_paths -path_delay $delay -group_path_count 10 -endpoint_path_count 1 -unique_paths_to_endpoint]
+set worst [find_timing_paths -path_delay $delay -group_path_count 10 -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
 puts $out "CLASS all worst [format %.1f [get_property [lindex $worst 0] slack]]"
 foreach path $worst {
   puts $out "  [format %7.1f [get_property $path slack]]  [get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
