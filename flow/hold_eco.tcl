@@ -41,8 +41,8 @@ proc setup_room {pin} {
 # An endpoint short by more than the small cell gives takes the large one where its setup slack allows, else the
 # small one, else nothing; the rounds that follow can add another.
 set delay_cells {
-  {HB1xp67_ASAP7_75t_R 15.0 75.0}
-  {BUFx2_ASAP7_75t_R 7.0 35.0}
+  {HB1xp67_ASAP7_75t_R 15.0 90.0}
+  {BUFx2_ASAP7_75t_R 7.0 50.0}
 }
 foreach entry $delay_cells {
   if {[llength [get_lib_cells -quiet */[lindex $entry 0]]] == 0} {

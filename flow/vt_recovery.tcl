@@ -22,6 +22,11 @@ extract_parasitics -ext_model_file $::env(NVC_RCX_RULES)
 write_spef $::env(NVC_OUT).spef
 read_spef $::env(NVC_OUT).spef
 
+# The port budgets count from the register nearest the mean arrival, which the constraints pick when they are
+# read. Read again on the extracted wires, they pick the register that sign-off picks, so that the port groups'
+# targets are measured as sign-off measures them.
+read_sdc $::env(NVC_SDC)
+
 # worst setup slack in ps
 proc worst_setup {} {
   return [expr {[sta::worst_slack_cmd max] * 1e12}]
@@ -169,19 +174,35 @@ proc path_loads {path_end} {
   return [dict keys $cells]
 }
 # paths that miss their target: every path below the target, and each port group's below its own
-proc missing_paths {floor port_floor} {
+proc missing_paths {floor port_floors} {
   set paths [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -sort_by_slack -slack_max $floor]
   foreach group $::port_groups {
     lassign $group name selection margin
-    lappend paths {*}[find_timing_paths -path_delay max {*}$selection -group_path_count 100 -endpoint_path_count 1 -sort_by_slack -slack_max [expr {$port_floor + $margin}]]
+    lappend paths {*}[find_timing_paths -path_delay max {*}$selection -group_path_count 100 -endpoint_path_count 1 -sort_by_slack -slack_max [expr {[dict get $port_floors $name] + $margin}]]
   }
   return $paths
 }
-proc short_of {floor port_floor} {
-  return [expr {[worst_setup] < $floor || [worst_port_setup] < $port_floor}]
+# Each port group keeps a floor of its own, so that one group's slack is never spent down to another's.
+proc short_of {floor port_floors} {
+  if {[worst_setup] < $floor} {
+    return 1
+  }
+  foreach group $::port_groups {
+    if {[group_worst $group] < [dict get $port_floors [lindex $group 0]]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc floors_of {value} {
+  set floors {}
+  foreach group $::port_groups {
+    dict set floors [lindex $group 0] $value
+  }
+  return $floors
 }
 
-set port_target $target
+set port_target [floors_of $target]
 set faster 0
 for {set round 0} {$round < 40 && [short_of $target $port_target]} {incr round} {
   set steps 0
@@ -222,7 +243,10 @@ puts "threshold recovery: $faster steps to a lower threshold voltage on paths be
 # Where the layout still starts below the target, the worst slack must not fall further, and only cells whose
 # paths all have slack beyond the target change.
 set floor [expr {min($target, [worst_setup]) - 0.3}]
-set port_floor [expr {min($port_target, [worst_port_setup]) - 0.3}]
+set port_floor {}
+foreach group $port_groups {
+  dict set port_floor [lindex $group 0] [expr {min($target, [group_worst $group]) - 0.3}]
+}
 
 # rounds from the cells with the most slack down
 # A cell moves to RVT where its slack exceeds the target by the round's margin, else an SLVT cell tries LVT.
@@ -298,7 +322,11 @@ foreach inst [$block getInsts] {
   }
 }
 puts "threshold recovery: $moved cells moved, worst setup slack [format %.1f [worst_setup]] ps, port groups [format %.1f [worst_port_setup]] ps past their targets; core cells RVT [dict get $counts R], LVT [dict get $counts L], SLVT [dict get $counts SL]"
-if {[short_of [expr {$floor - 0.05}] [expr {$port_floor - 0.05}]]} {
+set port_floor_below {}
+dict for {name value} $port_floor {
+  dict set port_floor_below $name [expr {$value - 0.05}]
+}
+if {[short_of [expr {$floor - 0.05}] $port_floor_below]} {
   puts "FAIL threshold recovery: worst setup slack [format %.1f [worst_setup]] ps is below where it started"
   exit 1
 }

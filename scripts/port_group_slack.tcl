@@ -36,6 +36,19 @@ read_db $::env(NVC_ODB)
 read_spef $::env(NVC_SPEF)
 unset -nocomplain ::env(NVC_SCAN_EN_FREE)
 set ::clock_tree_built 1
+
+# Where sign-off has judged this layout, NVC_REFERENCE names the register that its constraints took, and the
+# port budgets count from that one.
+if {[info exists ::env(NVC_REFERENCE)] && $::env(NVC_REFERENCE) ne ""} {
+  set reference [get_pins -quiet [string map {[ \\[ ] \\]} $::env(NVC_REFERENCE)]]
+  if {[llength $reference] != 1} {
+    puts "FAIL port group slack: NVC_REFERENCE '$::env(NVC_REFERENCE)' names [llength $reference] pins, not one"
+    exit 1
+  }
+  trace add variable ::outside write [list apply {{reference args} {
+    set ::outside [list {*}[lrange $::outside 0 1] -reference_pin $reference]
+  }} $reference]
+}
 read_sdc $::env(NVC_SDC)
 read_spef $::env(NVC_SPEF)
 puts "PARASITICS $::env(NVC_SPEF)"

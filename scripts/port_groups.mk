@@ -2,8 +2,11 @@
 .PHONY: port-groups port-groups-bad-case handoff-slack-bad-case
 PORT_GROUPS = $(OWN)/port_groups
 
+# sign-off's register of the port budgets at a corner, where its report names this layout: $(1) corner
+signoff_reference = $$(sed -n 's/.*-reference_pin \[get_pins {\([^}]*\)}\].*/\1/p' $(call signoff_file,$(SIGNOFF_OUT)/timing/func/$(1)/effective.sdc,/dev/null) | head -n 1)
+
 # one corner a session, whose status the judge reads: $(1) folder, $(2) corner, $(3) constraints
-port_group_run = NVC_ODB=$(RESULTS)/6_final.odb NVC_LIBS="$(call corner_libs,$(2))" NVC_SDC=$(3) NVC_CORNER=$(2) \
+port_group_run = NVC_REFERENCE="$(call signoff_reference,$(2))" NVC_ODB=$(RESULTS)/6_final.odb NVC_LIBS="$(call corner_libs,$(2))" NVC_SDC=$(3) NVC_CORNER=$(2) \
   NVC_SPEF=$(call signoff_file,$(SIGNOFF_OUT)/parasitics/$(2).spef,$(RESULTS)/6_final.spef) NVC_OUT=$(1)/$(2).txt \
   timeout $(CHECK_SECONDS) $(call layout_script,scripts/port_group_slack.tcl,$(1)/$(2).log); echo $$? > $(1)/$(2).status
 
