@@ -4,16 +4,16 @@ nvc_1g25,bench_active_start_ns,5556
 nvc_1g25,bench_idle_end_ns,46952
 nvc_1g25,bench_idle_start_ns,45353
 nvc_1g25,bench_sample_cycles,2250
-nvc_1g25,cell_area_um2,9027.69
+nvc_1g25,cell_area_um2,9028.49
 nvc_1g25,core_area_um2,61274.2
 nvc_1g25,die_area_um2,62370.8
 nvc_1g25,excepted_endpoints,4
 nvc_1g25,exceptions,6
-nvc_1g25,hold_slack_ns,0.011633
+nvc_1g25,hold_slack_ns,0.008829
 nvc_1g25,max_delays_ns,0.4
 nvc_1g25,period_ns,0.8
-nvc_1g25,power_mw,45.8419
-nvc_1g25,setup_slack_ns,0.002449
+nvc_1g25,power_mw,45.8978
+nvc_1g25,setup_slack_ns,0.012015
 nvc_1g25,synth_cells,42145
 nvc_1g25,timed_endpoints,56941
-nvc_1g25,wire_length_um,630790
+nvc_1g25,wire_length_um,630777
