@@ -14,7 +14,10 @@ leakage and area, with spare cells) against the requirements, release 1.1's
 records and sign-off's documentation, before the re-spin started. Rows M1 to
 M5 come from a reading of the release 1.3 plan (STATUS.FEAT_LATE and the ID
 version, made in metal only on release 1.2's spare cells) before the patch
-was written.
+was written. Rows G1 to G4 come from a reading of the release 1.4 plan (the
+1.25 GHz grade) against the requirements, the grade's locked limits, the
+specification, the interface and integration notes and the run records of
+releases 1.2 and 1.3, before work on the grade started.
 
 .. list-table::
    :header-rows: 1
@@ -333,3 +336,65 @@ was written.
        tree's own 1.2 database, with its own configuration.
      - ``make base-check`` (final DEF equal to run r20's) and the release run
        of ``signoff/nvc_feat_late.toml`` from a clean checkout (run r22)
+   * - G1
+     - high
+     - The draft set the setup and hold goals at 0. The delivered
+       constraints give the clock arrival as numbers, so output paths lose
+       the reconvergence credit, 12 to 32 ps on run r11's layout
+       (integration notes, Constraints). An output at 0 ps in sign-off reads
+       up to about 32 ps negative in the files that the chip times the block
+       with, and hold at 0 ps reads a few ps negative in flat chip timing
+       (row P4).
+     - Hold at FF keeps +8 ps or more. Every port path has 0 or more setup
+       and hold slack with the delivered constraints at each corner, and the
+       hand-off check fails on a negative one (specification, Release 1.4
+       targets).
+     - sign-off's hold goal; the hand-off constraint check at SS, TT and FF
+       on the release layout (``make handoff``), seen to fail once on a bad
+       input
+   * - G2
+     - high
+     - The draft let the threshold recovery take the register port down to
+       a small margin, while the spare cells are kept for register-map
+       changes in metal. Release 1.3's two x1 spare stages cost
+       ``reg_rdata[7]`` 34.3 ps and ``reg_rdata[0]`` 22.4 ps (run r22), and
+       a metal change can neither resize a cell nor change its threshold
+       voltage, so the next register-map change would miss the 480 ps output
+       budget.
+     - The read data outputs and the inputs into the register file keep
+       +35 ps of setup at SS, and the recovery leaves them at that margin.
+       The spare check shows release 1.1's change mapped near the register
+       port within it (specification, Release 1.4).
+     - own check of the register port's slack by port group on the release
+       layout; the capacity item of ``make spare-cells``
+   * - G3
+     - medium
+     - The draft promised release 1.3's function cycle for cycle at every
+       port, but only the locked testbench checked it, and it compares
+       samples and state with the model, not port cycles. An extra stage in
+       the sampler would move ``pcm_valid`` and pass. The locked enable
+       checker binds internal names and enable windows (bank groups 0 to 4,
+       crossbar 2 to 6, MAC ports 4 to 10 cycles after issue), so retiming
+       the issue register, where the worst fetch path starts
+       (``u_seq.tag[28]``), breaks a file that the project cannot change.
+     - A trace comparison of all port signals in every cycle between the
+       folded release 1.3 RTL and the grade's RTL over every bench run. RTL
+       changes keep the names and windows that the enable checker binds, and
+       a change that cannot is not made in release 1.4 and is listed with
+       its report (specification, Release 1.4).
+     - ``make trace-compare`` in CI after every RTL change, seen to fail
+       once on a planted one-cycle delay; ``make enable-checks``
+   * - G4
+     - medium
+     - The draft put only the register port's capture registers on early
+       leaves near the pins. The weight-load and feature inputs have the
+       same structure (port registers on the late ungated branch, 0 ps
+       minimum input delay, hold delay that costs setup) with 325 and 370 ps
+       left at 800 ps, against the 347 ps that the register port's
+       structure used at 888 ps. The tree and the north band are designed
+       once, and a late failure there redesigns both.
+     - Every port register, capture and launch, on every interface, stands
+       near its pins on a leaf at or just before the mean arrival, and the
+       setup and hold of each port group are read at placement
+       (specification, Release 1.4).
+     - placed timing by port group at SS and FF in run r24's record

@@ -8,7 +8,67 @@ interface document (Herford-NVC interface), and the function, the budgets
 and the floorplan in the specification (Herford-NVC vocoder engine
 specification). Figures here come from sign-off run r11 (commit 057d9ce)
 unless another run is named; those of release 1.2 come from runs r19 and
-r20, and those of release 1.3 from runs r22 and r23.
+r20, those of release 1.3 from runs r22 and r23, and those of release 1.4
+from run r29.
+
+Release 1.4
+-----------
+
+Release 1.4 is the 1.25 GHz grade of release 1.3: the functional clock is
+800 ps at SS, and the function, the register map and ID 0x4E564303 are
+release 1.3's, cycle for cycle at every port. The layout inside the outline
+is new. What chip integration sees change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - change in release 1.4
+   * - clock
+     - 800 ps in ``func`` (888 ps before), 10 ns in ``shift``; the delivered
+       constraints carry the new period. The port delays stay in
+       picoseconds (400, 360, 445 and 480 ps)
+   * - insertion delay
+     - the mean clock arrival at the registers is 355.9, 263.2 and 211.1 ps
+       at SS, TT and FF, 82.8, 50.6 and 31.0 ps earlier than release 1.3's
+       (``make insertion-delay``). The chip balances its clock against
+       these figures and times its ports from them; the timing views give
+       the clock tree path of ``clk`` 82 to 102 ps shorter at SS, 52 to
+       60 ps at TT and 34 to 36 ps at FF
+   * - ports, pins, outline, abstract
+     - unchanged; ``nvc.lef`` is release 1.3's byte for byte, and sign-off's
+       frozen check holds the pins, their order, the outline and the ports
+       to the rebuilt release 1.3 layout
+   * - timing views
+     - 310 of the 342 pins change by more than 0.5 ps at SS (``make
+       handoff-compare``). At SS the setup constraints of the inputs move by
+       -18.9 to +89.5 ps on ``feat_*``, +16.7 to +97.0 ps on ``wld_*``,
+       -20.8 to +81.2 ps on ``reg_*`` and +107.6 to +115.0 ps on
+       ``pcm_ready``, and their hold constraints fall by 30 to 127 ps, both
+       mostly from the shorter tree. Many clock-to-output arcs of the
+       outputs are written as new groups and are not compared arc for arc;
+       where both views have them at TT, the register port's fall by 99 to
+       191 ps. The minimum period of ``clk`` is 66 ps shorter at SS
+   * - port slack with the delivered constraints
+     - every port has 0 or more setup and hold slack in both modes at SS,
+       TT and FF; the least are +4.5 ps of setup on ``reg_rdata[2]`` at SS
+       and +8.9 ps of hold on ``reg_we`` at FF. The delivered constraints
+       give output paths about 23 ps less than the block's own, since a
+       number gets no clock reconvergence credit
+   * - netlist and scan chains
+     - a new netlist: 42,145 logic cells at synthesis and 50,869 placed,
+       714 of them spare; 24 chains of 551 to 553 flops with 135 lockup
+       latches (``nvc_scan_chains`` gives the order and inversion)
+   * - power
+     - 45.90 mW at TT in the active window (sign-off), of which the SRAM
+       estimates are 19.89 mW; standard-cell leakage at SS in the idle
+       window 0.607 mW
+   * - spare cells
+     - 714 in 42 groups, every logic cell within 37.5 um of a group with
+       each type; release 1.1's change fits the groups within 40 um of the
+       register port. The register port keeps +18.4 ps of setup on its
+       inputs and +26.1 ps on its read data, short of the +35 ps that a
+       register-map change in spare cells was to have (open)
 
 Release 1.3
 -----------

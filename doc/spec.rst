@@ -11,10 +11,12 @@ inverse-CDF sampling draws the next mu-law code. The code is expanded to a
 
 All weights stream from 16 single-port banks through a two-level crossbar
 into two MAC ports of 16 int8 lanes each, with 24-bit accumulators. The block
-is one flat level, ``nvc``, in ASAP7, on one clock ``clk`` at 1.125 GHz
-(888 ps). The ports and registers are specified in the interface document
-(Herford-NVC interface). This document is the plan of record. The targets
-are the block specification's, held in the locked limits.
+is one flat level, ``nvc``, in ASAP7, on one clock ``clk``. Releases 1.0 to
+1.3 run at 1.125 GHz (888 ps), and release 1.4, a faster grade of release
+1.3's function, runs at 1.25 GHz (800 ps). The ports and registers are
+specified in the interface document (Herford-NVC interface). This document
+is the plan of record. The targets are the block specification's, held in
+the locked limits.
 
 Number formats and arithmetic
 -----------------------------
@@ -540,7 +542,8 @@ stalls about once in each conditioning FC segment.
 Clocking, reset and scan
 ------------------------
 
-One clock, ``clk``, at 888 ps in mode ``func`` and 10 ns in mode ``shift``.
+One clock, ``clk``, runs at the release's functional period in mode ``func``
+and at 10 ns in mode ``shift``.
 Each datapath unit has a root clock gate (``nvc_clock_gate`` around the kit's
 ICG, test enable ``scan_en``): the bank groups, the crossbar and operand
 path, each MAC port, each gate unit and the sampler. The sequencer raises
@@ -675,18 +678,19 @@ slower than 62 ps at the slow corner by the placement's estimate takes a
 larger size, up to ICGx5, and gets its buffer back where even that is too
 slow. Clock buffers whose edge is slower than 72 ps take a larger size. The
 direct leaves make the tree faster, so an LVT buffer before the tree's first
-buffer gives the time back to every clock pin alike. The mean clock arrival
-at the registers stays within 10 ps of release 1.1's at each corner (441.0,
-310.8 and 236.7 ps at SS, TT and FF), because the chip balances its clock
-and times its ports against it.
+buffer gives the time back to every clock pin alike. In releases 1.2 and
+1.3 the mean clock arrival at the registers stays within 10 ps of release
+1.1's at each corner (441.0, 310.8 and 236.7 ps at SS, TT and FF), because
+the chip balances its clock and times its ports against it.
 
-Every pin of the tree is held to a transition of at most 88 ps, in both
-modes and at every corner, by ``set_max_transition -clock_path``. The figure
-is 10% of the functional period. It lies well inside the input-slew range
-that the clock pins are characterized for, 5 to 320 ps for the flops, clock
+Every pin of the tree is held to a transition of at most 10% of the
+functional period, in both modes and at every corner, by
+``set_max_transition -clock_path``. Releases 1.0 to 1.3 have a limit of
+88 ps. The limit at either period lies well inside the input-slew range that
+the clock pins are characterized for, 5 to 320 ps for the flops, clock
 gates, buffers and inverters and 9 to 227 ps for the SRAM clock pins, so no
 clock arc is read beyond its tables. The flops' minimum pulse width at the
-slow corner is about 81 ps with an 80 ps edge, far below the 444 ps half
+slow corner is about 81 ps with an 80 ps edge, far below half of either
 period. Shift mode keeps the same limit, since the tree is the same and
 10% of its 10 ns period would lie outside the characterized range. The
 tree is built to meet the limit at the slow corner, where transitions are
@@ -864,13 +868,13 @@ routed, a recovery stage moves logic cells whose setup slack exceeds a
 target to RVT, or from SLVT to LVT where less slack remains. The flavours
 share their footprints and pins, so no wire changes. Clock cells, registers,
 latches and spare cells keep their cells, so the clock tree and every hold
-check stay as they are or gain. The target is 33 ps at the slow corner by
-the flow's own extraction, which read within about 1.5 ps of sign-off's
-either way, and 37 ps on the paths from the input ports, which sign-off read
-about 3 ps lower. Cells on the
+check stay as they are or gain. Release 1.2's target is 33 ps at the slow
+corner by the flow's own extraction, which read within about 1.5 ps of
+sign-off's either way, and 37 ps on the paths from the input ports, which
+sign-off read about 3 ps lower. Cells on the
 few paths below the target first move one step to a lower threshold voltage.
-Standard-cell leakage at the slow corner in the idle window must be at most
-half of release 1.1's 0.753 mW.
+Release 1.2 holds standard-cell leakage at the slow corner in the idle window
+to at most half of release 1.1's 0.753 mW.
 
 Spare cells
 -----------
@@ -1193,3 +1197,267 @@ most 41.2 mW, setup at least +30 ps at SS, hold at least +8 ps at FF), and:
    * - spare cells left
      - every logic cell within 40 um of a group with each type
      - ``make spare-cells-1-3``
+
+Release 1.4: 1.25 GHz grade
+---------------------------
+
+Release 1.4 is a faster grade of release 1.3 for the chip variant whose core
+clock runs at 1.25 GHz, timed at the slow corner (SS, 0.63 V, 100 C). Every
+other condition of the specification stays as it is: the OCV derates, the
+setup and hold uncertainty, hold at the fast corner, the 100 MHz scan shift,
+the outline, pin edges and routing layers, the IR drop, the SLVT share, the
+fetch latency of 5 cycles for every bank, the idle ratio and the throughput.
+The input and output delays keep their values in picoseconds (Timing
+budgets), because they are the neighbours' own delays and the fabric's wire
+across the die, which do not shrink with the clock.
+
+The function is release 1.3's, cycle for cycle at every port, and ID reads
+0x4E564303. Software sees no change, and the chip's own identification tells
+the two grades apart. The register port keeps its acknowledge cycle, and a
+read returns the values of that cycle (interface, Register port). The
+testbench is release 1.3's and is locked. Each file of ``tb/`` equals the
+locked copy, apart from the list of open items, which is not copied. The
+project therefore keeps no ``tb/pending``, and its misses stand in
+``signoff/pending``.
+
+The sources hold release 1.3's function. Release 1.3's two patches are
+folded into the RTL, the model, the testbench, the model's tests and
+``design.json``, where the run ``feat_late`` joins the bench's runs, and
+``eco/`` no longer holds them. Release 1.1's change netlist, which sizes
+the spare cells, and the scripts of the ECO stage stay for the next change.
+The grade is signed off with ``signoff/nvc_1g25.toml``, which includes the
+grade's locked limits (``signoff/nvc_1g25.limits.toml``) with the clock in
+both modes, the port budgets and the goals on throughput and die area. The 1.125 GHz
+configuration and limits are no longer in the tree. Releases 1.0 to 1.3
+build from their commits with ``make release``, and release 1.3 is rebuilt as
+the frozen start in every release run.
+
+The grade is pin compatible with release 1.3, so the chip keeps its
+floorplan and its routing to the block. The frozen check of sign-off
+(``[frozen]``) starts from release 1.3's final DEF, rebuilt from commit
+a5722c7 (``make release-layout RELEASE=1.3``), whose SHA-256 must equal run
+r23's (``eb1aa1aa...``). It keeps the pins, the pin order, the outline and
+the ports. Inside the outline the layout is new wherever the paths need it,
+and the floorplan still follows the data flow.
+
+Budgets and margins
+~~~~~~~~~~~~~~~~~~~
+
+The port budgets are counted from the mean clock arrival at the registers,
+as before. What is left inside the block is the period less the 30 ps setup
+uncertainty and the interface's input or output delay, for example
+800 - 30 - 400 = 370 ps for the features. Each interface thus has 88 ps less
+than at 888 ps (Timing budgets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - left inside the block at 800 ps (ps)
+   * - features in
+     - 370
+   * - PCM out
+     - 410
+   * - weight load
+     - 325
+   * - register port
+     - 290
+
+The clock-tree transition limit of Clock structure, 10% of the functional
+period, is 80 ps. It holds at every pin of the tree, in both modes and at
+every corner.
+
+Two margins stay above sign-off's zero. Hold at the fast corner keeps
++8 ps, because flat chip timing has read hold a few picoseconds worse than
+the block alone. The register port keeps +35 ps of setup at the slow corner
+on its read data outputs (``reg_rdata``) and on the paths from its inputs
+(``reg_*``) into the register file. The spare cells are kept for
+register-map changes in metal, and release 1.3's two x1 spare stages cost
+``reg_rdata[7]`` 34.3 ps of slack (run r22). A metal change can neither
+resize a cell nor change its threshold voltage, so the threshold recovery
+leaves these paths at the margin, and release 1.1's change mapped onto the
+spare cells near the register port must fit within it.
+
+Closing timing at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each class of path is read at placement and closed at its cause.
+
+Threshold voltage. Release 1.1 closed the fetch stages with 155 ps of slack,
+and release 1.2's threshold recovery spent it down to 34 ps. At 800 ps the
+recovery target is a small positive margin, apart from the register port,
+and SLVT cells return where the paths need them, within the specification's
+share.
+
+Port registers. The register port's paths have set the worst slack of each
+release, its inputs through hold buffers in releases 1.0, 1.2 and 1.3 and
+``reg_rdata[0]`` in release 1.1. A register clocked later than the mean
+arrival needs hold delay behind an input whose minimum delay is 0 ps, and
+that delay costs setup. The weight-load and feature inputs have the same
+structure, with less time left at 800 ps. Each port register is therefore
+placed near its pins and clocked from a leaf at or just before the mean
+arrival, by the design of the tree rather than by its balancing. These are
+the capture registers of ``reg_*``, ``wld_*``, ``feat_*`` and ``pcm_ready``,
+and the launch registers of the outputs. The read data reach their pins
+from a registered select through a short AND-OR tree near the pins. The
+setup and hold of each port group are read at placement.
+
+Fetch. The fetch keeps its 5 edges and one path structure for all banks.
+The four bank groups and the spine already fill the width of the core, and
+the channel wire lies inside each group, so a fetch stage that misses is
+repaired in its cells and its channel buffering, and the groups stay where
+they are. The SRAM clock advance of about 80 ps is set by the macros' 50 ps
+hold at the fast corner and does not change. The slack of each stage is
+recorded for each bank.
+
+Datapath loops. The 24-bit accumulator add with its select closes in one
+cycle in all lanes. The 8 x 8 multiply and the gate units' 16-bit multiplies
+keep their own stages.
+
+Clock gates. The root gates' enables race the insertion delay and lose the
+88 ps of the shorter period. Their paths are read at placement.
+
+Hold. A faster cell mix at the fast corner needs more hold delay, and the
+hold-fix cells stay within their target (Release 1.4 targets).
+
+As built
+~~~~~~~~
+
+The grade's layout (runs r24 to r29) differs from release 1.3's flow in
+four places, each from a reading of the paths.
+
+- The tree is built from LVT clock buffers, and the root buffer that held
+  release 1.1's insertion delay is gone. The derates act on the part of the
+  tree that launch and capture do not share, and release 1.3's 459 ps RVT
+  tree cost the paths between units 40 to 80 ps at 800 ps. The mean arrival
+  at the registers is now 356, 263 and 211 ps at SS, TT and FF.
+- The port registers stay on the tree's own leaves. Clock buffers of their
+  own that brought them to the mean (run r25) delayed the configuration
+  registers, which also launch into the sequencer and the sampler, and left
+  the register port's inputs behind hold buffers all the same.
+- Synthesis gates no register of ``u_regs``, so that the register port's
+  inputs end at D pins and not at the enables of gates a level up the tree.
+- The threshold recovery aims at +5 ps by the flow's extraction, +38 ps on
+  the register port's inputs and read data, and 4 ps more on the other
+  input paths, each port group with a floor of its own. It also makes cells
+  and registers faster where a path is under its target. A hold ECO on the
+  recovered database then puts a delay cell on every endpoint under 14 ps of
+  hold at FF, in front of the last gate whose setup at SS has room for it.
+
+No RTL change was made in release 1.4. The register port's +35 ps is not
+met (Release 1.4 targets).
+
+RTL changes
+~~~~~~~~~~~
+
+The RTL changes only where a class of path cannot close in the layout. A
+change names in its commit the report and the endpoints that call for it,
+and it gets a row in the design review. It must keep the locked testbench
+passing, keep the internal names and enable windows that the clock-gate
+enable checker binds (Clock-gate enables), keep the trace comparison equal,
+keep the fetch at 5 edges and keep a sample within the specification's cycle
+limit. A change
+that cannot keep all of these is not made in release 1.4 and is listed with
+its report among the open items.
+
+The locked testbench compares samples and state with the model but not port
+cycles with release 1.3, so the trace comparison (``make trace-compare``,
+run in CI) checks the cycle-for-cycle promise. It records all port signals
+in every cycle of every bench run, once on the folded release 1.3 RTL (commit
+09f0736) and once on the grade's RTL, and fails on the first difference. It
+must fail on its bad case, in which one port signal is delayed by a cycle.
+
+Hand-off
+~~~~~~~~
+
+The views of release 1.4 are compared with release 1.3's (``make
+handoff-compare``). The abstract must equal release 1.3's byte for byte,
+since pins and outline stay. Each timing arc changes with the clock and the
+layout, so the comparison gives the ranges of the arcs by port group. The
+mean clock arrival at the registers of Clock structure is not held to
+release 1.1's in this grade. It is measured at each corner and stated with
+its change against release 1.3, because the chip variant balances its clock
+to it. The integration notes state what the chip must change: the period,
+the insertion delay and the arcs.
+
+Release 1.4 targets
+~~~~~~~~~~~~~~~~~~~
+
+Every limit of the grade's locked configuration holds, and sign-off judges
+its goals on throughput (``bench_sample_cycles``, Cycle budget) and die area
+(``die_area_um2``, Floorplan). The table gives the further targets. Sign-off
+judges those that are goals of ``signoff/nvc_1g25.toml``, and the project's
+own checks judge the rest. The release 1.3 column gives run r23's figures
+unless it names another run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+     - judged by
+   * - setup slack at SS
+     - +31.1 ps at 888 ps
+     - 0 or more at 800 ps, with the uncertainty and derates of Timing
+       budgets
+     - sign-off goal ``setup_slack_ns``
+   * - hold slack at FF
+     - +10.1 ps
+     - +8 ps or more
+     - sign-off goal ``hold_slack_ns``
+   * - register port setup at SS, ``reg_rdata`` outputs and ``reg_*``
+       inputs into the register file
+     - +61.0 ps worst output, +31.1 ps worst input
+     - +35 ps or more
+     - own check of the register port's slack by port group
+   * - port paths with the delivered constraints, setup and hold at SS, TT
+       and FF
+     - inputs within 2.2 ps of sign-off, outputs 12 to 32 ps lower (run
+       r11's layout)
+     - 0 or more
+     - ``make handoff``, which fails on a negative one
+   * - port signals against the folded release 1.3 RTL, all bench runs
+     - not compared
+     - equal in each cycle
+     - ``make trace-compare``
+   * - block power in the workload's active window at TT
+     - 41.07 mW
+     - at most 47.9 mW, release 1.3's energy a cycle at 1.25 GHz with 5%
+       added (41.07 x 888 / 800 x 1.05)
+     - sign-off goal ``power_mw``
+   * - standard-cell area, spare cells included
+     - 8,851.7 um2
+     - at most 9,300 um2, 5% above release 1.3's
+     - sign-off goal ``cell_area_um2``
+   * - standard-cell leakage at SS, idle window
+     - 0.397 mW
+     - at most 0.753 mW, release 1.1's
+     - ``make leakage``
+   * - SLVT share, idle ratio, fetch latency, cycles a sample, static IR
+       drop
+     - 4.48%, 6.24%, 5 edges, 2,250, 0.63%
+     - the specification's limits
+     - ``make vt-share``, ``make idle-ratio`` and ``make fetch-latency``,
+       and sign-off for the cycles and the drop
+   * - clock-tree transition
+     - 73.5 ps
+     - at most 80 ps at every pin
+     - ``make clock-slew``
+   * - hold-fix cells
+     - 1,800
+     - at most 2,000
+     - ``make hold-fix``
+   * - mean clock arrival at the registers at SS, TT and FF
+     - 438.7, 313.8 and 242.1 ps
+     - measured, and stated with its change in the integration notes
+     - ``make insertion-delay``
+   * - spare cells
+     - 700 left
+     - as in Spare cells, with release 1.1's change mapped near the
+       register port within the register port's margin
+     - ``make spare-cells``
+   * - DRC draws
+     - 3 passing (9 in release 1.2)
+     - eight passing draws, with their windows and share of signal wire
+     - ``make drc-draws``

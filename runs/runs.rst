@@ -232,3 +232,57 @@ r04 on.
      - n/a (34 nets routed on the 1.2 database)
      - 0
      - 34,249
+   * - r24 release 1.3's flow at 800 ps, placed timing by class
+     - d4521fc
+     - GDS; placed timing read at SS and FF
+     - -15.7 (placed, ideal clocks: -50.4)
+     - -613 (placed)
+     - not read
+     - 2
+     - 0
+     - 34,667
+   * - r25 LVT tree, port registers at the mean, flow margin on the register port
+     - before a73f4e4
+     - GDS
+     - -41.1
+     - not read
+     - not read
+     - 2
+     - 0
+     - 34,662
+   * - r26 the r25 changes one at a time (x1, x2) and faster registers
+     - before a73f4e4
+     - GDS; x1 sign-off slack: setup -5.2 ps
+     - +0.5 (x1), -36.9 (x2), -5.2
+     - -42 (x1, sign-off)
+     - not read
+     - 1 (x1), 4 (x2)
+     - 0
+     - 34,646 (x1)
+   * - r27 register port without clock gates
+     - 4424d1d
+     - GDS; sign-off slack, clocks, electrical pass; hold +3.95 ps under the goal
+     - +4.7 (sign-off)
+     - 0
+     - +3.95 (sign-off)
+     - 40
+     - 0
+     - 34,650
+   * - r28 hold ECO, sign-off with --record
+     - 98df93d (record 85d19c0)
+     - SIGNOFF PASS, 30 passed; own checks: register port +5.1 / +9.8 ps; hand-off constraint check failed at -13.2 ps on ``reg_rdata[5]``
+     - +2.4
+     - 0
+     - +11.6
+     - 40
+     - 0
+     - 34,658
+   * - r29 recovery with a floor for each port group, hold ECO priced at SS, sign-off with --record
+     - 2b678d5 (record 96db2d1)
+     - SIGNOFF PASS, 30 passed; own checks pass but two open targets; hand-off checks pass, delivered constraints at +4.5 ps worst
+     - +12.0
+     - 0
+     - +8.8
+     - 40
+     - 0
+     - 34,659
