@@ -109,3 +109,29 @@ least setup slack of any port is +4.5 ps (``reg_rdata[2]``, SS) and the
 least hold slack +8.9 ps (``reg_we``, FF). ``make handoff-compare`` found
 the abstract equal to release 1.3's byte for byte and 310 of 342 pins
 changed.
+
+DRC draws
+---------
+
+``make drc-draws`` ran sign-off's DRC with seeds 31 to 36, 39 and 40 on
+the r29 layout, four at a time with 3 threads each, about 21 minutes a
+draw. All eight passed, and with the record run's own draw:
+
+.. code-block:: text
+
+   PASS drc draws: 9 passing draws held 359 of 651 windows, 84.1% of the signal wire
+   every clip lies within 0.84 um of its window; the next best cut, the die cut evenly into 93 x 7, leaves one 3.92 um out
+   sign-off's wire_length_um in build/signoff/nvc_1g25: 630,776.8 um
+   no signal wire, macro only: 34 windows (25 at the die's edge), 0.0 um, 0.0%
+   no signal wire, fill and taps only: 11 windows (9 at the die's edge), 0.0 um, 0.0%
+   signal wire under 242 um, macro only: 88 windows (3 at the die's edge), 7,272.1 um, 1.2%
+   signal wire under 242 um, standard cells: 11 windows (5 at the die's edge), 908.9 um, 0.1%
+   signal wire under 242 um, fill and taps only: 18 windows (6 at the die's edge), 1,720.5 um, 0.3%
+   signal wire of 242 um or more: 130 windows (8 at the die's edge), 90,321.2 um, 14.3%
+
+The lines above list the 292 windows that no draw held, by what they hold:
+151 hold macros, fill or taps with under 242 um of signal wire each (1.5%
+of the wire), 11 hold standard cells with little wire, and 130 hold 242 um
+or more (14.3% of the wire). Sign-off's draw favours windows by their
+signal wire, so the last group is the likeliest to be drawn by further
+seeds; none of it was checked here.

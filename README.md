@@ -55,7 +55,7 @@ checks and hand-off run on the same layout. Runs are recorded in
 | spare cells | a group within 40 um of every logic cell, 1.5% at most | 700 left | 714 in 42 groups, every logic cell within 37.5 um, 1.40%; release 1.1's change fits the groups near the register port |
 | die area (sign-off goal) | 62,371 um2 at most | 62,371 um2 | 62,371 um2, outline, pins and order of release 1.3 (frozen check) |
 | size | about 50,000 cells, 100,000 at most | 42,320 | 42,145 logic cells at synthesis |
-| DRC draws on the final layout | eight passing | 3 (9 on release 1.2) | see Release |
+| DRC draws on the final layout | eight passing | 3 (9 on release 1.2) | 8 seeds and the record run, all passing: 359 of 651 windows, 84.1% of the signal wire |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars | SIGNOFF PASS, 30 passed (`--record`, run r29) |
 
 ## Release
@@ -103,7 +103,9 @@ Other limits of what was checked, none of which fails a check:
   typical-only macro models, so those figures are estimates.
 - The static IR drop is fed over the M9 supply pins, with no bump positions
   from the chip.
-- Sign-off's DRC samples windows (Release, DRC draws).
+- Sign-off's DRC samples windows: the nine passing draws held 359 of 651
+  windows; 130 windows with 14.3% of the signal wire were never drawn (run
+  record r28 and r29).
 - The trace comparison reads each port once a cycle in the simulator's
   four-state run, on the bench's eleven runs; scan behaviour is not compared
   there, since the bench holds `scan_en` low.
