@@ -201,3 +201,13 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/feat_late_id_unchanged.patch"
 fails = "bench"
+
+# The grade's own trace comparison must fail where the PCM outputs come a cycle after release 1.3's, which the
+# bench alone passes. The port-group check has no entry: it fails on a clean copy while the register port's
+# +35 ps stays open, and make port-groups-bad-case stands in. Neither has the hand-off constraint check, which
+# needs the hand-off views; make handoff-slack-bad-case stands in.
+[[fault]]
+name = "pcm_one_cycle_late"
+patch = "tests/cases/trace_pcm_valid_delay.patch"
+command = "make --no-print-directory trace-compare"
+says = "FAIL trace comparison: run"
