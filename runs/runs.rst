@@ -286,3 +286,12 @@ r04 on.
      - 40
      - 0
      - 34,659
+   * - r30 release 1.4
+     - 270fbf5
+     - make signoff from a clean clone: layout DEF equal to r29's, release 1.3 rebuilt and equal to r23's, SIGNOFF PASS with the release bars (31 passed, record compared); own checks pass but two open targets; hand-off and its bad cases pass
+     - +12.0
+     - 0
+     - +8.8
+     - 40
+     - 0
+     - 34,659

@@ -10,8 +10,8 @@ block in ASAP7: 42,145 logic cells at synthesis, 50,869 placed cells with
 die. Release 1.4 is the 1.25 GHz grade (800 ps at SS) of release 1.3's
 function, pin compatible with release 1.3: same function cycle for cycle at
 every port, ID 0x4E564303, same pins, pin order, outline and ports, and a
-new layout inside. It is signed off (SIGNOFF PASS); two of the grade's own
-targets stay open (Release).
+new layout inside. It is signed off (SIGNOFF PASS with the release bars);
+two of the grade's own targets stay open (Release).
 
 ![floorplan](doc/nvc_floorplan.png)
 
@@ -25,7 +25,8 @@ unit; the spare cell groups are black. The routed layout is in
 
 Figures are those of run r29, the layout of commit 2b678d5 and its sign-off
 record (commit 96db2d1 records it in `runs/signoff.csv`), with the own
-checks and hand-off run on the same layout. Runs are recorded in
+checks and hand-off run on the same layout; the release run r30 rebuilt
+that layout from a clean clone and gave the same figures. Runs are recorded in
 [runs/](runs/runs.rst). Release 1.3's figures are run r23's, at 888 ps.
 
 | target (specification) | limit | release 1.3 (888 ps) | release 1.4 (800 ps) |
@@ -56,21 +57,27 @@ checks and hand-off run on the same layout. Runs are recorded in
 | die area (sign-off goal) | 62,371 um2 at most | 62,371 um2 | 62,371 um2, outline, pins and order of release 1.3 (frozen check) |
 | size | about 50,000 cells, 100,000 at most | 42,320 | 42,145 logic cells at synthesis |
 | DRC draws on the final layout | eight passing | 3 (9 on release 1.2) | 8 seeds and the record run, all passing: 359 of 651 windows, 84.1% of the signal wire |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars | SIGNOFF PASS, 30 passed (`--record`, run r29) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars, 31 passed (run r30) |
 
 ## Release
 
-Release 1.4 is the tree at commit 2b678d5 for its layout. Run r29 rebuilt
-the layout with `make gds` at 8 threads (final DEF ae65a372...), and
-`signoff run signoff/nvc_1g25.toml --record` gave SIGNOFF PASS with the
-frozen check against release 1.3's layout (rebuilt from a5722c7 and equal to
-run r23's), the goals and the 13 planted faults judged. On the same layout
-`make own-checks` passed every check but the two open items below, and
-`make handoff` and `make handoff-bad-case` passed, the delivered
-constraints included. `make handoff-compare` found the abstract equal to
-release 1.3's byte for byte; the timing arcs and what the chip must change
-are in the integration notes (Release 1.4). CI (`.ci/run`) ran green from a
-clean clone of commit 2b678d5 with an empty HOME: 13 steps in 11 minutes.
+Release 1.4 is commit 270fbf5. From a clean clone of it, with the lock
+beside it and an empty build folder, `make signoff` rebuilt the layout with
+its final DEF equal to run r29's (ae65a372...), rebuilt release 1.3 from
+a5722c7 as the frozen start with its DEF equal to run r23's, and ran
+`signoff run signoff/nvc_1g25.toml --release`: SIGNOFF PASS, 31 passed,
+with the frozen check, the goals, the 13 planted faults and the record
+judged. The own checks then passed but for the two open items below, and
+in the same clone `make handoff` and `make handoff-bad-case` passed, the
+delivered constraints included (run r30,
+[runs/r30_release_1_4.rst](runs/r30_release_1_4.rst)). The DRC draws and
+`make handoff-compare` ran on the same layout in run r29: the abstract
+equals release 1.3's byte for byte, and the timing arcs and what the chip
+must change are in the integration notes (Release 1.4). The commits after
+270fbf5 change documents and records, and add the trace comparison's fault
+to the configuration (`signoff run --only faults`: 14 of 14). CI
+(`.ci/run`) ran green from a clean clone of commit ec8f33a with an empty
+HOME: 13 steps in 11 minutes.
 
 The grade needed no RTL change. What changed against release 1.3's flow
 (runs r24 to r29, and the specification, Release 1.4):
