@@ -59,6 +59,10 @@ on each bad case, as it must: a dropped pin of the abstract, an unknown
 port, a dropped output delay, a renamed register, and delivered
 constraints that leave ``feat_ready`` negative.
 
+``make own-bad-cases`` (23 minutes) exited 0: every own check failed on
+its bad case, the port-group check with the register port's output delay
+raised by 60 ps (+26.1 ps to -33.9 ps on ``reg_rdata[2]``).
+
 Not run in this clone: the DRC draws (run on the same layout, r29's
 record), ``make handoff-compare`` (run on the same layout against release
 1.3's views, r29's record and the integration notes) and the trace

@@ -69,7 +69,8 @@ a5722c7 as the frozen start with its DEF equal to run r23's, and ran
 with the frozen check, the goals, the 13 planted faults and the record
 judged. The own checks then passed but for the two open items below, and
 in the same clone `make handoff` and `make handoff-bad-case` passed, the
-delivered constraints included (run r30,
+delivered constraints included, and every own check failed on its bad case
+(`make own-bad-cases`; run r30,
 [runs/r30_release_1_4.rst](runs/r30_release_1_4.rst)). The DRC draws and
 `make handoff-compare` ran on the same layout in run r29: the abstract
 equals release 1.3's byte for byte, and the timing arcs and what the chip
