@@ -1,5 +1,14 @@
 THREADS ?= 8
-BUILD_DIR ?= build/nvc
+
+# layout variant: 1g25 is release 1.4's 1.5:1 die, sq the square derivative; each builds in its own folder
+VARIANT ?= 1g25
+VARIANTS = 1g25 sq
+BUILD_NAME_1g25 = nvc
+BUILD_NAME_sq = nvc_sq
+export NVC_VARIANT := $(VARIANT)
+export NVC_VARIANT_TCL := $(abspath flow/variants/$(VARIANT).tcl)
+BUILD_DIR ?= build/$(BUILD_NAME_$(VARIANT))
+SIGNOFF_CONFIG = signoff/nvc_$(VARIANT).toml
 FLOW_WORK = $(BUILD_DIR)/flow
 STAMPS = $(BUILD_DIR)/stamps
 RESULTS = $(FLOW_WORK)/results/asap7/nvc/base
@@ -12,6 +21,7 @@ include tools/spare_map.mk
 include scripts/release_1_3.mk
 include scripts/trace.mk
 include scripts/port_groups.mk
+include scripts/floorplan_cases.mk
 
 DESIGN_JSON ?= design.json
 RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
@@ -23,7 +33,7 @@ NETLIST = $(SYNTH_DIR)/nvc.v
 PLACED = $(BUILD_DIR)/placed
 FINAL = $(BUILD_DIR)/final
 
-FLOW_SETTINGS = flow/config.mk $(FLOW_SDC) tools/tools.mk =$(TOOL_VERSIONS) =$(THREADS)
+FLOW_SETTINGS = flow/config.mk flow/variants/$(VARIANT).tcl $(FLOW_SDC) tools/tools.mk =$(TOOL_VERSIONS) =$(THREADS)
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/post_floorplan.tcl flow/scan_swap.tcl tools/scan_clock_gates.tcl
 GLOBAL_PLACE_INPUTS = flow/scan_stitch.tcl flow/spare_cells.tcl
 CTS_INPUTS = flow/post_cts.tcl flow/cts_sram_clock.tcl flow/clock_leaves.tcl flow/scan_order.tcl flow/clock_edges.tcl
@@ -106,24 +116,13 @@ ci-checks-bad-case: $(STAMPS)/global_place.done
 	  echo "ci checks failed on the bad case, as they must"; \
 	fi
 
-# The floorplan check must fail on a copy with one bank half a track off.
-floorplan-bad-case: $(STAMPS)/global_place.done
-	NVC_ODB=$(RESULTS)/3_3_place_gp.odb NVC_OFFTRACK=$(PLACED)/offtrack.odb \
-	  $(call layout_script,tests/cases/floorplan_offtrack.tcl,$(PLACED)/offtrack.log) || { tail -30 $(PLACED)/offtrack.log; exit 1; }
-	@if NVC_ODB=$(PLACED)/offtrack.odb $(call layout_script,scripts/check_floorplan.tcl,$(PLACED)/check_offtrack.log); then \
-	  echo "the floorplan check passed a bank that is off track" >&2; exit 1; \
-	else \
-	  grep "^FAIL" $(PLACED)/check_offtrack.log; \
-	  echo "the floorplan check failed on the bad case, as it must"; \
-	fi
-
 ci-flow: ci-checks
 
 equivalence: $(STAMPS)/global_place.done
 	$(call equivalence,$(BUILD_DIR)/equivalence,$(PLACED)/nvc_no_scan_out.v,$(RTL_FILES),$(SYNTH_DIR)/hints)
 
 early: $(STAMPS)/global_place.done
-	signoff run signoff/nvc_1g25.toml --early $(PLACED)/nvc.def --out build/signoff/nvc_1g25.early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED)/nvc.def --out build/signoff/nvc_$(VARIANT).early
 
 # testbench, design rules and mutants on the RTL
 bench:
@@ -293,7 +292,7 @@ WORKLOAD_PLUSARGS = $(shell python3 -c 'import json, sys; print(next(run for run
 
 # Sign-off's parasitics and slack serve where its report names a DEF equal to this build's present one. Elsewhere
 # the parasitics come from the flow's final report. $(1) sign-off's file, $(2) the file to take in its place
-SIGNOFF_OUT ?= build/signoff/nvc_1g25
+SIGNOFF_OUT ?= build/signoff/nvc_$(VARIANT)
 signoff_file = $$(if python3 scripts/judged_layout.py $(SIGNOFF_OUT)/report.json $(FINAL)/6_final.def && [ -f $(1) ]; then echo $(1); else echo $(2); fi)
 
 # a check must fail on its bad case, with a line that names the fault: $(1) command, $(2) log, $(3) expected text
@@ -605,13 +604,13 @@ spare-cells-bad-case: $(CHECK_DONE) $(SPARE_MAPPED)
 # draws can run side by side (make -j). The record takes the full sign-off run and the draws.
 .PHONY: drc-draws drc-draws-record drc-draws-bad-case
 DRC_SEEDS = 31 32 33 34 35 36 39 40
-DRC_DRAW_OUT = build/signoff/nvc_1g25.drc
+DRC_DRAW_OUT = build/signoff/nvc_$(VARIANT).drc
 DRC_DRAWS ?= $(SIGNOFF_OUT) $(foreach seed,$(DRC_SEEDS),$(DRC_DRAW_OUT)$(seed))
 DRC_DRAWS_MIN ?= 8
 DRC_DRAW_THREADS ?= 3
 
 $(foreach seed,$(DRC_SEEDS),drc-draw-$(seed)): drc-draw-%: $(CHECK_DONE)
-	signoff run signoff/nvc_1g25.toml -D build=$(BUILD_DIR) --only drc --seed $* --out $(DRC_DRAW_OUT)$* -j $(DRC_DRAW_THREADS) > $(BUILD_DIR)/drc_draw_$*.log 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) --only drc --seed $* --out $(DRC_DRAW_OUT)$* -j $(DRC_DRAW_THREADS) > $(BUILD_DIR)/drc_draw_$*.log 2>&1; \
 	  status=$$?; grep "^PASS\|^FAIL\|^SIGNOFF" $(BUILD_DIR)/drc_draw_$*.log; exit $$status
 
 drc-draws: $(foreach seed,$(DRC_SEEDS),drc-draw-$(seed))
@@ -751,7 +750,7 @@ clean:
 # The frozen check starts from release 1.3's layout, rebuilt from its commit.
 signoff: $(STAMPS)/gds.done
 	$(MAKE) --no-print-directory release-layout RELEASE=1.3
-	signoff run signoff/nvc_1g25.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) -j $(THREADS); echo $$? > $(BUILD_DIR)/signoff.status
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) -j $(THREADS); echo $$? > $(BUILD_DIR)/signoff.status
 	@$(MAKE) --no-print-directory own-checks
 	@exit $$(cat $(BUILD_DIR)/signoff.status)
 

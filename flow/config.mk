@@ -4,6 +4,10 @@ NVC_BUILD ?= $(NVC_ROOT)/build/nvc
 export DESIGN_NAME = nvc
 export PLATFORM = asap7
 
+# variant: outline, macro places, pins, grid, clock root and spare groups
+export NVC_VARIANT ?= 1g25
+export NVC_VARIANT_TCL ?= $(NVC_ROOT)/flow/variants/$(NVC_VARIANT).tcl
+
 # netlist and constraints
 # The netlist comes from the project's own synthesis. The flow reads the functional constraints with scan_en left
 # free, so that shift paths get hold repair in the same run; the sign-off modes hold scan_en by case analysis.
@@ -36,7 +40,9 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DF
 # The flow needs a first outline to start from. The floorplan script then sets the real die and core from the
 # macro arrangement, places the macros, and the pin script fixes the pin order.
 export CORE_UTILIZATION = 53
-export CORE_ASPECT_RATIO = 1.5
+CORE_ASPECT_RATIO_1g25 = 1.5
+CORE_ASPECT_RATIO_sq = 1.0
+export CORE_ASPECT_RATIO = $(CORE_ASPECT_RATIO_$(NVC_VARIANT))
 export FOOTPRINT_TCL = $(NVC_ROOT)/flow/floorplan.tcl
 export IO_CONSTRAINTS = $(NVC_ROOT)/flow/pins.tcl
 export PDN_TCL = $(NVC_ROOT)/flow/pdn.tcl

@@ -1,14 +1,8 @@
-# outline
-# The core is four bank groups of 53.44 um and a spine of about 90 um across,
-# rounded up to whole sites, and as many whole rows tall as a 1.5:1 die with
-# 1.08 um margins allows. With the 6,673 um2 of cells synthesized at RTL
-# freeze and 25,398 um2 of macros that is 52.3% utilization.
-set die_area {0 0 305.964 203.85}
-set core_area {1.08 1.08 304.884 202.77}
+source $::env(NVC_VARIANT_TCL)
 
-set channel_width 20.0
-set min_spine_width 85.0
-set min_band_height 30.0
+# outline
+set die_area [dict get $::variant die_area]
+set core_area [dict get $::variant core_area]
 set macro_halo 2.0
 
 # The macros' obstructions cover M1 to M4 whole, so macros stacked one above
@@ -104,70 +98,167 @@ set distribution [find_macro fakeram7_256x32 {^u_sampler\W+u_cdf\W+u_ram$}]
 initialize_floorplan -die_area $die_area -core_area $core_area -site [$site getName]
 source $::env(MAKE_TRACKS)
 
-# bank group geometry
-# A bank flipped in y has its pins half a track off an unflipped one, so the
-# upper bank of each column sits 84.072 um above the lower, the first on-track
-# pitch that keeps the gap.
 set core [$block getCoreArea]
 set bank_width [$bank_master getWidth]
 set bank_height [$bank_master getHeight]
-set lower_bank_y [on_track $bank_master MX [$core yMin]]
-set upper_bank_y [on_track $bank_master R0 [expr {$lower_bank_y + $bank_height + [um $macro_gap]}]]
-set group_width [expr {2 * $bank_width + [um $channel_width]}]
-set spine_width [expr {[$core dx] - 4 * $group_width}]
-set band_height [expr {[$core yMax] - $upper_bank_y - $bank_height}]
-if {$spine_width < [um $min_spine_width]} {
-  error "the spine is [ord::dbu_to_microns $spine_width] um wide, under $min_spine_width um"
-}
-if {$band_height < [um $min_band_height]} {
-  error "the north band is [ord::dbu_to_microns $band_height] um high, under $min_band_height um"
-}
-puts "floorplan: spine [ord::dbu_to_microns $spine_width] um, north band [ord::dbu_to_microns $band_height] um, banks stacked [ord::dbu_to_microns [expr {$upper_bank_y - $lower_bank_y}]] um apart"
 
-# bank groups
-# Group g holds banks 4g to 4g+3. Groups 0 and 1 stand west of the spine and
-# 2 and 3 east of it, so each active pair (0 with 2, 1 with 3) has one outer
-# and one inner group. Bank b sits in column b/2 and row b%2 of its group.
-set spine_x [expr {[$core xMin] + 2 * $group_width}]
-set spine_right [expr {$spine_x + $spine_width}]
-foreach inst $banks {
-  regexp {^u_group([0-3])\W+u_bank([0-3])} [$inst getName] -> group bank
-  set group_x [expr {$group < 2 ? [$core xMin] + $group * $group_width : $spine_right + ($group - 2) * $group_width}]
-  set column [expr {$bank / 2}]
-  set row [expr {$bank % 2}]
-  if {$column == 0} {
-    set x $group_x
-    set orient [expr {$row == 0 ? "R180" : "MY"}]
-  } else {
-    set x [expr {$group_x + $bank_width + [um $channel_width]}]
-    set orient [expr {$row == 0 ? "MX" : "R0"}]
+switch [dict get $::variant arrangement] {
+columns {
+  # bank group geometry
+  # A bank flipped in y has its pins half a track off an unflipped one, so the
+  # upper bank of each column sits 84.072 um above the lower, the first on-track
+  # pitch that keeps the gap.
+  set lower_bank_y [on_track $bank_master MX [$core yMin]]
+  set upper_bank_y [on_track $bank_master R0 [expr {$lower_bank_y + $bank_height + [um $macro_gap]}]]
+  set group_width [expr {2 * $bank_width + [um [dict get $::variant channel_width]]}]
+  set spine_width [expr {[$core dx] - 4 * $group_width}]
+  set band_height [expr {[$core yMax] - $upper_bank_y - $bank_height}]
+  if {$spine_width < [um [dict get $::variant min_spine_width]]} {
+    error "the spine is [ord::dbu_to_microns $spine_width] um wide, under [dict get $::variant min_spine_width] um"
   }
-  set y [expr {$row == 0 ? $lower_bank_y : $upper_bank_y}]
-  place_fixed $inst $x $y $orient
+  if {$band_height < [um [dict get $::variant min_band_height]]} {
+    error "the north band is [ord::dbu_to_microns $band_height] um high, under [dict get $::variant min_band_height] um"
+  }
+  puts "floorplan: spine [ord::dbu_to_microns $spine_width] um, north band [ord::dbu_to_microns $band_height] um, banks stacked [ord::dbu_to_microns [expr {$upper_bank_y - $lower_bank_y}]] um apart"
+
+  # bank groups
+  # Group g holds banks 4g to 4g+3. Groups 0 and 1 stand west of the spine and
+  # 2 and 3 east of it, so each active pair (0 with 2, 1 with 3) has one outer
+  # and one inner group. Bank b sits in column b/2 and row b%2 of its group.
+  set spine_x [expr {[$core xMin] + 2 * $group_width}]
+  set spine_right [expr {$spine_x + $spine_width}]
+  foreach inst $banks {
+    regexp {^u_group([0-3])\W+u_bank([0-3])} [$inst getName] -> group bank
+    set group_x [expr {$group < 2 ? [$core xMin] + $group * $group_width : $spine_right + ($group - 2) * $group_width}]
+    set column [expr {$bank / 2}]
+    set row [expr {$bank % 2}]
+    if {$column == 0} {
+      set x $group_x
+      set orient [expr {$row == 0 ? "R180" : "MY"}]
+    } else {
+      set x [expr {$group_x + $bank_width + [um [dict get $::variant channel_width]]}]
+      set orient [expr {$row == 0 ? "MX" : "R0"}]
+    }
+    set y [expr {$row == 0 ? $lower_bank_y : $upper_bank_y}]
+    place_fixed $inst $x $y $orient
+  }
+
+  # spine
+  # West side, south to north: embedding table, then port 0's activation copy.
+  # East side: distribution RAM, state RAM, then port 1's activation copy.
+  # Their backs rest against the inner groups, their pins face the spine logic,
+  # and read data points north toward the crossbar and MAC ports.
+  set embedding_y [on_track [$embedding getMaster] R180 [$core yMin]]
+  place_fixed $embedding $spine_x $embedding_y R180
+
+  set activation_master [$activation0 getMaster]
+  set activation0_y [on_track $activation_master R180 [expr {$embedding_y + [[$embedding getMaster] getHeight] + [um $macro_gap]}]]
+  place_fixed $activation0 $spine_x $activation0_y R180
+
+  set distribution_master [$distribution getMaster]
+  set distribution_y [on_track $distribution_master MX [$core yMin]]
+  place_fixed $distribution [expr {$spine_right - [$distribution_master getWidth]}] $distribution_y MX
+
+  set state_master [$state getMaster]
+  set state_y [on_track $state_master R0 [expr {$distribution_y + [$distribution_master getHeight] + [um $macro_gap]}]]
+  place_fixed $state [expr {$spine_right - [$state_master getWidth]}] $state_y R0
+
+  set activation1_y [on_track $activation_master MX [expr {$state_y + [$state_master getHeight] + [um $macro_gap]}]]
+  place_fixed $activation1 [expr {$spine_right - [$activation_master getWidth]}] $activation1_y MX
 }
+rows {
+  # bank rows
+  # Every bank stands upright, south row at the core's south edge and north row
+  # at its north edge, each as high as the M4 tracks allow. Banks flipped in x
+  # keep their pin offsets, so one y serves a whole row.
+  proc on_track_below {master orient top} {
+    set y [expr {$top - [$master getHeight] - $::track_step + 1}]
+    return [on_track $master $orient $y]
+  }
+  set channel [um [dict get $::variant channel_width]]
+  set pair_width [expr {2 * $bank_width + $channel}]
+  set north_y [on_track_below $bank_master R0 [$core yMax]]
+  set south_y [on_track $bank_master MX [$core yMin]]
+  set band_height [expr {$north_y - $south_y - $bank_height}]
+  set row_end [expr {[$core xMin] + 4 * $pair_width}]
+  set end_room [expr {[$core xMax] - $bank_width - $row_end}]
+  if {$band_height < [um [dict get $::variant min_band_height]]} {
+    error "the spine is [ord::dbu_to_microns $band_height] um high, under [dict get $::variant min_band_height] um"
+  }
+  if {$end_room < [um [dict get $::variant min_end_room]]} {
+    error "the rows leave [ord::dbu_to_microns $end_room] um before the end macros' pins, under [dict get $::variant min_end_room] um"
+  }
+  puts "floorplan: spine [ord::dbu_to_microns $band_height] um, [ord::dbu_to_microns $end_room] um before the end macros' pins"
 
-# spine
-# West side, south to north: embedding table, then port 0's activation copy.
-# East side: distribution RAM, state RAM, then port 1's activation copy.
-# Their backs rest against the inner groups, their pins face the spine logic,
-# and read data points north toward the crossbar and MAC ports.
-set embedding_y [on_track [$embedding getMaster] R180 [$core yMin]]
-place_fixed $embedding $spine_x $embedding_y R180
+  # bank groups
+  # Group g holds banks 4g to 4g+3 in two facing pairs, each pair across its
+  # channel. Groups 0 and 1 stand in the north row, west and east, and groups 3
+  # and 2 in the south row, west and east, so each active pair (0 with 2, 1
+  # with 3) has one group in each row and in each half. Bank b sits in pair
+  # b/2 of its group, west of the channel for an even b. Read data point toward
+  # the spine.
+  foreach inst $banks {
+    regexp {^u_group([0-3])\W+u_bank([0-3])} [$inst getName] -> group bank
+    set north [expr {$group < 2}]
+    set half [expr {$group == 0 || $group == 3 ? 0 : 1}]
+    set pair [expr {2 * $half + $bank / 2}]
+    set x [expr {[$core xMin] + $pair * $pair_width}]
+    if {$bank % 2 == 0} {
+      set orient [expr {$north ? "MY" : "R180"}]
+    } else {
+      set x [expr {$x + $bank_width + $channel}]
+      set orient [expr {$north ? "R0" : "MX"}]
+    }
+    place_fixed $inst $x [expr {$north ? $north_y : $south_y}] $orient
+  }
 
-set activation_master [$activation0 getMaster]
-set activation0_y [on_track $activation_master R180 [expr {$embedding_y + [[$embedding getMaster] getHeight] + [um $macro_gap]}]]
-place_fixed $activation0 $spine_x $activation0_y R180
+  # east end
+  # The embedding table ends the north row, and the distribution RAM with the
+  # state RAM above it end the south row. Their pins face west across the room
+  # left by the rows, and their read data point toward the spine.
+  set east_x [expr {[$core xMax] - $bank_width}]
+  place_fixed $embedding $east_x $north_y R0
 
-set distribution_master [$distribution getMaster]
-set distribution_y [on_track $distribution_master MX [$core yMin]]
-place_fixed $distribution [expr {$spine_right - [$distribution_master getWidth]}] $distribution_y MX
+  set distribution_master [$distribution getMaster]
+  set distribution_y [on_track $distribution_master MX [$core yMin]]
+  place_fixed $distribution [expr {[$core xMax] - [$distribution_master getWidth]}] $distribution_y MX
 
-set state_master [$state getMaster]
-set state_y [on_track $state_master R0 [expr {$distribution_y + [$distribution_master getHeight] + [um $macro_gap]}]]
-place_fixed $state [expr {$spine_right - [$state_master getWidth]}] $state_y R0
+  set state_master [$state getMaster]
+  set state_y [on_track $state_master MX [expr {$distribution_y + [$distribution_master getHeight] + [um $macro_gap]}]]
+  place_fixed $state [expr {[$core xMax] - [$state_master getWidth]}] $state_y MX
 
-set activation1_y [on_track $activation_master MX [expr {$state_y + [$state_master getHeight] + [um $macro_gap]}]]
-place_fixed $activation1 [expr {$spine_right - [$activation_master getWidth]}] $activation1_y MX
+  # activation copies
+  # Each stands in the spine against the backs of the two middle banks of a
+  # row, port 0's under the north row and port 1's over the south row, clear of
+  # every channel's mouth. Read data point into the spine.
+  set activation_master [$activation0 getMaster]
+  set activation_x [expr {[$core xMin] + 2 * $pair_width - [$activation_master getWidth] / 2}]
+  place_fixed $activation0 $activation_x [on_track_below $activation_master R0 [expr {$north_y - [um $macro_gap]}]] R0
+  place_fixed $activation1 $activation_x [on_track $activation_master MX [expr {$south_y + $bank_height + [um $macro_gap]}]] MX
+
+  # register port region
+  # The register port's registers stay in the west end of the spine, next to
+  # their pins. Other cells may stand there too.
+  if {[dict exists $::variant register_port_width]} {
+    set region [odb::dbRegion_create $block register_port]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [$core xMin] [expr {$south_y + $bank_height + [um $macro_halo]}] \
+      [expr {[$core xMin] + [um [dict get $::variant register_port_width]]}] [expr {$north_y - [um $macro_halo]}]
+    set group [odb::dbGroup_create $region register_port]
+    set members 0
+    foreach inst [$block getInsts] {
+      if {[regexp {^u_regs\.} [$inst getName]] && [[$inst getMaster] isSequential]} {
+        $group addInst $inst
+        incr members
+      }
+    }
+    puts "floorplan: $members registers of the register port in the west [dict get $::variant register_port_width] um of the spine"
+  }
+}
+default {
+  error "floorplan: no macro arrangement [dict get $::variant arrangement]"
+}
+}
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && ![$inst isFixed]} {

@@ -1,33 +1,7 @@
-# pin order
-# North runs west to east, west runs north to south and south runs west to
-# east. clk and rst_n straddle the centre of the north edge and scan_en sits
-# at the centre of the south edge, under the spine. This is the pin order
-# delivered to integration.
-set north {
-  reg_req reg_ack reg_we reg_addr[0:9] reg_wdata[0:31] reg_rdata[0:31]
-  clk rst_n
-  wld_valid wld_ready wld_data[0:127]
-}
-set north_centre_pin clk
+source $::env(NVC_VARIANT_TCL)
 
-set west {
-  feat_valid feat_ready feat_data[0:63]
-  pcm_valid pcm_ready pcm_data[0:15]
-}
-
-set south {
-  scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2] scan_in[3] scan_out[3]
-  scan_in[4] scan_out[4] scan_in[5] scan_out[5] scan_in[6] scan_out[6] scan_in[7] scan_out[7]
-  scan_in[8] scan_out[8] scan_in[9] scan_out[9] scan_in[10] scan_out[10] scan_in[11] scan_out[11]
-  scan_en
-  scan_in[12] scan_out[12] scan_in[13] scan_out[13] scan_in[14] scan_out[14] scan_in[15] scan_out[15]
-  scan_in[16] scan_out[16] scan_in[17] scan_out[17] scan_in[18] scan_out[18] scan_in[19] scan_out[19]
-  scan_in[20] scan_out[20] scan_in[21] scan_out[21] scan_in[22] scan_out[22] scan_in[23] scan_out[23]
-}
-set south_centre_pin scan_en
-
-# seven tracks between neighbours
-set ::pitch_tracks 7
+# seven tracks between neighbours, unless the variant sets a pitch
+set ::pitch_tracks [dict get $::variant pin_pitch_tracks]
 set ::pin_length 0.192
 
 set block [ord::get_db_block]
@@ -64,16 +38,18 @@ proc nearest_track {layer_name position} {
   return [expr {$origin + round(double($position - $origin) / $step) * $step}]
 }
 
-proc place_edge {names layer_name edge start direction} {
+# Pins go along an edge from start, pitch apart in the given direction, each
+# on the nearest track of its layer. Layers alternate where an edge has two.
+proc place_edge {names layer_names edge start direction pitch} {
   set die [[ord::get_db_block] getDieArea]
-  lassign [track_pattern $layer_name] origin count step
-  set pitch [expr {$::pitch_tracks * $step}]
-  set layer [[[ord::get_db] getTech] findLayer $layer_name]
-  set width [ord::dbu_to_microns [$layer getWidth]]
   set position $start
   set inset [expr {$::pin_length / 2}]
+  set index 0
   foreach name $names {
-    set along [ord::dbu_to_microns $position]
+    set layer_name [lindex $layer_names [expr {$index % [llength $layer_names]}]]
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    set width [ord::dbu_to_microns [$layer getWidth]]
+    set along [ord::dbu_to_microns [nearest_track $layer_name $position]]
     switch $edge {
       north {
         set location [list $along [expr {[ord::dbu_to_microns [$die yMax]] - $inset}]]
@@ -87,35 +63,61 @@ proc place_edge {names layer_name edge start direction} {
         set location [list [expr {[ord::dbu_to_microns [$die xMin]] + $inset}] $along]
         set size [list $::pin_length $width]
       }
+      east {
+        set location [list [expr {[ord::dbu_to_microns [$die xMax]] - $inset}] $along]
+        set size [list $::pin_length $width]
+      }
     }
     place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size
     set position [expr {$position + $direction * $pitch}]
+    incr index
   }
 }
 
+# edges
+# North and south run west to east, west and east north to south. An edge
+# starts where its rule puts it: with a named pin at the centre of the edge
+# (or half a pitch past it), with the middle of its list at the centre, or
+# one pitch below the top of the core.
 set placed {}
-
-# north edge
-set names [expand $north]
-set centre [expr {([$die xMin] + [$die xMax]) / 2}]
-lassign [track_pattern M5] origin count step
-set first [nearest_track M5 [expr {$centre - ([lsearch $names $north_centre_pin] + 0.5) * $::pitch_tracks * $step}]]
-place_edge $names M5 north $first 1
-lappend placed {*}$names
-
-# west edge, from the top of the core down through the north band
-set names [expand $west]
-lassign [track_pattern M4] origin count step
-set top [nearest_track M4 [expr {[[$block getCoreArea] yMax] - $::pitch_tracks * $step}]]
-place_edge $names M4 west $top -1
-lappend placed {*}$names
-
-# south edge
-set names [expand $south]
-lassign [track_pattern M5] origin count step
-set first [nearest_track M5 [expr {$centre - [lsearch $names $south_centre_pin] * $::pitch_tracks * $step}]]
-place_edge $names M5 south $first 1
-lappend placed {*}$names
+foreach edge {north west south east} {
+  if {![dict exists $::variant pins $edge]} {
+    continue
+  }
+  set names [expand [dict get $::variant pins $edge]]
+  set layer_names [dict get $::variant pin_layers $edge]
+  set first_layer [lindex $layer_names 0]
+  lassign [track_pattern $first_layer] origin count step
+  if {[dict exists $::variant pin_pitch $edge]} {
+    set pitch [ord::microns_to_dbu [dict get $::variant pin_pitch $edge]]
+  } else {
+    set pitch [expr {$::pitch_tracks * $step}]
+  }
+  set direction [expr {$edge in {north south} ? 1 : -1}]
+  if {$edge in {north south}} {
+    set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+  } else {
+    set centre [expr {([$die yMin] + [$die yMax]) / 2}]
+  }
+  set rule [dict get $::variant pin_start $edge]
+  switch [lindex $rule 0] {
+    centre {
+      lassign $rule kind pin offset
+      set first [nearest_track $first_layer [expr {$centre - $direction * ([lsearch $names $pin] + $offset) * $pitch}]]
+    }
+    middle {
+      set first [nearest_track $first_layer [expr {$centre - $direction * ([llength $names] - 1) * $pitch / 2}]]
+    }
+    core_top {
+      set first [nearest_track $first_layer [expr {[[$block getCoreArea] yMax] - $pitch}]]
+    }
+    default {
+      error "pins: no start rule $rule for the $edge edge"
+    }
+  }
+  place_edge $names $layer_names $edge $first $direction $pitch
+  lappend placed {*}$names
+}
 
 # every port placed exactly once
 set ports {}

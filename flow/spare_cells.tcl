@@ -1,13 +1,14 @@
 # coverage
 # The grid is laid out for 38 um, under the 40 um that the check allows, which leaves room for the spacing of
 # the samples and for the cells of a group settling around their grid point.
+source $::env(NVC_VARIANT_TCL)
 set coverage_limit 40.0
-set design_radius 38.0
+set design_radius [dict get $::variant spare_radius]
 set sample_step 2.0
 
 # The cluster is sized for the largest spare type of the change on record, 32 inverters and 32 NOR2 at two a
 # group, so that a change of that size can be made from the groups around the register port alone.
-set register_port_groups 16
+set register_port_groups [dict get $::variant spare_cluster_groups]
 set cluster_pitch 10.0
 
 set spare_types {
@@ -20,6 +21,15 @@ set spare_types {
   flop SDFHx1_ASAP7_75t_R 2
 }
 set tie_master_name TIELOx1_ASAP7_75t_R
+
+# A grid group may hold fewer cells than a cluster group, by the variant's counts.
+set grid_counts [dict get $::variant spare_grid_counts]
+set full_groups 1
+foreach {type name count} $spare_types {
+  if {![dict exists $grid_counts $type] || [dict get $grid_counts $type] != $count} {
+    set full_groups 0
+  }
+}
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -277,10 +287,11 @@ proc plan_groups {cluster grid reached_by sample_count cluster_size} {
 }
 
 # The cluster shrinks while the grid points that stay near the register port make up for it, and the plan
-# with fewest groups is taken.
+# with fewest groups is taken. Smaller grid groups can't stand in for the cluster's, which then stays whole.
 set all_points [concat $cluster $grid]
 set chosen {}
-for {set size $register_port_groups} {$size >= 0} {incr size -1} {
+set smallest [expr {$full_groups ? 0 : $register_port_groups}]
+for {set size $register_port_groups} {$size >= $smallest} {incr size -1} {
   set kept [plan_groups $cluster $grid $reached_by [llength $samples] $size]
   set near 0
   foreach index $kept {
@@ -443,6 +454,9 @@ foreach point $points {
     } else {
       set master [$db findMaster [lindex $spare_types [expr {[lsearch -exact $spare_types $type] + 1}]]]
       set count [lindex $spare_types [expr {[lsearch -exact $spare_types $type] + 2}]]
+      if {[lindex $point 2] eq "grid"} {
+        set count [expr {[dict exists $grid_counts $type] ? [dict get $grid_counts $type] : 0}]
+      }
       set names {}
       for {set i 0} {$i < $count} {incr i} {
         lappend names "${prefix}_${type}_$i"
@@ -549,7 +563,14 @@ puts [format "spare cells: %d groups within %.0f um of the register port's regis
   $near_port $coverage_limit [microns [lindex $port_centre 0]] [microns [lindex $port_centre 1]]]
 set capacity {}
 foreach {type name count} $spare_types {
-  lappend capacity "$type [expr {$near_port * $count}]"
+  set total 0
+  foreach group_centre $group_centres {
+    if {[manhattan $group_centre $port_centre] <= $port_reach} {
+      incr total [expr {[lindex $group_centre 2] eq "grid" && [dict exists $grid_counts $type] ? [dict get $grid_counts $type] : \
+        ([lindex $group_centre 2] eq "grid" ? 0 : $count)}]
+    }
+  }
+  lappend capacity "$type $total"
 }
 puts "spare cells: capacity near the register port: [join $capacity {, }]"
 puts [format "spare cells: worst distance to a group centre %.2f um from a logic cell (%s), %.2f um from a row sample" \

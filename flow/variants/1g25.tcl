@@ -1,0 +1,69 @@
+# 1.5:1 die of releases 1.0 to 1.4
+# Fabric to the north, audio DSP to the west. Four bank groups of 2 x 2 banks
+# stand in columns, two west and two east of a vertical spine.
+dict set ::variant name 1g25
+dict set ::variant arrangement columns
+
+# outline
+# The core is four bank groups of 53.44 um and a spine of about 90 um across,
+# rounded up to whole sites, and as many whole rows tall as a 1.5:1 die with
+# 1.08 um margins allows. With the 6,673 um2 of cells synthesized at RTL
+# freeze and 25,398 um2 of macros that is 52.3% utilization.
+dict set ::variant die_area {0 0 305.964 203.85}
+dict set ::variant core_area {1.08 1.08 304.884 202.77}
+dict set ::variant aspect_ratio 1.5
+dict set ::variant max_side 0
+
+# macros
+dict set ::variant channel_width 20.0
+dict set ::variant min_spine_width 85.0
+dict set ::variant min_band_height 30.0
+
+# pins, in the order delivered to integration
+# North runs west to east, west runs north to south and south runs west to
+# east. clk and rst_n straddle the centre of the north edge and scan_en sits
+# at the centre of the south edge, under the spine.
+dict set ::variant pins north {
+  reg_req reg_ack reg_we reg_addr[0:9] reg_wdata[0:31] reg_rdata[0:31]
+  clk rst_n
+  wld_valid wld_ready wld_data[0:127]
+}
+dict set ::variant pins west {
+  feat_valid feat_ready feat_data[0:63]
+  pcm_valid pcm_ready pcm_data[0:15]
+}
+dict set ::variant pins south {
+  scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2] scan_in[3] scan_out[3]
+  scan_in[4] scan_out[4] scan_in[5] scan_out[5] scan_in[6] scan_out[6] scan_in[7] scan_out[7]
+  scan_in[8] scan_out[8] scan_in[9] scan_out[9] scan_in[10] scan_out[10] scan_in[11] scan_out[11]
+  scan_en
+  scan_in[12] scan_out[12] scan_in[13] scan_out[13] scan_in[14] scan_out[14] scan_in[15] scan_out[15]
+  scan_in[16] scan_out[16] scan_in[17] scan_out[17] scan_in[18] scan_out[18] scan_in[19] scan_out[19]
+  scan_in[20] scan_out[20] scan_in[21] scan_out[21] scan_in[22] scan_out[22] scan_in[23] scan_out[23]
+}
+dict set ::variant pin_layers {north M5 west M4 south M5}
+dict set ::variant pin_start {north {centre clk 0.5} west core_top south {centre scan_en 0}}
+dict set ::variant pin_pitch_tracks 7
+
+# clock root
+# The tree starts at clk, in the middle of the north edge above the spine.
+dict set ::variant clock_root {north clk}
+
+# spare groups
+# A grid of groups for 38 um of reach, and a cluster of 16 groups at the
+# register port for the change on record. Every group has the same cells.
+dict set ::variant spare_radius 38.0
+dict set ::variant spare_cluster_groups 16
+dict set ::variant spare_grid_counts {nand2 2 nor2 2 aoi21 2 oai21 2 inv 2 buf 4 flop 2}
+
+# floorplan check
+dict set ::variant utilization_range {45.0 60.0}
+dict set ::variant port_edges {
+  clk north
+  rst_n north
+  feat_* west
+  pcm_* west
+  wld_* north
+  reg_* north
+  scan_* south
+}
