@@ -34,9 +34,9 @@ PLACED = $(BUILD_DIR)/placed
 FINAL = $(BUILD_DIR)/final
 
 FLOW_SETTINGS = flow/config.mk flow/variants/$(VARIANT).tcl $(FLOW_SDC) tools/tools.mk =$(TOOL_VERSIONS) =$(THREADS)
-FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/post_floorplan.tcl flow/scan_swap.tcl tools/scan_clock_gates.tcl
+FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/post_floorplan.tcl flow/scan_swap.tcl tools/scan_clock_gates.tcl flow/register_port_region.tcl
 GLOBAL_PLACE_INPUTS = flow/scan_stitch.tcl flow/spare_cells.tcl
-CTS_INPUTS = flow/post_cts.tcl flow/cts_sram_clock.tcl flow/clock_leaves.tcl flow/scan_order.tcl flow/clock_edges.tcl
+CTS_INPUTS = flow/post_cts.tcl flow/cts_sram_clock.tcl flow/clock_leaves.tcl flow/register_port_clock.tcl flow/scan_order.tcl flow/clock_edges.tcl
 
 .PHONY: all ci picture mutants model-tests synth place ci-flow ci-checks ci-checks-bad-case floorplan-bad-case equivalence early bench route gds signoff clean FORCE
 .PHONY: handoff handoff-bad-case
@@ -135,7 +135,11 @@ model-tests:
 	OPENBLAS_NUM_THREADS=1 python3 tests/model/test_model.py
 
 # everything CI runs
-ci: model-tests mutants trace-compare trace-compare-bad-case ci-flow ci-checks-bad-case floorplan-bad-case equivalence early
+ci: model-tests mutants trace-compare trace-compare-bad-case
+	for variant in $(VARIANTS); do $(MAKE) --no-print-directory VARIANT=$$variant ci-layout || exit 1; done
+
+.PHONY: ci-layout
+ci-layout: ci-flow ci-checks-bad-case floorplan-bad-case equivalence early
 
 # clock tree, routing and the final views
 $(STAMPS)/cts.sha: FORCE
@@ -300,13 +304,13 @@ expect_failure = if ( $(1) ) > $(2) 2>&1; then cat $(2); echo "the check passed 
   cat $(2); grep -q "$(3)" $(2) || { echo "the check failed on its bad case for another reason" >&2; exit 1; }; \
   echo "the check failed on its bad case, as it must"
 
-# A check that fails while signoff/pending lists it under its own name is open, not failed.
+# A check that fails while signoff/pending lists it under its name and the variant's is open, not failed.
 own-checks:
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
 	  start=$$(date +%s); \
 	  if ! $(MAKE) --no-print-directory $$check; then \
-	    if grep -q "^$$check " signoff/pending 2>/dev/null; then echo "OPEN $$check: listed in signoff/pending"; else status=1; fi; \
+	    if grep -q "^$$check-$(VARIANT) " signoff/pending 2>/dev/null; then echo "OPEN $$check on $(VARIANT): listed in signoff/pending"; else status=1; fi; \
 	  fi; \
 	  echo "$$check took $$(( $$(date +%s) - start )) s"; \
 	done; \
@@ -745,14 +749,31 @@ SIGNOFF_FLAGS ?= --release
 clean:
 	rm -rf $(BUILD_DIR)
 
-# the grade's sign-off with the release bars, then the own checks, which run even where sign-off fails
+# Sign-off of both variants with the release bars, each followed by its own checks, which run even where
+# sign-off fails. The 1.5:1 variant's frozen check starts from release 1.3's layout, rebuilt from its commit, and
+# its final DEF must equal release 1.4's. The square's starts from this tree's 1.5:1 layout.
+signoff:
+	status=0; for variant in $(VARIANTS); do $(MAKE) --no-print-directory VARIANT=$$variant signoff-variant || status=1; done; exit $$status
+
 # The command stands on a line of its own, so that make -n only prints it.
-# The frozen check starts from release 1.3's layout, rebuilt from its commit.
-signoff: $(STAMPS)/gds.done
-	$(MAKE) --no-print-directory release-layout RELEASE=1.3
+signoff-variant: $(STAMPS)/gds.done signoff-start-$(VARIANT)
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) -j $(THREADS); echo $$? > $(BUILD_DIR)/signoff.status
 	@$(MAKE) --no-print-directory own-checks
 	@exit $$(cat $(BUILD_DIR)/signoff.status)
+
+.PHONY: signoff-variant signoff-start-1g25 signoff-start-sq same-as-1.4
+signoff-start-1g25: same-as-1.4
+	$(MAKE) --no-print-directory release-layout RELEASE=1.3
+
+signoff-start-sq:
+	$(MAKE) --no-print-directory VARIANT=1g25 same-as-1.4
+
+# the 1.5:1 layout of this tree against release 1.4's
+same-as-1.4:
+	@$(MAKE) --no-print-directory VARIANT=1g25 gds
+	@echo "$(RELEASE_SHA_1.4)  build/nvc/final/6_final.def" | sha256sum --quiet -c || \
+	  { echo "FAIL 1.5:1 layout: the final DEF differs from release 1.4's ($(RELEASE_SHA_1.4))" >&2; exit 1; }
+	@echo "PASS 1.5:1 layout: the final DEF equals release 1.4's"
 
 handoff: handoff-views
 
@@ -760,7 +781,7 @@ handoff-bad-case: handoff-views-bad-case handoff-slack-bad-case
 
 # earlier releases, each rebuilt from its commit in a work tree under build/
 # Tags do not travel with the repository, so a release is named by its commit. The rebuilt final DEF must equal the
-# one of the release's sign-off run (r13 for 1.0, r16 for 1.1, r20 for 1.2, r23 for 1.3). The release's own make runs at the thread count
+# one of the release's sign-off run (r13 for 1.0, r16 for 1.1, r20 for 1.2, r23 for 1.3, r29 for 1.4). The release's own make runs at the thread count
 # that its runs used, since the layout repeats exactly only at that count.
 .PHONY: release release-layout
 RELEASE ?= 1.1
@@ -768,23 +789,27 @@ RELEASE_COMMIT_1.0 = e067964
 RELEASE_COMMIT_1.1 = 96908c1
 RELEASE_COMMIT_1.2 = 8cd0527
 RELEASE_COMMIT_1.3 = a5722c7
+RELEASE_COMMIT_1.4 = 270fbf5
 RELEASE_LAYOUT_1.0 = gds
 RELEASE_LAYOUT_1.1 = eco
 RELEASE_LAYOUT_1.2 = gds
 RELEASE_LAYOUT_1.3 = eco-layout
+RELEASE_LAYOUT_1.4 = gds
 RELEASE_DEF_1.0 = build/nvc/final/6_final.def
 RELEASE_DEF_1.1 = build/nvc/eco/final/6_final.def
 RELEASE_DEF_1.2 = build/nvc/final/6_final.def
 RELEASE_DEF_1.3 = build/nvc/feat_late/final/6_final.def
+RELEASE_DEF_1.4 = build/nvc/final/6_final.def
 RELEASE_SHA_1.0 = 98c40755fb0f6810189b235bb3de3f4230f09d393a0fa56d1d281db3c9653690
 RELEASE_SHA_1.1 = 36aedb11c0cff02d9b814768e93fc1d4c3f0f8bdc7051264d94c3f7556a54bdf
 RELEASE_SHA_1.2 = be7c0d77e80e79131c0255803a6b64d74b82a8176cb49e626b6cc5c6d77a06fd
 RELEASE_SHA_1.3 = eb1aa1aa9f1156055eee51494737538ca0d5d54f6476b1bb993a43085e4f4dfe
+RELEASE_SHA_1.4 = ae65a372e89da38e3dc28861d86e23f4c62cf701973178ea0f17ccd6bbb4e6f8
 RELEASE_TREE = build/release-$(RELEASE)
 release_make = cd $(RELEASE_TREE) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make THREADS=8
 
 release-layout:
-	@test -n "$(RELEASE_COMMIT_$(RELEASE))" || { echo "release: no release $(RELEASE); there are 1.0, 1.1, 1.2 and 1.3" >&2; exit 1; }
+	@test -n "$(RELEASE_COMMIT_$(RELEASE))" || { echo "release: no release $(RELEASE); there are 1.0, 1.1, 1.2, 1.3 and 1.4" >&2; exit 1; }
 	git worktree prune
 	@if [ -e $(RELEASE_TREE)/.git ]; then \
 	  git -C $(RELEASE_TREE) checkout -q --detach $(RELEASE_COMMIT_$(RELEASE)) && \

@@ -33,31 +33,31 @@ set outside [at_mean_arrival clk]
 
 # The functional ports keep their functional budgets, which the shift clock meets easily.
 
-# features in, west edge
+# features in, from the audio DSP
 set_input_delay {*}$outside -max 400 [get_ports {feat_valid feat_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {feat_valid feat_data[*]}]
 set_output_delay {*}$outside -max 400 [get_ports feat_ready]
 set_output_delay {*}$outside -min 0 [get_ports feat_ready]
 
-# pcm out, west edge
+# pcm out, to the audio DSP
 set_input_delay {*}$outside -max 360 [get_ports pcm_ready]
 set_input_delay {*}$outside -min 0 [get_ports pcm_ready]
 set_output_delay {*}$outside -max 360 [get_ports {pcm_valid pcm_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {pcm_valid pcm_data[*]}]
 
-# weight load, north edge
+# weight load, from the fabric
 set_input_delay {*}$outside -max 445 [get_ports {wld_valid wld_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {wld_valid wld_data[*]}]
 set_output_delay {*}$outside -max 445 [get_ports wld_ready]
 set_output_delay {*}$outside -min 0 [get_ports wld_ready]
 
-# register port, north edge
+# register port, on the fabric
 set_input_delay {*}$outside -max 480 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set_output_delay {*}$outside -max 480 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
-# scan, south edge
+# scan, from the test controller
 set_input_delay {*}$outside -max 4000 [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]

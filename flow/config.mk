@@ -49,6 +49,7 @@ export PDN_TCL = $(NVC_ROOT)/flow/pdn.tcl
 export POST_FLOORPLAN_TCL = $(NVC_ROOT)/flow/post_floorplan.tcl
 export NVC_SCAN_SWAP_TCL = $(NVC_ROOT)/flow/scan_swap.tcl
 export NVC_CLOCK_GATE_TCL = $(NVC_ROOT)/tools/scan_clock_gates.tcl
+export NVC_REGISTER_PORT_REGION_TCL = $(NVC_ROOT)/flow/register_port_region.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
@@ -61,6 +62,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(NVC_ROOT)/flow/post_cts.tcl
 export NVC_SRAM_CLOCK_TCL = $(NVC_ROOT)/flow/cts_sram_clock.tcl
 export NVC_CLOCK_LEAVES_TCL = $(NVC_ROOT)/flow/clock_leaves.tcl
+export NVC_REGISTER_PORT_CLOCK_TCL = $(NVC_ROOT)/flow/register_port_clock.tcl
 export NVC_SCAN_ORDER_TCL = $(NVC_ROOT)/flow/scan_order.tcl
 export NVC_CLOCK_EDGES_TCL = $(NVC_ROOT)/flow/clock_edges.tcl
 # LVT clock buffers give a shorter tree than the first flavor's RVT ones. The 5% derate acts on the part of the

@@ -180,8 +180,8 @@ rows {
   set north_y [on_track_below $bank_master R0 [$core yMax]]
   set south_y [on_track $bank_master MX [$core yMin]]
   set band_height [expr {$north_y - $south_y - $bank_height}]
-  set row_end [expr {[$core xMin] + 4 * $pair_width}]
-  set end_room [expr {[$core xMax] - $bank_width - $row_end}]
+  set row_width [expr {4 * $pair_width}]
+  set end_room [expr {[$core dx] - $row_width - $bank_width}]
   if {$band_height < [um [dict get $::variant min_band_height]]} {
     error "the spine is [ord::dbu_to_microns $band_height] um high, under [dict get $::variant min_band_height] um"
   }
@@ -189,6 +189,16 @@ rows {
     error "the rows leave [ord::dbu_to_microns $end_room] um before the end macros' pins, under [dict get $::variant min_end_room] um"
   }
   puts "floorplan: spine [ord::dbu_to_microns $band_height] um, [ord::dbu_to_microns $end_room] um before the end macros' pins"
+
+  # Each row leaves its end slot at the end that the variant names.
+  set row_x {}
+  foreach row {north south} {
+    if {[dict get $::variant row_ends $row] eq "west"} {
+      dict set row_x $row [expr {[$core xMax] - $row_width}]
+    } else {
+      dict set row_x $row [$core xMin]
+    }
+  }
 
   # bank groups
   # Group g holds banks 4g to 4g+3 in two facing pairs, each pair across its
@@ -202,7 +212,7 @@ rows {
     set north [expr {$group < 2}]
     set half [expr {$group == 0 || $group == 3 ? 0 : 1}]
     set pair [expr {2 * $half + $bank / 2}]
-    set x [expr {[$core xMin] + $pair * $pair_width}]
+    set x [expr {[dict get $row_x [expr {$north ? "north" : "south"}]] + $pair * $pair_width}]
     if {$bank % 2 == 0} {
       set orient [expr {$north ? "MY" : "R180"}]
     } else {
@@ -212,48 +222,51 @@ rows {
     place_fixed $inst $x [expr {$north ? $north_y : $south_y}] $orient
   }
 
-  # east end
-  # The embedding table ends the north row, and the distribution RAM with the
-  # state RAM above it end the south row. Their pins face west across the room
-  # left by the rows, and their read data point toward the spine.
-  set east_x [expr {[$core xMax] - $bank_width}]
-  place_fixed $embedding $east_x $north_y R0
-
-  set distribution_master [$distribution getMaster]
-  set distribution_y [on_track $distribution_master MX [$core yMin]]
-  place_fixed $distribution [expr {[$core xMax] - [$distribution_master getWidth]}] $distribution_y MX
-
-  set state_master [$state getMaster]
-  set state_y [on_track $state_master MX [expr {$distribution_y + [$distribution_master getHeight] + [um $macro_gap]}]]
-  place_fixed $state [expr {[$core xMax] - [$state_master getWidth]}] $state_y MX
-
-  # activation copies
-  # Each stands in the spine against the backs of the two middle banks of a
-  # row, port 0's under the north row and port 1's over the south row, clear of
-  # every channel's mouth. Read data point into the spine.
-  set activation_master [$activation0 getMaster]
-  set activation_x [expr {[$core xMin] + 2 * $pair_width - [$activation_master getWidth] / 2}]
-  place_fixed $activation0 $activation_x [on_track_below $activation_master R0 [expr {$north_y - [um $macro_gap]}]] R0
-  place_fixed $activation1 $activation_x [on_track $activation_master MX [expr {$south_y + $bank_height + [um $macro_gap]}]] MX
-
-  # register port region
-  # The register port's registers stay in the west end of the spine, next to
-  # their pins. Other cells may stand there too.
-  if {[dict exists $::variant register_port_width]} {
-    set region [odb::dbRegion_create $block register_port]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [$core xMin] [expr {$south_y + $bank_height + [um $macro_halo]}] \
-      [expr {[$core xMin] + [um [dict get $::variant register_port_width]]}] [expr {$north_y - [um $macro_halo]}]
-    set group [odb::dbGroup_create $region register_port]
-    set members 0
-    foreach inst [$block getInsts] {
-      if {[regexp {^u_regs\.} [$inst getName]] && [[$inst getMaster] isSequential]} {
-        $group addInst $inst
-        incr members
+  # other macros
+  # Each stands either in its row's end slot, with its pins toward the row
+  # across the room that the row leaves, or in the spine against the backs of
+  # two banks of a row, centred on the junction after a pair, clear of every
+  # channel's mouth. In a slot a macro sits against the spine (inner) or the
+  # core's edge (outer). Read data point toward the spine.
+  set macros [dict create embedding $embedding state $state distribution $distribution \
+    activation0 $activation0 activation1 $activation1]
+  dict for {role place} [dict get $::variant macro_places] {
+    set inst [dict get $macros $role]
+    set master [$inst getMaster]
+    lassign $place kind row position
+    set north [expr {$row eq "north"}]
+    set row_top [expr {$north ? [$core yMax] : $south_y + $bank_height}]
+    switch $kind {
+      slot {
+        if {[dict get $::variant row_ends $row] eq "west"} {
+          set x [$core xMin]
+          set orient [expr {$north ? "MY" : "R180"}]
+        } else {
+          set x [expr {[$core xMax] - [$master getWidth]}]
+          set orient [expr {$north ? "R0" : "MX"}]
+        }
+        if {$position eq "inner" && $north || $position eq "outer" && !$north} {
+          set y [on_track $master $orient [expr {$north ? $north_y : [$core yMin]}]]
+        } else {
+          set y [on_track_below $master $orient $row_top]
+        }
+      }
+      spine {
+        set x [expr {[dict get $row_x $row] + $position * $pair_width - [$master getWidth] / 2}]
+        set orient [expr {$north ? "R0" : "MX"}]
+        if {$north} {
+          set y [on_track_below $master $orient [expr {$north_y - [um $macro_gap]}]]
+        } else {
+          set y [on_track $master $orient [expr {$south_y + $bank_height + [um $macro_gap]}]]
+        }
+      }
+      default {
+        error "floorplan: no place $place for the $role macro"
       }
     }
-    puts "floorplan: $members registers of the register port in the west [dict get $::variant register_port_width] um of the spine"
+    place_fixed $inst $x $y $orient
   }
+
 }
 default {
   error "floorplan: no macro arrangement [dict get $::variant arrangement]"

@@ -98,6 +98,10 @@ while {[llength $front] > 0} {
 }
 puts "threshold recovery: [dict size $clock_cells] clock network cells kept"
 
+if {[info exists ::env(NVC_VARIANT_TCL)]} {
+  source $::env(NVC_VARIANT_TCL)
+}
+
 # candidates: logic cells on LVT or SLVT
 set candidates {}
 foreach inst [$block getInsts] {
@@ -174,11 +178,19 @@ proc path_loads {path_end} {
   return [dict keys $cells]
 }
 # paths that miss their target: every path below the target, and each port group's below its own
+# Where the register port's paths are kept, every path of the port below its floor is taken, not only the worst
+# at each endpoint: its 33 outputs gather hundreds of paths of nearly equal slack, and the second of them is
+# never mended while the first stays the worst.
 proc missing_paths {floor port_floors} {
   set paths [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -sort_by_slack -slack_max $floor]
   foreach group $::port_groups {
     lassign $group name selection margin
-    lappend paths {*}[find_timing_paths -path_delay max {*}$selection -group_path_count 100 -endpoint_path_count 1 -sort_by_slack -slack_max [expr {[dict get $port_floors $name] + $margin}]]
+    set per_endpoint 1
+    if {$name in {register_in register_out} && [info exists ::variant] && [dict exists $::variant register_port_paths]} {
+      set per_endpoint 20
+    }
+    lappend paths {*}[find_timing_paths -path_delay max {*}$selection -group_path_count [expr {100 * $per_endpoint}] \
+      -endpoint_path_count $per_endpoint -sort_by_slack -slack_max [expr {[dict get $port_floors $name] + $margin}]]
   }
   return $paths
 }
@@ -252,6 +264,25 @@ foreach group $port_groups {
 # A cell moves to RVT where its slack exceeds the target by the round's margin, else an SLVT cell tries LVT.
 # Cells on paths that then miss the target go back, and stay there for the rounds that follow.
 set kept {}
+
+# Where the variant asks for it, cells on the register port's paths below the port's target keep their flavor:
+# the rounds would otherwise slow every such path down to the worst of its group, and a run's worst path
+# differs by some picoseconds from the next run's.
+if {[info exists ::variant] && [dict exists $::variant register_port_paths] && [dict get $::variant register_port_paths] eq "kept"} {
+  foreach group $port_groups {
+    lassign $group name selection margin
+    if {$name ni {register_in register_out}} {
+      continue
+    }
+    foreach path_end [find_timing_paths -path_delay max {*}$selection -group_path_count 5000 -endpoint_path_count 20 \
+      -slack_max $::env(NVC_REGISTER_PORT_TARGET)] {
+      foreach cell [path_cells $path_end] {
+        dict set kept $cell 1
+      }
+    }
+  }
+  puts "threshold recovery: [dict size $kept] cells on the register port's paths below its target kept"
+}
 set moved 0
 foreach margin {80 50 30 15 8 4} {
   set changed {}

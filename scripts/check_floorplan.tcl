@@ -1,9 +1,6 @@
 # floorplan and scan targets
-set aspect_ratio 1.5
+# The outline, utilization and port edges come from the variant's settings.
 set aspect_tolerance 0.01
-# The outline is sized for 53% with the synthesized cells. Placement adds scan
-# flops, buffers and taps, and the cell area settles only at RTL freeze.
-set utilization_range {45.0 60.0}
 set macro_keep_out 2.0
 set macro_spacing 0.072
 set min_pin_clearance 10.0
@@ -13,15 +10,6 @@ set max_chain_length 700
 set max_scan_enable_fanout 64
 set signal_layers {M1 M2 M3 M4 M5 M6 M7}
 set supply_pin_layer M9
-set port_edges {
-  clk north
-  rst_n north
-  feat_* west
-  pcm_* west
-  wld_* north
-  reg_* north
-  scan_* south
-}
 
 set passed 0
 set failed 0
@@ -94,6 +82,28 @@ proc flow_setting {name} {
     error "$name has no plain value in $::flow_config"
   }
   return $value
+}
+
+# layout variant
+if {![info exists ::env(NVC_VARIANT_TCL)] || ![file exists $::env(NVC_VARIANT_TCL)]} {
+  puts "FAIL variant: NVC_VARIANT_TCL names no file"
+  puts "0 passed, 1 failed"
+  exit 1
+}
+if {[catch {source $::env(NVC_VARIANT_TCL)} message] || ![info exists ::variant]} {
+  puts "FAIL variant: $::env(NVC_VARIANT_TCL) could not be read: $message"
+  puts "0 passed, 1 failed"
+  exit 1
+}
+
+proc variant_setting {name args} {
+  if {[dict exists $::variant $name]} {
+    return [dict get $::variant $name]
+  }
+  if {[llength $args] > 0} {
+    return [lindex $args 0]
+  }
+  error "the variant sets no $name"
 }
 
 set block [ord::get_db_block]
@@ -209,13 +219,23 @@ proc box_of {inst} {
 
 # outline
 check outline {
+  set aspect_ratio [variant_setting aspect_ratio]
+  set max_side [variant_setting max_side 0]
   set ratio [expr {double([$die dx]) / [$die dy]}]
-  report outline [expr {abs($ratio - $aspect_ratio) <= $aspect_tolerance * $aspect_ratio}] \
-    "die [um [$die dx]] x [um [$die dy]] um, aspect ratio [format %.4f $ratio] against $aspect_ratio"
+  set ok [expr {abs($ratio - $aspect_ratio) <= $aspect_tolerance * $aspect_ratio}]
+  set figure "die [um [$die dx]] x [um [$die dy]] um, aspect ratio [format %.4f $ratio] against $aspect_ratio"
+  if {$max_side > 0} {
+    set ok [expr {$ok && max([$die dx], [$die dy]) <= [ord::microns_to_dbu $max_side]}]
+    append figure ", sides at most $max_side um"
+  }
+  report outline $ok $figure
 }
 
 # utilization
+# Placement adds scan flops, buffers and taps to the synthesized cells, so
+# each variant's range leaves room above the utilization its outline was sized for.
 check utilization {
+  set utilization_range [variant_setting utilization_range]
   set area 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -291,6 +311,32 @@ check "macro pins on M4 tracks" {
     [expr {[llength $problems] == 0 ? "$pins pins of [llength $macros] macros on tracks [um $origin] + [um $step]k um" : [join $problems "; "]}]
 }
 
+# mean height of a bank's read data pins, empty where it has none
+proc read_data_y {inst} {
+  set sum 0.0
+  set count 0
+  foreach box [pin_boxes $inst M4] {
+    lassign $box name px0 py0 px1 py1
+    if {[string match rd_out* $name]} {
+      set sum [expr {$sum + ($py0 + $py1) / 2.0}]
+      incr count
+    }
+  }
+  return [expr {$count > 0 ? $sum / $count : ""}]
+}
+
+# height halfway between the lowest and the highest bank edge
+proc bank_middle {} {
+  set low {}
+  set high {}
+  foreach inst $::banks {
+    lassign [box_of $inst] x0 y0 x1 y1
+    lappend low $y0
+    lappend high $y1
+  }
+  return [expr {([tcl::mathfunc::min {*}$low] + [tcl::mathfunc::max {*}$high]) / 2.0}]
+}
+
 # macro orientation
 check "macro orientation" {
   set problems {}
@@ -328,34 +374,47 @@ check "macro orientation" {
     }
   }
 
-  # read data toward the middle of each group's channel
-  dict for {group members} $groups {
-    set low [lindex [box_of [lindex $members 0]] 1]
-    set high [lindex [box_of [lindex $members 0]] 3]
-    foreach inst $members {
-      lassign [box_of $inst] x0 y0 x1 y1
-      set low [expr {min($low, $y0)}]
-      set high [expr {max($high, $y1)}]
-    }
-    set middle [expr {($low + $high) / 2.0}]
-    foreach inst $members {
-      lassign [box_of $inst] x0 y0 x1 y1
-      set sum 0.0
-      set count 0
-      foreach box [pin_boxes $inst M4] {
-        lassign $box name px0 py0 px1 py1
-        if {[string match rd_out* $name]} {
-          set sum [expr {$sum + ($py0 + $py1) / 2.0}]
-          incr count
+  switch [variant_setting arrangement] {
+    columns {
+      # read data toward the middle of each group's channel
+      dict for {group members} $groups {
+        set low [lindex [box_of [lindex $members 0]] 1]
+        set high [lindex [box_of [lindex $members 0]] 3]
+        foreach inst $members {
+          lassign [box_of $inst] x0 y0 x1 y1
+          set low [expr {min($low, $y0)}]
+          set high [expr {max($high, $y1)}]
+        }
+        set middle [expr {($low + $high) / 2.0}]
+        foreach inst $members {
+          lassign [box_of $inst] x0 y0 x1 y1
+          set read [read_data_y $inst]
+          if {$read eq "" || abs($read - $middle) >= abs(($y0 + $y1) / 2.0 - $middle)} {
+            lappend problems "[$inst getName] has its read data away from the middle of group $group"
+          }
         }
       }
-      if {$count == 0 || abs($sum / $count - $middle) >= abs(($y0 + $y1) / 2.0 - $middle)} {
-        lappend problems "[$inst getName] has its read data away from the middle of group $group"
+      set rule "read data toward each channel's middle"
+    }
+    rows {
+      # read data toward the spine, below the centre of a north bank
+      set middle [bank_middle]
+      foreach inst $banks {
+        lassign [box_of $inst] x0 y0 x1 y1
+        set centre [expr {($y0 + $y1) / 2.0}]
+        set read [read_data_y $inst]
+        if {$read eq "" || ($centre > $middle ? $read >= $centre : $read <= $centre)} {
+          lappend problems "[$inst getName] has its read data away from the spine"
+        }
       }
+      set rule "read data toward the spine"
+    }
+    default {
+      error "no rule for the arrangement [variant_setting arrangement]"
     }
   }
   report "macro orientation" [expr {[llength $problems] == 0}] \
-    [expr {[llength $problems] == 0 ? "every macro upright with $min_pin_clearance um free before its pins; read data toward each channel's middle" : [join [lrange $problems 0 9] "; "]}]
+    [expr {[llength $problems] == 0 ? "every macro upright with $min_pin_clearance um free before its pins; $rule" : [join [lrange $problems 0 9] "; "]}]
 }
 
 # keep-outs
@@ -396,21 +455,63 @@ check keep-outs {
 
 # pin sides
 check "pin sides" {
-  set west_banks {}
-  set east_banks {}
+  set arrangement [variant_setting arrangement]
+  set port_edges [variant_setting port_edges]
   set centre [expr {([$die xMin] + [$die xMax]) / 2}]
-  set band_bottom [$core yMin]
-  foreach inst $banks {
-    lassign [box_of $inst] x0 y0 x1 y1
-    set band_bottom [expr {max($band_bottom, $y1)}]
-    if {$x1 <= $centre} {
-      lappend west_banks $x1
-    } else {
-      lappend east_banks $x0
+  switch $arrangement {
+    columns {
+      # south pins under the spine, side pins above the bank groups
+      set west_banks {}
+      set east_banks {}
+      set band_bottom [$core yMin]
+      foreach inst $banks {
+        lassign [box_of $inst] x0 y0 x1 y1
+        set band_bottom [expr {max($band_bottom, $y1)}]
+        if {$x1 <= $centre} {
+          lappend west_banks $x1
+        } else {
+          lappend east_banks $x0
+        }
+      }
+      set spine_west [tcl::mathfunc::max {*}$west_banks]
+      set spine_east [tcl::mathfunc::min {*}$east_banks]
+    }
+    rows {
+      # side pins in the spine band, between every macro of the south row
+      # (banks and the macros at its end) and every macro of the north row
+      set middle [bank_middle]
+      set south_low {}
+      set south_high {}
+      set north_low {}
+      set north_high {}
+      foreach inst $banks {
+        lassign [box_of $inst] x0 y0 x1 y1
+        if {($y0 + $y1) / 2.0 > $middle} {
+          lappend north_low $y0
+          lappend north_high $y1
+        } else {
+          lappend south_low $y0
+          lappend south_high $y1
+        }
+      }
+      set south_row [list [tcl::mathfunc::min {*}$south_low] [tcl::mathfunc::max {*}$south_high]]
+      set north_row [list [tcl::mathfunc::min {*}$north_low] [tcl::mathfunc::max {*}$north_high]]
+      set band_bottom [lindex $south_row 1]
+      set band_top [lindex $north_row 0]
+      foreach inst $macros {
+        lassign [box_of $inst] x0 y0 x1 y1
+        if {$y0 < [lindex $south_row 1] && $y1 > [lindex $south_row 0]} {
+          set band_bottom [expr {max($band_bottom, $y1)}]
+        }
+        if {$y0 < [lindex $north_row 1] && $y1 > [lindex $north_row 0]} {
+          set band_top [expr {min($band_top, $y0)}]
+        }
+      }
+    }
+    default {
+      error "no rule for the arrangement $arrangement"
     }
   }
-  set spine_west [tcl::mathfunc::max {*}$west_banks]
-  set spine_east [tcl::mathfunc::min {*}$east_banks]
   set problems {}
   set count 0
   foreach bterm [$block getBTerms] {
@@ -446,6 +547,8 @@ check "pin sides" {
       north {set on_edge [expr {[$box yMax] == [$die yMax]}]}
       south {set on_edge [expr {[$box yMin] == [$die yMin]}]}
       west {set on_edge [expr {[$box xMin] == [$die xMin]}]}
+      east {set on_edge [expr {[$box xMax] == [$die xMax]}]}
+      default {set on_edge 0}
     }
     if {!$on_edge} {
       lappend problems "$name is not on the $edge edge"
@@ -465,11 +568,15 @@ check "pin sides" {
     if {$name in {clk rst_n} && abs(([$box xMin] + [$box xMax]) / 2 - $centre) > [ord::microns_to_dbu $centre_tolerance]} {
       lappend problems "$name is [um [expr {abs(([$box xMin] + [$box xMax]) / 2 - $centre)}]] um from the centre of the north edge"
     }
-    if {$edge eq "south" && ([$box xMin] < $spine_west || [$box xMax] > $spine_east)} {
-      lappend problems "$name is not under the spine"
-    }
-    if {$edge eq "west" && [$box yMin] < $band_bottom} {
-      lappend problems "$name is below the north band"
+    if {$arrangement eq "columns"} {
+      if {$edge eq "south" && ([$box xMin] < $spine_west || [$box xMax] > $spine_east)} {
+        lappend problems "$name is not under the spine"
+      }
+      if {$edge in {west east} && [$box yMin] < $band_bottom} {
+        lappend problems "$name is below the north band"
+      }
+    } elseif {$edge in {west east} && ([$box yMin] < $band_bottom || [$box yMax] > $band_top)} {
+      lappend problems "$name is outside the spine band"
     }
     incr count
   }

@@ -19,6 +19,21 @@ dict set ::variant max_side 240.0
 dict set ::variant channel_width 19.224
 dict set ::variant min_end_room 10.0
 dict set ::variant min_band_height 65.0
+dict set ::variant row_ends {north east south east}
+
+# The embedding table fills the north row's end slot and the distribution RAM
+# stands at the bottom of the south row's, by the sampler. The state RAM stands
+# in the spine against the backs of the south row's first two pairs, where the
+# gate units gather round it next to the register port, whose read data carry
+# the GRU B state. The activation copies stand against the backs of each row's
+# middle banks, by the crossbar and the MAC ports.
+dict set ::variant macro_places {
+  embedding {slot north}
+  state {spine south 1}
+  distribution {slot south outer}
+  activation0 {spine north 2}
+  activation1 {spine south 2}
+}
 
 # pins, in the order delivered to integration
 # West and east run north to south, north and south run west to east. Each
@@ -65,6 +80,15 @@ dict set ::variant clock_root {north clk}
 dict set ::variant spare_radius 38.0
 dict set ::variant spare_cluster_groups 16
 dict set ::variant spare_grid_counts {nand2 2 nor2 2 aoi21 1 oai21 1 inv 2 buf 2}
+
+# register port
+# Its registers stay in a region at the west end of the spine, level with
+# their pins. Their leaves take their clock from a buffer of their own, and the
+# threshold recovery keeps the flavor of every cell on the port's paths below
+# its target.
+dict set ::variant register_port_region {INCLUSIVE 1.08 105.0 31.08 135.0}
+dict set ::variant register_port_clock BUFx16f_ASAP7_75t_L
+dict set ::variant register_port_paths kept
 
 # floorplan check
 dict set ::variant utilization_range {55.0 70.0}
