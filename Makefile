@@ -594,14 +594,17 @@ clock-slew-bad-case: $(CHECK_DONE)
 # spare groups of the final layout, and their room for the change on record at the register port
 .PHONY: spare-cells spare-cells-bad-case
 spare-cells: $(CHECK_DONE) $(SPARE_MAPPED)
-	@python3 scripts/check_spare_cells.py $(FINAL)/6_final.def $(SPARE_MAPPED) $(CHECK_LEFS)
+	@python3 scripts/check_spare_cells.py --variant flow/variants/$(VARIANT).tcl $(FINAL)/6_final.def $(SPARE_MAPPED) $(CHECK_LEFS)
 
-# The check must fail on a copy without the group nearest the register port.
+# The check must fail on a copy without the group nearest the register port, and on variant settings that give
+# no make-up for the grid's groups.
 spare-cells-bad-case: $(CHECK_DONE) $(SPARE_MAPPED)
 	@mkdir -p $(OWN)/spare_cells_bad
 	python3 tests/cases/spare_group_removed.py $(FINAL)/6_final.def $(OWN)/spare_cells_bad/group_removed.def
-	@$(call expect_failure,python3 scripts/check_spare_cells.py $(OWN)/spare_cells_bad/group_removed.def $(SPARE_MAPPED) \
+	@$(call expect_failure,python3 scripts/check_spare_cells.py --variant flow/variants/$(VARIANT).tcl $(OWN)/spare_cells_bad/group_removed.def $(SPARE_MAPPED) \
 	  $(CHECK_LEFS),$(OWN)/spare_cells_bad/check.log,^FAIL register port: .* short of)
+	@$(call expect_failure,python3 scripts/check_spare_cells.py --variant tests/cases/variant_without_spare_counts.tcl $(FINAL)/6_final.def \
+	  $(SPARE_MAPPED) $(CHECK_LEFS),$(OWN)/spare_cells_bad/settings.log,^FAIL spare cells: cannot read the inputs (.* sets no spare_grid_counts))
 
 # windows that sign-off's DRC draws held on the final layout, and the signal wire in them
 # Each draw is sign-off's DRC alone with a seed of its own, in a folder of its own, on few threads so that

@@ -17,7 +17,11 @@ version, made in metal only on release 1.2's spare cells) before the patch
 was written. Rows G1 to G4 come from a reading of the release 1.4 plan (the
 1.25 GHz grade) against the requirements, the grade's locked limits, the
 specification, the interface and integration notes and the run records of
-releases 1.2 and 1.3, before work on the grade started.
+releases 1.2 and 1.3, before work on the grade started. Rows D1 to D5 come
+from a reading of the release 1.5 plan (the square derivative) against the
+requirements, the square's locked limits, the macro abstracts, the
+specification, the integration notes, the floorplan, pin and grid scripts and
+the run records of release 1.4, before the square was laid out.
 
 .. list-table::
    :header-rows: 1
@@ -398,3 +402,77 @@ releases 1.2 and 1.3, before work on the grade started.
        setup and hold of each port group are read at placement
        (specification, Release 1.4).
      - placed timing by port group at SS and FF in run r24's record
+   * - D1
+     - high
+     - The draft placed the 16 banks in two rows but not the embedding
+       table, the 17th macro of 16.72 x 84 um. The band between two 84 um
+       rows in a 237.84 um core is 69.8 um, too low for it, and a row of two
+       groups with 20 um channels is 213.76 um, which leaves 24.08 um
+       against the 26.72 um that the table and the 10 um of rows in front of
+       its pins need.
+     - Channels of 19.224 um (356 sites) leave 10.44 um in front of the
+       table at the east end of the north row. The specification gives the
+       place of each of the 21 macros and the way of the embedding's read
+       data to the operand registers (specification, Macro places).
+     - the floorplan check's macro orientation item on the square, seen to
+       fail on the draft arrangement (``make VARIANT=sq
+       floorplan-bad-case``); the router's 0 violations on the square's
+       layout, the table's pins included (run r32)
+   * - D2
+     - medium
+     - Release 1.4's 42 groups of 17 spare cells cover its floorplan. In the
+       square each 84 um channel needs two groups, and with the spine and
+       the register port's cluster 45 to 47 groups of 17 cells are 765 to
+       799 cells, over the 1.5% share (752).
+     - The grid's groups hold gates and buffers only (11 cells), and the
+       register port's 16 groups keep the full set with the flops: 613
+       cells in 47 groups, 1.20% (specification, Spare cells, square).
+     - ``make VARIANT=sq spare-cells`` (share, coverage, contents and the
+       change's capacity near the register port) on the release layout; the
+       flow's own count on the first square placement (run r31)
+   * - D3
+     - medium
+     - The draft signed off both variants in the release run, but release
+       1.4's layout must stay byte for byte as run r29, which misses two of
+       the project's own targets, and one pending key per check cannot carry
+       both layouts' figures.
+     - Release 1.4's layout keeps its two open items with r29's figures. The
+       own checks run on each variant, and an item open on one variant
+       stands in ``signoff/pending`` under a key that names it, such as
+       ``port-groups-sq``. The release run gives SIGNOFF PASS with the
+       release bars on both configurations.
+     - ``make signoff``, which runs sign-off and the own checks on each
+       variant against that variant's pending keys; the README's open items
+       by variant
+   * - D4
+     - medium
+     - The floorplan check that CI runs was written for the 1.5:1 die (aspect
+       1.5, feature and PCM pins west, the register port north, scan under
+       the spine), with no branch for an east edge, so an east pin would
+       have taken the previous pin's result, and ``tests/`` had no place for
+       the square's bad cases.
+     - The floorplan, pin and placement checks read the same variant
+       settings as the layout scripts, with the square's rules (sides at
+       most 240 um and within 1%, east and west edges, read data toward the
+       spine). CI runs the flow through global placement, these checks and
+       their bad cases on both variants, and the square's bad cases are in
+       ``tests/cases/``.
+     - CI on both variants; ``make VARIANT=sq floorplan-bad-case``, which
+       fails on an east pin moved to the north edge and on the draft
+       arrangement
+   * - D5
+     - medium
+     - The draft asked for +35 ps on the register port as if new, though
+       release 1.4 missed it after three attempts: its budget counts from the
+       mean arrival, the 5% derates on a tree of about 356 ps take about
+       35 ps of the 290 ps, and a shorter tree gives back only a few ps.
+       The delivered constraints then cost outputs 12 to 32 ps more, and
+       that check fails below 0.
+     - The target stays and is read by port group at the first placement.
+       The threshold recovery keeps each register-port group at no less
+       than its figure, and every port keeps 0 ps or more with the
+       delivered constraints. A miss stands under the square's key with its
+       figure and cause.
+     - placed timing by port group on the first square placement (run r31);
+       ``make VARIANT=sq port-groups`` and the hand-off constraint check at
+       SS, TT and FF on the release layout

@@ -1461,3 +1461,267 @@ unless it names another run.
      - 3 passing (9 in release 1.2)
      - eight passing draws, with their windows and share of signal wire
      - ``make drc-draws``
+
+Release 1.5: square derivative
+------------------------------
+
+Release 1.5 adds a second layout of release 1.4's block for a chip that gives
+it a square slot of at most 240 x 240 um, with its audio DSP to the east and
+the fabric to the west. The RTL, the function, the register map, ID
+0x4E564303, the ports, the grade and every condition of Release 1.4 stay as
+they are, and the square has its own outline, pins, floorplan, power grid,
+clock tree and layout. Release 1.4's 1.5:1 layout stays a product: built from
+this tree it gives run r29's final DEF (``ae65a372...``).
+
+The layout scripts take the variant as one setting. ``VARIANT=1g25`` (the
+default) is the 1.5:1 die and ``VARIANT=sq`` the square, each with its
+settings in ``flow/variants/``: outline, macro places, pin edges and order,
+grid, clock root, spare groups and the register port's region and clock. The
+floorplan, pin, spare-cell and recovery scripts and the floorplan check read
+them and find the macros and registers by name. The 1.5:1 variant builds in
+``build/nvc`` and the square in ``build/nvc_sq``. The square is signed off
+with ``signoff/nvc_sq.toml``, which includes its locked limits
+(``signoff/nvc_sq.limits.toml``) and keeps release 1.4's goals. Its frozen
+check starts from this tree's 1.5:1 final DEF and keeps the ports, since the
+square has release 1.4's ports on new pins.
+
+Square outline
+~~~~~~~~~~~~~~
+
+Every macro keeps its long edge vertical, because its pins are M4 shapes on
+one long edge and M4 runs horizontally. The 17 macros of 16.72 x 84 um (the
+16 banks and the embedding table) decide the outline. Two rows of them fit
+in the height of a 240 um die and three (252 um) do not. A bank group of four
+columns in two facing pairs, each pair across a channel, is 2 x (2 x 16.72 +
+w) um wide, and a row holds two groups. With the 20 um channels of the 1.5:1
+die a row is 213.76 um, which leaves 24.08 um of a 237.84 um core, less than
+the 16.72 um of the embedding table and the 10 um of rows in front of its
+pins. Channels of 19.224 um (356 sites) make a row 210.656 um and leave
+room for the table with 10.44 um in front of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die (``die_area_um2``)
+     - 239.976 x 239.760 um (1.0009:1), 57,536.6 um2, against at most 240 x 240 um
+   * - core
+     - 237.816 x 237.600 um (4,404 sites, 880 rows) from (1.08, 1.08), 56,505 um2
+   * - bank rows
+     - south row from y = 1.08 um, north row from y = 154.656 um, each 84 um high
+   * - spine between the rows
+     - 69.576 um high, 65.576 um of rows inside the macros' 2 um keep-outs
+   * - channels
+     - 19.224 um, 15.2 um of rows
+   * - room in front of the end macros' pins
+     - 10.44 um (embedding table), 18.80 um (distribution RAM)
+   * - utilization
+     - 60.6% of the core with cells, taps and macros at global placement
+
+Macro places
+~~~~~~~~~~~~
+
+Group ``g`` holds banks ``4g`` to ``4g+3``. Groups 0 and 1 stand in the north
+row, west and east, and groups 3 and 2 in the south row, west and east, so
+each pair of groups that is active together (0 with 2, 1 with 3) has one
+group in each row and in each half of the die. Bank ``b`` sits in pair
+``b / 2`` of its group, west of the pair's channel for an even ``b``. Every
+bank's pins face its channel and its read data pins face the spine, so the
+north row's banks are turned R0 or MY and the south row's MX or R180. Each
+bank's address, chip enable and clock pins lie at the end away from the
+spine, where the group's address registers stand in the channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - place (lower left, um)
+     - why
+   * - banks, pair ``p`` of a row
+     - x = 1.08 + 52.664 p, and + 35.944 for the bank east of the channel
+     - four pairs of 52.664 um from the core's west edge
+   * - embedding table (``u_emb``)
+     - 222.176, 154.656, R0, pins west
+     - the north row's end slot, by the sampler, whose draw addresses it
+   * - distribution RAM (``u_sampler.u_cdf``)
+     - 230.536, 1.08, MX, pins west
+     - the south row's end slot, by the sampler's search
+   * - state RAM (``u_state``)
+     - 45.384, 85.176, MX, pins west
+     - in the spine against the backs of the south row's first two pairs
+   * - activation copy 0 (``u_act0``)
+     - 102.228, 126.576, R0
+     - in the spine against the backs of the north row's middle banks
+   * - activation copy 1 (``u_act1``)
+     - 102.228, 85.160, MX
+     - in the spine against the backs of the south row's middle banks
+
+The spine's macros stand where two banks of a row meet back to back, so no
+channel's mouth is closed, and their read data point into the spine. The
+state RAM at the west end draws the two gate units round it, between the
+register port at the west edge and the MAC ports and crossbar in the middle
+by the activation copies. The sampler and the front end take the east end,
+by the distribution RAM, the embedding table and the feature and PCM pins.
+The floorplan picture of the square in the README shows each unit's cells.
+
+Read data. A bank's read data leave its channel into the spine at the
+channel's mouth, after the group read register (fetch edge 3), and reach the
+crossbar's port read registers (edge 4) and the lane operands (edge 5) in the
+spine. Every bank has this one path structure. The embedding table's read
+data go to the embedding register (``u_embed``), which stands in front of the
+table's pins in the north-east slot, and from there along the spine to the
+operand units of both ports, a registered stage each way.
+
+Pins
+~~~~
+
+The weight-load and register-port pins are on the west edge and the feature
+and PCM pins on the east edge, both between the bank rows, since a port pin
+in front of a bank would reach the logic only over the bank on M5 and above.
+The west edge has 69.6 um between the rows for 207 pins. One layer at seven
+tracks (0.336 um on M4) would need 69.55 um, so the west pins alternate
+between M4 and M6, 0.288 um apart along the edge, which keeps 0.576 um
+between two pins of one layer (12 M4 tracks, 9 M6 tracks) and takes 59.3 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins, in the delivered order
+     - layers, pitch, span
+   * - west, north to south
+     - ``wld_valid``, ``wld_ready``, ``wld_data[0]`` to ``[63]``, ``reg_req``,
+       ``reg_ack``, ``reg_we``, ``reg_addr[0]`` to ``[9]``,
+       ``reg_wdata[0]`` to ``[31]``, ``reg_rdata[0]`` to ``[31]``,
+       ``wld_data[64]`` to ``[127]``
+     - M4 and M6 alternately, 0.288 um, y = 149.532 to 90.204 um
+   * - east, north to south
+     - ``feat_valid``, ``feat_ready``, ``feat_data[0]`` to ``[63]``,
+       ``pcm_valid``, ``pcm_ready``, ``pcm_data[0]`` to ``[15]``
+     - M4, 0.336 um, centred on the spine
+   * - north, west to east
+     - ``clk``, ``rst_n``
+     - M5, straddling the centre of the edge
+   * - south, west to east
+     - ``scan_in[0]``, ``scan_out[0]`` to ``scan_in[11]``, ``scan_out[11]``,
+       ``scan_en``, ``scan_in[12]``, ``scan_out[12]`` to ``scan_in[23]``,
+       ``scan_out[23]``
+     - M5, 0.336 um, ``scan_en`` at the centre of the edge
+
+The register port takes the middle of the west edge, level with the spine's
+centre, and the weight load's data are split above and below it, half to
+the banks of each row. The clock and reset enter at the middle of the north
+edge, because the west edge has no room left and the middle of an edge is the
+shortest way to the middle of the tree; their wires cross the north row on
+M5 and M7, which the macros leave free. The scan ports stand at the middle of
+the south edge, where the chains, cut in strips from west to east, start and
+end; they are timed in shift mode at ten times the period.
+
+Square power grid
+~~~~~~~~~~~~~~~~~
+
+The square keeps the 1.5:1 die's grid (Power grid): M1 and M2 rails, M5
+straps at 2.7 um, M6 at 5.4 um, M7 at 10.8 um, and M8 and M9 straps of
+1.6 um at a 21.6 um pitch, with M9 as the block's supply pins, 11 pairs
+across the die. The macros join from M5 to their M4 supply bars. The drop
+scales with the length that a rail runs between straps, which is the same on
+both dies, and sign-off reads it (Release 1.5 targets).
+
+Register port
+~~~~~~~~~~~~~
+
+The register port's 290 ps budgets count from the mean clock arrival, with
+no reconvergence credit for the inputs, and its inputs have a minimum delay
+of 0 ps. Three measures hold its paths in the square.
+
+- Its 254 registers stay in a region of 30 x 30 um at the west end of the
+  spine (``register_port_region``), level with their pins. Without it the
+  placer draws them to the middle of the die (run r31).
+- The tree builder balances the far west end with a chain of delay
+  buffers, where the corners drift apart: at FF the port's leaves arrived
+  18 ps after the mean and at SS 10 ps before it, so each input needed hold
+  delay that cost it setup. The leaves that clock mostly the port's
+  registers take their clock from a BUFx16f of their own on the net one
+  level up (``flow/register_port_clock.tcl``), which clocks them a little
+  earlier at every corner (run r32).
+- The threshold recovery mends every path of the port below its target,
+  not only the worst at each of its 33 outputs, and leaves the flavor of
+  every cell on those paths as it is, so that the port's other paths are not
+  slowed down to the worst (run r32).
+
+The 1.5:1 variant takes none of the three, so that its layout stays run
+r29's.
+
+Spare cells, square
+~~~~~~~~~~~~~~~~~~~
+
+The rule of Spare cells holds: a group within 40 um (x plus y) of every logic
+cell, at most 1.5% of the placed standard cells, and release 1.1's change
+mapped onto the groups within 40 um of the register port. A channel of
+84 um needs two groups to reach its ends (one group reaches 8 + 43 um), so
+the eight channels take 16 groups, the spine and the end slots 15 and the
+register port's cluster 16. At release 1.4's 17 cells a group, 47 groups
+are 799 cells, 1.56% of about 51,000. The grid's groups therefore hold gates
+and buffers only, 2 NAND2, 2 NOR2, 1 AOI21, 1 OAI21, 2 inverters, 2 buffers
+and a tie cell (11 cells), and the 16 groups of the cluster keep the full set
+with the two flops. That gives 31 x 11 + 16 x 17 = 613 cells, and the
+cluster alone holds release 1.1's change.
+
+Release 1.5 targets
+~~~~~~~~~~~~~~~~~~~
+
+Every locked limit of the square holds, and on top of them the targets of
+Release 1.4, with the square's outline. Goals in ``signoff/nvc_sq.toml``
+are marked (goal), the rest are the project's own checks, run on each
+variant; an item open on one variant stands in ``signoff/pending`` under a
+key that names the variant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4 (r29)
+     - square
+   * - die, aspect
+     - 62,371 um2, 1.5:1
+     - at most 57,600 um2 (goal), width and height within 1%
+   * - edges
+     - DSP west, fabric north
+     - ``feat_*``, ``pcm_*`` east; ``wld_*``, ``reg_*`` west
+   * - setup at SS, hold at FF
+     - +12.0 ps, +8.8 ps
+     - 0 or more, +8 ps or more (goals)
+   * - register port, inputs into the register file and read data
+     - +18.4 and +26.1 ps
+     - +35 ps, and never below release 1.4's figures
+   * - every port with the delivered constraints
+     - +4.5 ps setup, +8.9 ps hold
+     - 0 or more at SS, TT and FF
+   * - ``power_mw``, ``cell_area_um2``
+     - 45.90 mW, 9,028.5 um2
+     - at most 47.9 mW and 9,300 um2 (goals)
+   * - leakage at SS, idle
+     - 0.607 mW
+     - at most 0.753 mW
+   * - SLVT, idle ratio, fetch, IR, cycles a sample
+     - 7.10%, 8.61%, 5 edges, 0.68%, 2,250
+     - the specification's limits, fetch per bank
+   * - clock-tree transition
+     - 72.8 ps
+     - at most 80 ps at every pin
+   * - hold-fix cells, hold buffers at scan inputs
+     - 1,125 and 155
+     - at most 2,000 and 100
+   * - mean clock arrival at SS, TT, FF
+     - 355.9, 263.2, 211.1 ps
+     - measured and stated
+   * - spare cells
+     - 714 in 42 groups
+     - as in Spare cells, square
+   * - DRC draws
+     - eight passing
+     - eight passing, with their windows and share of signal wire
+   * - 1.5:1 layout built from this tree
+     - r29's DEF
+     - equal to r29's DEF

@@ -174,13 +174,34 @@ def centre(component, masters, units):
     return x / units + width / 2, y / units + height / 2
 
 
+# the counts of a grid group in the layout variant's settings, where they may differ from a cluster group's
+def read_grid_counts(path):
+    with open(path) as settings:
+        text = settings.read()
+    match = re.search(r"^dict set ::variant spare_grid_counts \{([^}]*)\}", text, re.MULTILINE)
+    if not match:
+        raise ReadError(f"{path} sets no spare_grid_counts")
+    words = match.group(1).split()
+    counts = dict(zip(words[0::2], (int(word) for word in words[1::2])))
+    unknown = sorted(set(counts) - {kind for kind, _, _ in GROUP_CONTENTS})
+    if unknown or len(words) % 2:
+        raise ReadError(f"{path} gives spare_grid_counts that name {', '.join(unknown) or 'an odd list'}")
+    return counts
+
+
 def main():
-    if len(sys.argv) < 4:
-        print("usage: check_spare_cells.py FINAL.def MAPPED_CHANGE.v LEF...")
+    arguments = sys.argv[1:]
+    variant_path = None
+    if len(arguments) >= 2 and arguments[0] == "--variant":
+        variant_path, arguments = arguments[1], arguments[2:]
+    if len(arguments) < 3:
+        print("usage: check_spare_cells.py [--variant SETTINGS.tcl] FINAL.def MAPPED_CHANGE.v LEF...")
         sys.exit(1)
-    def_path, mapped_path, lef_paths = sys.argv[1], sys.argv[2], sys.argv[3:]
+    def_path, mapped_path, lef_paths = arguments[0], arguments[1], arguments[2:]
 
     try:
+        full_counts = {kind: count for kind, count, _ in GROUP_CONTENTS}
+        grid_counts = read_grid_counts(variant_path) if variant_path else full_counts
         masters = read_lefs(lef_paths)
         units, components, nets = read_def(def_path)
         demand = read_mapped(mapped_path)
@@ -278,12 +299,17 @@ def main():
     def loads(net, name):
         return [(instance, pin) for instance, pin in net_pins.get(net, []) if instance != name]
 
+    # A group holds a cluster group's cells, or the smaller set of a grid group where the variant gives one.
+    make_ups = Counter()
     for group in numbers:
         members = groups[group]
         prefix = f"spare_g{group}"
+        held = Counter(kind for kind, _ in members.values() if kind != "tie")
+        counts = grid_counts if all(held[kind] == grid_counts.get(kind, 0) for kind in full_counts) else full_counts
+        make_ups[sum(counts.values()) + 1] += 1
         expected = {f"{prefix}_tie": TIE_MASTER}
         for kind, count, pattern in GROUP_CONTENTS:
-            for index in range(count):
+            for index in range(counts.get(kind, 0)):
                 expected[f"{prefix}_{kind}_{index}"] = pattern
         for name in sorted(set(expected) - set(members)):
             faults.append(f"{name} missing")
@@ -321,8 +347,9 @@ def main():
             others = [f"{instance} {pin}" for instance, pin in net_pins.get(tie_net, []) if (instance, pin) not in tied]
             if others:
                 faults.append(f"the tie net {tie_net} also reaches {', '.join(others[:3])}")
+    sizes = " and ".join(f"{number} groups of {size} cells" for size, number in sorted(make_ups.items(), reverse=True))
     report(not faults, "contents",
-           f"{len(groups)} groups of {sum(count for _, count, _ in GROUP_CONTENTS) + 1} cells, inputs on the group's "
+           f"{sizes}, inputs on the group's "
            f"tie net, outputs open, flops out of the chains" + (f"; {len(faults)} faults" if faults else ""))
     for fault in faults[:20]:
         print(f"  {fault}")

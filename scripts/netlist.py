@@ -246,12 +246,15 @@ class Connectivity:
         return [name for name, direction in self.netlist.ports.items() if direction == "output"]
 
     def net_loads(self, net):
+        # A cell may drive an output port's own net, as a repair buffer in front of the port does.
         loads = list(self.loads.get(net, []))
+        if self.netlist.ports.get(net) == "output":
+            loads.append((None, net))
         for alias in self.aliases.get(net, []):
             if self.netlist.ports.get(alias) == "output":
                 loads.append((None, alias))
             loads.extend(self.net_loads(alias))
-        return loads
+        return list(dict.fromkeys(loads))
 
     def output_nets(self, instance_name):
         instance = self.netlist.instances[instance_name]
