@@ -202,8 +202,10 @@ $(STAMPS)/gds.done: $(STAMPS)/finish.done
 	touch $@
 
 # layout picture for the documents
+LAYOUT_PICTURE_1g25 = doc/nvc_layout.png
+LAYOUT_PICTURE_sq = doc/nvc_sq_layout.png
 picture: $(FINAL)/6_final.def
-	NVC_DEF=$(FINAL)/6_final.def NVC_PICTURE=$(abspath doc/nvc_layout.png) QT_QPA_PLATFORM=offscreen \
+	NVC_DEF=$(FINAL)/6_final.def NVC_PICTURE=$(abspath $(LAYOUT_PICTURE_$(VARIANT))) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init scripts/layout_picture.tcl > $(FINAL)/picture.log 2>&1 || { tail -20 $(FINAL)/picture.log; exit 1; }
 
 .PHONY: floorplan-picture power-table power-table-bad-case power-compare
@@ -211,7 +213,9 @@ picture: $(FINAL)/6_final.def
 # floorplan picture: macros, and the standard cells shaded by unit
 # This target and the power table take the layout as it stands and never start the flow, whose stamps
 # also record the thread count.
-FLOORPLAN_PICTURE ?= doc/nvc_floorplan.png
+FLOORPLAN_PICTURE_1g25 = doc/nvc_floorplan.png
+FLOORPLAN_PICTURE_sq = doc/nvc_sq_floorplan.png
+FLOORPLAN_PICTURE ?= $(FLOORPLAN_PICTURE_$(VARIANT))
 
 floorplan-picture: $(FINAL)/6_final.def
 	python3 scripts/floorplan_picture.py $(FINAL)/6_final.def $(FLOORPLAN_PICTURE) $(CHECK_LEFS)

@@ -8,8 +8,111 @@ interface document (Herford-NVC interface), and the function, the budgets
 and the floorplan in the specification (Herford-NVC vocoder engine
 specification). Figures here come from sign-off run r11 (commit 057d9ce)
 unless another run is named; those of release 1.2 come from runs r19 and
-r20, those of release 1.3 from runs r22 and r23, and those of release 1.4
-from run r29.
+r20, those of release 1.3 from runs r22 and r23, those of release 1.4
+from run r29, and those of release 1.5's square derivative from run r33.
+
+Release 1.5: square derivative
+------------------------------
+
+The square derivative is release 1.4's block for a second chip: the same
+RTL, function, register map, ID 0x4E564303, ports and 800 ps grade, laid out
+in a square of 239.976 x 239.760 um with its audio DSP to the east and the
+fabric to the west. Its views are built with ``make VARIANT=sq handoff``
+into ``build/nvc_sq/handoff``, with the same files and checks as release
+1.4's (Views), and release 1.4's views with ``make handoff`` into
+``build/nvc/handoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - square derivative
+   * - outline
+     - 239.976 x 239.760 um, 57,536.6 um2; core from (1.08, 1.08), 237.816 x
+       237.600 um
+   * - supply pins
+     - VDD and VSS on M9, 11 straps each of 1.6 um at a 21.6 um pitch, as in
+       release 1.4
+   * - clock
+     - 800 ps in ``func`` and 10 ns in ``shift``, as in release 1.4; port
+       delays of 400, 360, 445 and 480 ps
+   * - insertion delay
+     - the mean clock arrival at the registers is 363.8, 270.4 and 217.6 ps
+       at SS, TT and FF (``make VARIANT=sq insertion-delay``), 7.9, 7.2 and
+       6.5 ps later than release 1.4's 1.5:1 layout. The chip balances its
+       clock to these figures
+   * - netlist and scan chains
+     - 42,145 logic cells at synthesis, 51,190 placed of which 613 spare; 24
+       chains of 551 to 552 flops with 179 lockup latches
+       (``nvc_scan_chains``)
+   * - power
+     - 45.62 mW at TT in the active window (sign-off), of which the SRAM
+       estimates are 18.8 mW; standard-cell leakage at SS in the idle window
+       1.03 mW, over the 0.753 mW of release 1.1 (open)
+   * - fetch latency and idle ratio on the routed database
+     - 5 clock edges from address issue to lane operand for all 16 banks, one
+       path structure, the least stage slack 64 ps at SS; idle power 9.53% of
+       the active window's at TT (2.229 against 23.389 mW)
+
+Pins by edge
+~~~~~~~~~~~~
+
+Pins are 0.192 um long and on the routing tracks. The pin order below is
+the one that the pin script writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins, in order
+     - layer, pitch
+   * - west, north to south
+     - ``wld_valid``, ``wld_ready``, ``wld_data[0]`` to ``[63]``,
+       ``reg_req``, ``reg_ack``, ``reg_we``, ``reg_addr[0]`` to ``[9]``,
+       ``reg_wdata[0]`` to ``[31]``, ``reg_rdata[0]`` to ``[31]``,
+       ``wld_data[64]`` to ``[127]``, from y = 149.532 to 90.204 um
+     - M4 and M6 in turn, 0.288 um (0.576 um between pins of one layer)
+   * - east, north to south
+     - ``feat_valid``, ``feat_ready``, ``feat_data[0]`` to ``[63]``,
+       ``pcm_valid``, ``pcm_ready``, ``pcm_data[0]`` to ``[15]``, centred on
+       y = 119.88 um
+     - M4, 0.336 um
+   * - north, west to east
+     - ``clk``, ``rst_n``, either side of x = 119.988 um
+     - M5, 0.336 um
+   * - south, west to east
+     - ``scan_in[0]``, ``scan_out[0]`` to ``scan_in[11]``, ``scan_out[11]``,
+       ``scan_en``, ``scan_in[12]``, ``scan_out[12]`` to ``scan_in[23]``,
+       ``scan_out[23]``, ``scan_en`` at the centre
+     - M5, 0.336 um
+
+Timing views against release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-compare HANDOFF_BEFORE=build/nvc/handoff
+HANDOFF_AFTER=build/nvc_sq/handoff`` compares every arc. At SS the setup
+constraints of the inputs move by -11.5 to +88.4 ps on ``feat_*``, +44.0 to
++65.0 ps on ``pcm_ready``, -123.1 to +22.6 ps on ``wld_*`` and -87.2 to
++26.6 ps on ``reg_*``, and their hold constraints by -71.8 to -7.6, -51.9
+to -33.4, -20.9 to +108.3 and -23.5 to +87.3 ps. Where both views have a
+clock-to-output arc at SS, those of ``pcm_*`` move by -143.8 to +85.1 ps and
+those of ``reg_*`` by -24.3 to +50.2 ps; 119 arcs of the register port and
+91 of the PCM port are written as new groups and are not compared arc for
+arc. The abstract is new: the outline and every pin differ from release
+1.4's.
+
+Port slack with the delivered constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In mode ``func`` at SS, 16 of the 308 ports miss setup with the delivered
+constraints, all of them read data of the register port: the worst is
+``reg_rdata[18]`` at -11.1 ps, 18.2 ps below the block's own +4.0 ps,
+because a number carries no clock reconvergence credit. Every input meets
+setup, and hold at SS meets 0 (+29.1 ps at ``reg_addr[4]``). The check
+stops at the first failing corner, so TT and FF and mode ``shift`` were not
+read on the square (open). A chip that integrates the square must give
+these outputs 11.1 ps of its own budget or take the block's own
+constraints with the tree's arrival.
 
 Release 1.4
 -----------
