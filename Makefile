@@ -92,7 +92,7 @@ placed-timing: $(STAMPS)/place.done
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 NVC_ODB=$(RESULTS)/3_place.odb NVC_LIBS="$$( [ $$corner = SS ] && echo $(SLOW_CELL_LIBS) || echo $(FAST_CELL_LIBS)) $(MACRO_LIBS)" \
 	    NVC_SDC=constraints/nvc_func.sdc NVC_CORNER=$$corner NVC_OUT=$(BUILD_DIR)/placed_timing/$$corner.txt \
 	    $(call layout_script,scripts/placed_timing.tcl,$(BUILD_DIR)/placed_timing/$$corner.log) || { tail -20 $(BUILD_DIR)/placed_timing/$$corner.log; exit 1; }; \
-	  grep "^CLASS" $(BUILD_DIR)/placed_timing/$$corner.txt | sed "s/^/$$corner /"; \
+	  grep "^CLASS\|^BANK" $(BUILD_DIR)/placed_timing/$$corner.txt | sed "s/^/$$corner /"; \
 	done
 
 # checks on the global placement

@@ -1559,11 +1559,13 @@ spine, where the group's address registers stand in the channel.
 
 The spine's macros stand where two banks of a row meet back to back, so no
 channel's mouth is closed, and their read data point into the spine. The
-state RAM at the west end draws the two gate units round it, between the
-register port at the west edge and the MAC ports and crossbar in the middle
-by the activation copies. The sampler and the front end take the east end,
-by the distribution RAM, the embedding table and the feature and PCM pins.
-The floorplan picture of the square in the README shows each unit's cells.
+state RAM at the west end draws the two gate units round it, next to the
+register port at the west edge. The MAC ports and the crossbar fill the
+middle and east of the spine by the activation copies, and the front end
+takes the east end by the feature and PCM pins. The sampler's cells split
+between the register port, whose scale registers start its multiplies, and
+the south-east corner by the distribution RAM. The floorplan picture of the
+square in the README shows each unit's cells.
 
 Read data. A bank's read data leave its channel into the spine at the
 channel's mouth, after the group read register (fetch edge 3), and reach the

@@ -295,3 +295,30 @@ r04 on.
      - 40
      - 0
      - 34,659
+   * - r31 square, first placements by class and five floorplan trials
+     - 24c747f and scratch settings
+     - detailed placement
+     - -99.8 (placed, ideal clocks; -34.0 to -125.3 in the trials)
+     - not read
+     - -7.4 (placed, FF)
+     - not read
+     - n/a
+     - 34,191 (first placement)
+   * - r32 square routed: register port region, own leaf buffer, recovery that keeps the port's paths (trials N to T)
+     - before 3096f26
+     - GDS; sign-off slack of N and O
+     - -1.0 (N), +9.3 (O), +5.0 (T, flow)
+     - not read
+     - +12.1 (N), +6.3 (O), +8.3 (T, flow)
+     - not read
+     - 0
+     - not kept
+   * - r33 square layout and sign-off
+     - 3096f26 (layout), 90b54c2 (record)
+     - sign-off, all checks passed but the record, then recorded; own checks, hand-off, DRC draws
+     - +6.7
+     - 0
+     - +13.0
+     - 21
+     - 0
+     - 34,427

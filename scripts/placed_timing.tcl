@@ -93,6 +93,33 @@ foreach class $classes {
   }
 }
 
+# fetch stages by bank and by group
+# Every bank must keep one path structure, so each stage's worst path is read for each bank on its own.
+set stages {}
+for {set group 0} {$group < 4} {incr group} {
+  lappend stages [list "issue_to_bank g$group" {u_seq.*/CLK} [list "u_group$group.bank_address*/D" "u_group$group.bank_ce*/D"]]
+  for {set bank 0} {$bank < 4} {incr bank} {
+    lappend stages [list "bank_to_sram g$group.b$bank" [list "u_group$group.bank_*/CLK"] [list "u_group$group.u_bank$bank.u_ram/*"]]
+    lappend stages [list "sram_to_group g$group.b$bank" [list "u_group$group.u_bank$bank.u_ram/clk"] [list "u_group$group.group_data*/D"]]
+  }
+  lappend stages [list "group_to_port g$group" [list "u_group$group.group_data*/CLK"] {u_xbar.port_word*/D}]
+}
+foreach stage $stages {
+  lassign $stage name from to
+  set from_pins [pins_of $from]
+  set to_pins [pins_of $to]
+  if {[llength $from_pins] == 0 || [llength $to_pins] == 0} {
+    puts $out "BANK $name matches no start or end point"
+    continue
+  }
+  set path [lindex [find_timing_paths -from $from_pins -to $to_pins -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+  if {$path eq ""} {
+    puts $out "BANK $name no path"
+    continue
+  }
+  puts $out "BANK $name worst [format %.1f [get_property $path slack]] [get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
+}
+
 # the whole design
 set worst [find_timing_paths -path_delay $delay -group_path_count 10 -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
 puts $out "CLASS all worst [format %.1f [get_property [lindex $worst 0] slack]]"
