@@ -22,3 +22,15 @@ ifeq ($(VARIANT),sq)
 	$(call floorplan_case,sq_east_pin_north,tests/cases/floorplan_sq_east_pin_north.tcl,pin sides,feat_valid is not on the east edge)
 	$(call floorplan_case,sq_draft,tests/cases/floorplan_sq_draft.tcl,macro orientation,u_emb.u_ram has its pins within 10.0 um of)
 endif
+
+# The floorplan check on the global placement alone, and a fault for sign-off that moves an east pin of the placed
+# square to the north edge in place, on which the check must fail.
+.PHONY: floorplan-check floorplan-fault-east-pin-north
+floorplan-check: $(STAMPS)/global_place.done
+	@NVC_ODB=$(RESULTS)/3_3_place_gp.odb $(call layout_script,scripts/check_floorplan.tcl,$(PLACED)/check_floorplan.log); \
+	  status=$$?; grep "^PASS\|^FAIL\|^Error" $(PLACED)/check_floorplan.log; exit $$status
+
+floorplan-fault-east-pin-north: $(STAMPS)/global_place.done
+	NVC_ODB=$(RESULTS)/3_3_place_gp.odb NVC_BAD_ODB=$(RESULTS)/3_3_place_gp.odb \
+	  $(call layout_script,tests/cases/floorplan_sq_east_pin_north.tcl,$(PLACED)/fault_east_pin_north.log) || \
+	  { tail -30 $(PLACED)/fault_east_pin_north.log; exit 1; }

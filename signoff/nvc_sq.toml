@@ -210,3 +210,13 @@ name = "pcm_one_cycle_late"
 patch = "tests/cases/trace_pcm_valid_delay.patch"
 command = "make --no-print-directory trace-compare"
 says = "FAIL trace comparison: run"
+
+# The square's floorplan check must fail where an east pin of the placed layout stands on the north edge. It runs on
+# the global placement, which the copy takes with the netlist that its stamps follow.
+[[fault]]
+name = "square_east_pin_north"
+build = "make --no-print-directory VARIANT=sq floorplan-fault-east-pin-north"
+command = "make --no-print-directory VARIANT=sq floorplan-check"
+says = "FAIL pin sides: feat_valid is not on the east edge"
+needs = ["build/nvc_sq/synth/nvc.v", "build/nvc_sq/flow/results/asap7/nvc/base/3_3_place_gp.odb"]
+
