@@ -321,4 +321,13 @@ r04 on.
      - +13.0
      - 21
      - 0
-     - 34,427
+     - 34,677
+   * - r34 release 1.5
+     - 66f3430
+     - make signoff from a clean clone: 1.5:1 DEF equal to r29's, release 1.3 rebuilt and equal to r23's, SIGNOFF PASS with the release bars on both configurations (31 passed each, record compared), square DEF equal to r33's; own checks pass but the open items of each layout; 1.5:1 hand-off passes, the square's fails on its delivered read data constraints
+     - +12.0 (1.5:1), +6.7 (square)
+     - 0
+     - +8.8 (1.5:1), +13.0 (square)
+     - 40, 21
+     - 0
+     - 34,659 (1.5:1), 34,677 (square)

@@ -5,129 +5,168 @@ GRU vocoder that turns 20 acoustic features a frame into 16-bit PCM, one
 sample at most every 2,800 cycles of its core clock. It streams int8
 weights from 16 SRAM banks through a two-level crossbar into 32 MAC lanes,
 and ends each sample with a softmax and an inverse-CDF draw. It is one flat
-block in ASAP7: 42,145 logic cells at synthesis, 50,869 placed cells with
-714 spare cells among them, and 21 SRAM macros on a 305.964 x 203.850 um
-die. Release 1.4 is the 1.25 GHz grade (800 ps at SS) of release 1.3's
-function, pin compatible with release 1.3: same function cycle for cycle at
-every port, ID 0x4E564303, same pins, pin order, outline and ports, and a
-new layout inside. It is signed off (SIGNOFF PASS with the release bars);
-two of the grade's own targets stay open (Release).
+block in ASAP7 at 1.25 GHz (800 ps at SS): 42,145 logic cells at synthesis,
+about 51,000 placed cells with the spare cells among them, and 21 SRAM
+macros.
 
-![floorplan](doc/nvc_floorplan.png)
+The block ships in two layouts of the same RTL, function, register map and
+ID 0x4E564303. Release 1.4 is the 1.5:1 layout, 305.964 x 203.850 um, pin
+compatible with release 1.3. Release 1.5 adds the square derivative,
+239.976 x 239.760 um, for a second chip with its audio DSP to the east and
+the fabric to the west. Both are signed off (SIGNOFF PASS with the release
+bars); each has own targets open, listed below by layout.
 
-The picture is the final layout of release 1.4 (run r29, final DEF
-ae65a372...), drawn without routing. The four bank groups of four banks
-each stand west and east of the spine, whose standard cells are shaded by
-unit; the spare cell groups are black. The routed layout is in
-[doc/nvc_layout.png](doc/nvc_layout.png).
+| 1.5:1 layout (release 1.4, run r29) | square derivative (release 1.5, run r33) |
+|---|---|
+| <img src="doc/nvc_floorplan.png" width="380"> | <img src="doc/nvc_sq_floorplan.png" width="300"> |
+
+Each picture is a final layout drawn without routing, the standard cells
+shaded by unit and the spare cell groups black. On the 1.5:1 die four bank
+groups of 2 x 2 banks stand west and east of a vertical spine. In the square
+the banks stand in a north and a south row of eight columns, and the spine
+runs between them from the register port at the west edge to the front end
+at the east edge. The routed layouts are in
+[doc/nvc_layout.png](doc/nvc_layout.png) and
+[doc/nvc_sq_layout.png](doc/nvc_sq_layout.png).
 
 ## Targets
 
-Figures are those of run r29, the layout of commit 2b678d5 and its sign-off
-record (commit 96db2d1 records it in `runs/signoff.csv`), with the own
-checks and hand-off run on the same layout; the release run r30 rebuilt
-that layout from a clean clone and gave the same figures. Runs are recorded in
-[runs/](runs/runs.rst). Release 1.3's figures are run r23's, at 888 ps.
+Release 1.4's figures are run r29's, the layout of commit 2b678d5, rebuilt
+byte for byte from this tree. The square's are run r33's, the layout of
+commit 3096f26 (settings in `flow/variants/sq.tcl`), with its sign-off,
+own checks, hand-off and DRC draws on that layout; the release run r34
+rebuilt both layouts from a clean clone (Release). Runs are recorded in
+[runs/](runs/runs.rst). Limits are the specification's; "open" marks an item
+listed in `signoff/pending`.
 
-| target (specification) | limit | release 1.3 (888 ps) | release 1.4 (800 ps) |
+| target | limit | 1.5:1 (release 1.4, r29) | square (release 1.5, r33) |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV (sign-off) | setup slack 0 or more | +31.1 ps | +12.0 ps |
-| hold at FF (and SS, TT) (sign-off goal) | +8 ps or more | +10.1 ps | +8.8 ps |
-| register port setup at SS, inputs into the register file / read data (own check) | +35 ps or more | +31.1 / +61.0 ps | +18.4 / +26.1 ps (open) |
-| port paths with the delivered constraints, SS, TT, FF (hand-off check) | 0 or more, setup and hold | not checked | worst setup +4.5 ps (`reg_rdata[2]`, SS), worst hold +8.9 ps (`reg_we`, FF) |
-| port signals against the folded release 1.3 RTL (own trace comparison) | equal every cycle, every bench run | | 11 runs, 468,895 cycles, every port equal |
-| block power, active window at TT (sign-off goal) | 47.9 mW at most | 41.07 mW | 45.90 mW |
-| standard-cell area, spare cells included (sign-off goal) | 9,300 um2 at most | 8,851.7 um2 | 9,028.5 um2 |
-| standard-cell leakage at SS, idle window | 0.753 mW at most | 0.397 mW | 0.607 mW |
-| clock-tree transition, every pin, both modes, every corner | 80 ps | 73.5 ps (against 88) | 72.8 ps |
-| hold-fix cells (hold buffers and lockup latches) | 2,000 at most | 1,800 | 1,125 |
-| hold buffers ending at a scan input (release 1.2's target) | 100 at most | 223 | 155 (open) |
-| mean clock arrival at the registers, SS / TT / FF | measured, change stated | 438.7 / 313.8 / 242.1 ps | 355.9 / 263.2 / 211.1 ps (-82.8 / -50.6 / -31.0) |
-| uncertainty | setup 30 ps, hold 8 ps | as stated | as stated in both modes |
-| modes | functional and scan shift | both at SS, TT, FF | both at SS, TT, FF |
-| scan shift | 100 MHz, full scan | 24 chains of 551 to 554 | 13,239 flops in 24 chains of 551 to 553, 135 lockup latches, every chain shifts intact |
-| input and output delays | 400, 360, 445, 480 ps | met | met, port skew 27.0 ps |
-| routing layers | signals M1 to M7 | M2 to M7 | M2 to M7, supply pins on M9 |
-| static IR drop | 3% a rail | 0.63% | 0.68% |
-| SLVT share | 28% of cells at most | 4.48% | 7.10% (3,559 of 50,155 standard cells) |
-| weight fetch | 5 cycles for every bank | 5 edges, 34 ps worst stage | 5 edges for all 16 banks, 12 ps worst stage slack |
-| idle power | 15% of full load at most | 6.24% | 8.61% |
-| throughput | 2,800 cycles a sample at most | 2,250 | 2,250 |
-| spare cells | a group within 40 um of every logic cell, 1.5% at most | 700 left | 714 in 42 groups, every logic cell within 37.5 um, 1.40%; release 1.1's change fits the groups near the register port |
-| die area (sign-off goal) | 62,371 um2 at most | 62,371 um2 | 62,371 um2, outline, pins and order of release 1.3 (frozen check) |
-| size | about 50,000 cells, 100,000 at most | 42,320 | 42,145 logic cells at synthesis |
-| DRC draws on the final layout | eight passing | 3 (9 on release 1.2) | 8 seeds and the record run, all passing: 359 of 651 windows, 84.1% of the signal wire |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars, 31 passed (run r30) |
+| die, aspect (sign-off goal) | 62,371 um2, 1.5:1 / 57,600 um2, sides within 1% | 62,371 um2, 1.501:1 | 57,537 um2, 239.976 x 239.760 um, 1.0009:1 |
+| edges | DSP west, fabric north / DSP east, fabric west | `feat_*`, `pcm_*` west; `wld_*`, `reg_*` north | `feat_*`, `pcm_*` east; `wld_*`, `reg_*` west |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 800 ps (sign-off) | 0 or more | +12.0 ps | +6.7 ps |
+| hold at FF (sign-off goal) | +8 ps or more | +8.8 ps | +13.0 ps |
+| register port setup at SS, inputs into the register file / read data (own check) | +35 ps; the square no less than release 1.4 | +18.4 / +26.1 ps (open) | +6.7 / +4.0 ps (open) |
+| port paths with the delivered constraints (hand-off check) | 0 or more, setup and hold, SS, TT, FF | worst setup +4.5 ps (`reg_rdata[2]`, SS), worst hold +8.9 ps (`reg_we`, FF) | 16 read data outputs below 0 at SS, worst -11.1 ps (`reg_rdata[18]`); inputs and hold at SS met; TT and FF not read (open) |
+| port signals against the folded release 1.3 RTL (own trace comparison) | equal every cycle, every bench run | 11 runs, 468,895 cycles, every port equal | the same RTL |
+| block power, active window at TT (sign-off goal) | 47.9 mW at most | 45.90 mW | 45.62 mW |
+| standard-cell area, spare cells included (sign-off goal) | 9,300 um2 at most | 9,028.5 um2 | 9,028.9 um2 |
+| standard-cell leakage at SS, idle window | 0.753 mW at most | 0.607 mW | 1.031 mW (open) |
+| clock-tree transition, every pin, both modes, every corner | 80 ps | 72.8 ps | 77.5 ps |
+| hold-fix cells (hold buffers and lockup latches) | 2,000 at most | 1,125 | 1,315 |
+| hold buffers ending at a scan input | 100 at most | 155 (open) | 130 (open) |
+| mean clock arrival at the registers, SS / TT / FF | measured and stated | 355.9 / 263.2 / 211.1 ps | 363.8 / 270.4 / 217.6 ps |
+| scan shift | 100 MHz, full scan, 700 flops a chain at most | 24 chains of 551 to 553, 135 lockup latches, every chain shifts intact | 24 chains of 551 to 552, 179 lockup latches, every chain shifts intact |
+| port skew at the port registers | 40 ps (sign-off) | 27.0 ps | 20.2 ps |
+| routing layers | signals M1 to M7 | M2 to M7, supply pins on M9 | M2 to M7, supply pins on M9 |
+| static IR drop | 3% a rail | 0.68% | 0.76% |
+| SLVT share | 28% of cells at most | 7.10% | 16.75% |
+| weight fetch | 5 cycles for every bank | 5 edges for all 16 banks, 12 ps worst stage slack | 5 edges for all 16 banks, 64 ps worst stage slack |
+| idle power | 15% of full load at most | 8.61% | 9.53% |
+| throughput (sign-off goal) | 2,800 cycles a sample at most | 2,250 | 2,250 |
+| spare cells | a group within 40 um of every logic cell, 1.5% at most, release 1.1's change near the register port | 714 in 42 groups, 37.5 um, 1.40% | 613 in 47 groups (16 of 17 cells, 31 of 11), 35.9 um, 1.20% |
+| size | about 50,000 cells, 100,000 at most | 42,145 logic cells at synthesis | 42,145 logic cells at synthesis |
+| DRC draws on the final layout | eight passing | 8 seeds and the record run: 359 of 651 windows, 84.1% of the signal wire | 8 seeds and the record run, all passing: 302 of 576 windows, 83.4% of the signal wire |
+| sign-off | SIGNOFF PASS with the release bars | 31 passed (r30, r34) | 31 passed, 15 faults judged (r34) |
 
 ## Release
 
-Release 1.4 is commit 270fbf5. From a clean clone of it, with the lock
-beside it and an empty build folder, `make signoff` rebuilt the layout with
-its final DEF equal to run r29's (ae65a372...), rebuilt release 1.3 from
-a5722c7 as the frozen start with its DEF equal to run r23's, and ran
-`signoff run signoff/nvc_1g25.toml --release`: SIGNOFF PASS, 31 passed,
-with the frozen check, the goals, the 13 planted faults and the record
-judged. The own checks then passed but for the two open items below, and
-in the same clone `make handoff` and `make handoff-bad-case` passed, the
-delivered constraints included, and every own check failed on its bad case
-(`make own-bad-cases`; run r30,
-[runs/r30_release_1_4.rst](runs/r30_release_1_4.rst)). The DRC draws and
-`make handoff-compare` ran on the same layout in run r29: the abstract
-equals release 1.3's byte for byte, and the timing arcs and what the chip
-must change are in the integration notes (Release 1.4). The commits after
-270fbf5 change documents and records, and add the trace comparison's fault
-to the configuration (`signoff run --only faults`: 14 of 14). CI
-(`.ci/run`) ran green from a clean clone of commit ec8f33a with an empty
-HOME: 13 steps in 11 minutes.
+Release 1.5's layouts, scripts and configurations are commit 66f3430; the
+commits after it add documents and records only. From a clean clone of
+66f3430, with the lock beside it and an empty build folder, `make signoff`
+(run r34):
 
-The grade needed no RTL change. What changed against release 1.3's flow
-(runs r24 to r29, and the specification, Release 1.4):
+- rebuilt the 1.5:1 layout with its final DEF equal to run r29's
+  (ae65a372...), rebuilt release 1.3 from a5722c7 as its frozen start, equal
+  to run r23's, and ran `signoff run signoff/nvc_1g25.toml --release`:
+  SIGNOFF PASS, 31 passed, with the record compared;
+- built the square and ran `signoff run signoff/nvc_sq.toml --release`,
+  whose frozen check starts from the 1.5:1 layout of the same tree:
+  SIGNOFF PASS, 31 passed, with the frozen check, the goals, 15 planted
+  faults and the record judged; its final DEF equals run r33's
+  (101293d7...);
+- ran the own checks on each layout, which passed but for the open items
+  below, and exited 0 (run r34, [runs/r34_release_1_5.rst](runs/r34_release_1_5.rst)).
 
-- the clock tree takes LVT buffers and loses release 1.1's root delay
-  buffer, which took the derate on the unshared tree from 40 to 80 ps off
-  the paths between units;
-- synthesis gates no register of the register port, whose inputs then end
-  at D pins and not at the enables of clock gates a level up the tree;
-- the threshold recovery aims at +5 ps, keeps a floor for each port group,
-  and makes cells faster where a path is under its target;
-- a hold ECO on the recovered database puts a delay cell on each endpoint
-  under 14 ps of hold at FF, where the setup at SS has room.
+In the same clone `make handoff` and `make handoff-bad-case` passed for the
+1.5:1 layout, the delivered constraints included. `make VARIANT=sq handoff`
+built the square's views and failed its constraint check on the read data
+(open, below). CI (`.ci/run`) ran green from a clean clone of 66f3430 with
+an empty HOME: 18 steps in 15 minutes. `make release-layout RELEASE=1.4`
+rebuilt release 1.4 from 270fbf5 in a work tree, and its final DEF equals
+run r29's. The square's DRC draws and `make VARIANT=sq own-bad-cases` ran on
+run r33's layout, which the release run rebuilt byte for byte.
 
-Open, listed in `signoff/pending` under own-check keys:
+The square needed no RTL change. What it takes beyond release 1.4's flow
+(runs r31 and r32, and the specification, Release 1.5):
 
-- Register port +35 ps (port-groups): +18.4 ps on its inputs and +26.1 ps
-  on its read data by the own check, after three attempts (runs r25 to
-  r27). A port budget counts from the mean clock arrival with no
-  reconvergence credit, so the 5% derates on the 356 ps tree take about
-  35 ps of the 290 ps inside the block.
+- the layout scripts and the floorplan, pin and spare checks read the
+  variant's settings (`flow/variants/`), and the 1.5:1 variant's results
+  stay byte for byte;
+- the square's macros: 16 banks in two rows of four facing pairs with
+  19.224 um channels, the embedding table and distribution RAM in the rows'
+  east end slots, the state RAM and activation copies in the spine;
+- 207 west pins alternating between M4 and M6, 84 east pins on M4;
+- the register port's registers in a region at the west end of the spine,
+  its leaves on a clock buffer of their own, and a threshold recovery that
+  mends every path of the port below its target and keeps their cells;
+- spare groups of 11 cells on the grid and of 17 round the register port.
+
+Open on the 1.5:1 layout (release 1.4, unchanged; `signoff/pending`, keys
+ending in `-1g25`):
+
+- Register port +35 ps (port-groups): +18.4 ps on its inputs and +26.1 ps on
+  its read data after three attempts (runs r25 to r27). A port budget counts
+  from the mean clock arrival with no reconvergence credit, and the 5%
+  derates on the 356 ps tree take about 35 ps of the 290 ps.
 - Hold buffers at scan inputs (hold-fix): 155 against 100.
+
+Open on the square (keys ending in `-sq`):
+
+- Register port (port-groups): +6.7 ps on its inputs and +4.0 ps on its
+  read data against +35 ps and release 1.4's +18.4 / +26.1 ps, after the
+  region, the port's own clock buffer and the recovery that keeps its paths
+  (run r32). The register nearest the mean arrival, which the budgets count
+  from, is a sampler register at the east end, whose clock shares only the
+  root with the port's.
+- Delivered constraints (handoff): 16 read data outputs miss setup at SS,
+  the worst by 11.1 ps, since a number gives no reconvergence credit; TT and
+  FF were not read, because the check stops at its first failing corner.
+- Leakage (leakage): 1.031 mW at SS against 0.753 mW, from 8,473 SLVT cells
+  against the 1.5:1 layout's 3,559; a trial with a smaller repair margin
+  missed setup by 17.6 ps (run r33).
+- Hold buffers at scan inputs (hold-fix): 130 against 100, not attempted.
 
 Other limits of what was checked, none of which fails a check:
 
-- The port-group check reads the register port's inputs up to 3.6 ps below
-  sign-off on the same parasitics and reference register (run r29); it was
-  not traced further, and it errs on the safe side.
 - Every figure that depends on the SRAMs rests on the kit's abstract,
   typical-only macro models, so those figures are estimates.
 - The static IR drop is fed over the M9 supply pins, with no bump positions
-  from the chip.
-- Sign-off's DRC samples windows: the nine passing draws held 359 of 651
-  windows; 130 windows with 14.3% of the signal wire were never drawn (run
-  record r28 and r29).
-- The trace comparison reads each port once a cycle in the simulator's
-  four-state run, on the bench's eleven runs; scan behaviour is not compared
-  there, since the bench holds `scan_en` low.
-- The ECO stage of release 1.3 stays for the next metal change
-  (`flow/eco_spares.tcl`, `scripts/eco_spares.py`); it was not run on the
-  grade's layout.
+  from a chip.
+- Sign-off's DRC samples windows; the draws' records give how much of each
+  layout's windows and signal wire was drawn.
+- The trace comparison runs on the RTL, which both layouts share; the scan
+  behaviour is not compared there, since the bench holds `scan_en` low.
+- `make handoff-compare` finds many clock-to-output arcs written as new
+  groups in one of two views, and those are not compared arc for arc.
+- The 1.5:1 layout keeps release 1.4's threshold recovery, which mends only
+  the worst path at each endpoint of a port group (run r32 found this on the
+  square); changing it would change release 1.4's layout.
+- The square's hand-off bad cases did not run, since they need its views to
+  pass first.
+- The ECO scripts of release 1.3's metal change stay for the next change;
+  they were not run on either layout.
+- The port-group check and the flow's own timing pick the register nearest
+  the mean arrival afresh on each layout, and the port slacks move with it
+  by up to about 15 ps between runs of the square (run r32).
 
 Earlier releases are named by commit, since tags do not travel with the
-repository: release 1.0 is e067964, 1.1 is 96908c1, 1.2 is 8cd0527 and 1.3
-is a5722c7. `make release RELEASE=1.0`, `1.1`, `1.2` or `1.3` checks the
+repository: release 1.0 is e067964, 1.1 is 96908c1, 1.2 is 8cd0527, 1.3 is
+a5722c7 and 1.4 is 270fbf5. `make release RELEASE=1.0` to `1.4` checks the
 commit out into a work tree under `build/`, runs its own layout, sign-off
 and hand-off there at 8 threads, and compares the final DEF with the
-released one. `make signoff` rebuilds release 1.3's layout that way as the
-frozen start of the grade's sign-off.
+released one; `make release-layout RELEASE=...` stops after the comparison.
+`make signoff` rebuilds release 1.3's layout that way as the frozen start of
+release 1.4's sign-off.
 
 ## Building and testing
 
@@ -137,24 +176,25 @@ git, Python 3 with NumPy and the z3 solver's package (`pip install
 z3-solver`, for the ECO scripts and the release builds), and the synthesis,
 layout, simulation and equivalence programs named in
 [tools/README.rst](tools/README.rst), which also says which program runs
-each step.
+each step. `VARIANT=1g25` (the default) builds the 1.5:1 layout into
+`build/nvc`, `VARIANT=sq` the square into `build/nvc_sq`.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: installs what it needs, then runs the model tests, the bench with coverage and mutants, the trace comparison against the folded release 1.3 RTL and its bad case, the bench's reset runs from random start states, the clock-gate enable checks and the draw proof, the flow through global placement with its checks, the equivalence proof and the early sign-off |
+| `bash .ci/run` | the test command: installs what it needs, then runs the model tests, the bench with coverage and mutants, the trace comparison against the folded release 1.3 RTL and its bad case, the bench's reset runs from random start states, the clock-gate enable checks and the draw proof, and on each variant the flow through global placement with its checks and bad cases, the equivalence proof and the early sign-off |
 | `make bench` | the testbench on the RTL (`signoff run --only lock,design,bench`) |
 | `make trace-compare` | every port, every cycle, every bench run: the folded release 1.3 RTL (commit 09f0736) against the tree's |
-| `make synth`, `make place`, `make route`, `make gds` | the flow to each stage, into `build/nvc`; a stage reruns only when its inputs' content changes |
+| `make synth`, `make place`, `make route`, `make gds` | the flow to each stage; a stage reruns only when its inputs' content changes |
 | `make placed-timing` | placed timing by class of path at SS and FF |
-| `make signoff` | release 1.3's layout rebuilt from its commit as the frozen start, `signoff run signoff/nvc_1g25.toml --release`, then the project's own checks; a check listed in `signoff/pending` is reported as open |
-| `make own-checks`, `make own-bad-cases` | the own checks on the layout, and each on its bad case |
-| `make handoff`, `make handoff-bad-case` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, constraints of each mode and corner, scan chain description) into `build/nvc/handoff`, with their checks |
-| `make handoff-compare` | every timing arc and the abstract of the grade's views against release 1.3's (`make release-handoff` builds those in release 1.3's work tree) |
-| `make release RELEASE=1.0` to `1.3` | an earlier release rebuilt from its commit in a work tree under `build/`, with its own sign-off and hand-off, and its final DEF compared with the released one |
+| `make signoff` | on each variant in turn: its frozen start (release 1.3 rebuilt from its commit for the 1.5:1 layout, and the 1.5:1 layout, checked against release 1.4's, for the square), `signoff run signoff/nvc_VARIANT.toml --release`, then the project's own checks; a check listed in `signoff/pending` under the variant's key is reported as open |
+| `make own-checks`, `make own-bad-cases` | the own checks on a variant's layout, and each on its bad case |
+| `make handoff`, `make handoff-bad-case` | a variant's hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, constraints of each mode and corner, scan chain description) into `BUILD/handoff`, with their checks |
+| `make handoff-compare` | every timing arc and the abstract of two sets of views (`HANDOFF_BEFORE`, `HANDOFF_AFTER`) |
+| `make release RELEASE=1.0` to `1.4` | an earlier release rebuilt from its commit in a work tree under `build/`, with its own sign-off and hand-off, and its final DEF compared with the released one |
 | `make drc-draws` | eight more draws of sign-off's DRC with seeds of their own, and the record of the windows and wire they held |
 | `make power-table`, `make leakage` | the block's power by corner, state, kind of cell and Vt class, and the leakage target |
 | `make abstract-access` | a route from a wrapper die's edge to every signal pin of the abstract |
-| `make picture`, `make floorplan-picture` | the routed picture and the floorplan picture above |
+| `make picture`, `make floorplan-picture` | the routed picture and the floorplan picture of a variant |
 
 `build/` is best made a link to a folder outside the checkout.
 
@@ -169,9 +209,9 @@ each step.
 | `model/` | the bit-exact reference model, the network generator and the weight compiler |
 | `tests/` | generated test cases, fault cases of the bench and of the own checks, the trace probe, the formal proofs and the model's own tests |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | the flow settings and the floorplan, pin, power grid, scan, spare cell, clock, recovery, hold ECO and metal ECO scripts |
+| `flow/` | the flow settings, the variants' settings (`flow/variants/`) and the floorplan, pin, power grid, scan, spare cell, clock, register port, recovery, hold ECO and metal ECO scripts |
 | `scripts/` | the project's own checks, exports and hand-off scripts |
-| `signoff/` | the grade's sign-off configuration (`nvc_1g25.toml`), its locked limits and the open items (`pending`) |
+| `signoff/` | the sign-off configurations of the two layouts (`nvc_1g25.toml`, `nvc_sq.toml`), their locked limits and the open items (`pending`) |
 | `tools/` | everything that names the flow's programs |
 | `doc/` | the specification, the interface, the integration notes, the design review |
 | `runs/` | the table of runs and a record of each run that decided something |
