@@ -55,6 +55,13 @@ steps passed in 14 minutes 35 s, the flow through global placement, its
 checks, bad cases, equivalence and early sign-off on both layouts among
 them.
 
+Release 1.4. ``make release RELEASE=1.4`` in the working checkout (commit
+26b1ea8) checked out 270fbf5 into a work tree, rebuilt its layout, whose
+final DEF equals run r29's, and ran its own ``make signoff`` and ``make
+handoff`` there, which exited 0: SIGNOFF PASS with 30 passed (the lock check
+is not applicable in a work tree, which has no lock beside it), its own
+checks open only on its two listed items, and its hand-off checks passing.
+
 Not run in this clone: ``make own-bad-cases`` and the DRC draws, which ran
 on run r33's layout, equal to this one (``make VARIANT=sq own-bad-cases``:
 every own check failed on each of its bad cases, as it must), and ``make

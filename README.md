@@ -91,9 +91,10 @@ In the same clone `make handoff` and `make handoff-bad-case` passed for the
 1.5:1 layout, the delivered constraints included. `make VARIANT=sq handoff`
 built the square's views and failed its constraint check on the read data
 (open, below). CI (`.ci/run`) ran green from a clean clone of 66f3430 with
-an empty HOME: 18 steps in 15 minutes. `make release-layout RELEASE=1.4`
-rebuilt release 1.4 from 270fbf5 in a work tree, and its final DEF equals
-run r29's. The square's DRC draws and `make VARIANT=sq own-bad-cases` ran on
+an empty HOME: 18 steps in 15 minutes. `make release RELEASE=1.4` rebuilt
+release 1.4 from 270fbf5 in a work tree, with its final DEF equal to run
+r29's, and its own `make signoff` (SIGNOFF PASS, 30 passed, the lock check
+not applicable in a work tree) and `make handoff` exited 0. The square's DRC draws and `make VARIANT=sq own-bad-cases` ran on
 run r33's layout, which the release run rebuilt byte for byte.
 
 The square needed no RTL change. What it takes beyond release 1.4's flow
