@@ -29,6 +29,12 @@ set order_target [expr {$repair_margin + 4.0}]
 set lockup_target 0.0
 set estimate_floor -10.0
 
+# Where the variant gives a lockup target, a shift path under it takes a lockup latch in place of the repair's
+# hold buffers, which the specification counts at scan inputs.
+if {[info exists ::variant] && [dict exists $::variant scan_lockup_target]} {
+  set lockup_target [dict get $::variant scan_lockup_target]
+}
+
 # A shift path under the order's target costs as much as this much scan wire (um), and the path from scan_in
 # to the first flop a share of it for each hold buffer that it needs.
 set unsafe_cost 50.0

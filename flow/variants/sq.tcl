@@ -73,6 +73,12 @@ dict set ::variant pin_pitch {west 0.288}
 # the north bank row on M5 and M7 to the centre of the spine.
 dict set ::variant clock_root {north clk}
 
+# scan chains
+# A shift path with less than 8 ps of hold slack at FF by the timer takes a lockup latch in place of the
+# repair's hold buffers, which the specification counts at scan inputs. At 0 ps, as on the 1.5:1 die, 130 such
+# buffers were left (run r33).
+dict set ::variant scan_lockup_target 8.0
+
 # spare groups
 # Every 84 um channel needs two groups to reach its ends, so the groups of
 # the grid hold gates and buffers only. The 16 groups of the register port's
