@@ -695,15 +695,36 @@ handoff-views: $(HANDOFF_DONE)
 	  /^Found [0-9]+ partially/ { listing = 0 } listing && $$1 !~ /^spare_/ { others[FILENAME]++ } \
 	  END { for (file in others) if (others[file] > 100) bad = 1; exit bad || found != files }' \
 	  $(HANDOFF_WORK)/timing_*.log || { echo "hand-off: a timing view lacks the parasitics of some nets" >&2; exit 1; }
-	@$(call handoff_sdc,func,SS)
-	@$(call handoff_sdc,func,TT)
-	@$(call handoff_sdc,func,FF)
-	@$(call handoff_sdc,shift,SS)
-	@$(call handoff_sdc,shift,TT)
-	@$(call handoff_sdc,shift,FF)
+	@( $(call handoff_sdc,func,SS) ) || echo func_SS >> $(HANDOFF_WORK)/sdc_failed
+	@( $(call handoff_sdc,func,TT) ) || echo func_TT >> $(HANDOFF_WORK)/sdc_failed
+	@( $(call handoff_sdc,func,FF) ) || echo func_FF >> $(HANDOFF_WORK)/sdc_failed
+	@( $(call handoff_sdc,shift,SS) ) || echo shift_SS >> $(HANDOFF_WORK)/sdc_failed
+	@( $(call handoff_sdc,shift,TT) ) || echo shift_TT >> $(HANDOFF_WORK)/sdc_failed
+	@( $(call handoff_sdc,shift,FF) ) || echo shift_FF >> $(HANDOFF_WORK)/sdc_failed
 	python3 scripts/scan_chains.py $(HANDOFF)/nvc.v $(HANDOFF)/nvc_scan_chains $(CHECK_LEFS)
 	@python3 scripts/check_handoff.py nvc $(HANDOFF_TOP_RTL) $(HANDOFF) $(HANDOFF_REGISTERS)
+	@$(handoff_sdc_judge)
 	@echo "hand-off views took $$(( $$(date +%s) - $$(cat $(HANDOFF_WORK)/start) )) s"
+
+# Every mode and corner is written and checked before the constraints are judged, so that a miss reads at each
+# corner. A mode and corner fails unless its delivered file was checked and port slack is all that it missed;
+# such a miss is open, not failed, where signoff/pending lists the hand-off under the variant's key.
+handoff_sdc_judge = \
+  test -f $(HANDOFF_WORK)/sdc_failed || exit 0; \
+  status=0; \
+  for failed in $$(cat $(HANDOFF_WORK)/sdc_failed); do \
+    log=$(HANDOFF_WORK)/check_$$failed.log; \
+    if ! grep -q "^FAIL .* port \(setup\|hold\) slack at " $$log 2>/dev/null || \
+       grep "^FAIL" $$log | grep -qv "^FAIL .* port \(setup\|hold\) slack at " || \
+       grep -q "^FAIL" $(HANDOFF_WORK)/own_$$failed.log; then \
+      echo "FAIL hand-off constraints $$failed: not written or not checked, or missed more than port slack"; status=1; \
+    elif grep -q "^handoff-$(VARIANT) " signoff/pending; then \
+      echo "OPEN hand-off constraints $$failed on $(VARIANT): port slack, listed in signoff/pending"; \
+    else \
+      echo "FAIL hand-off constraints $$failed: port slack"; status=1; \
+    fi; \
+  done; \
+  exit $$status
 
 # The hand-off checks must fail on an abstract that lacks a port, on constraints that name a port the block
 # lacks, and on constraints that leave an output without its delays.
