@@ -703,22 +703,23 @@ handoff-views: $(HANDOFF_DONE)
 	@( $(call handoff_sdc,shift,FF) ) || echo shift_FF >> $(HANDOFF_WORK)/sdc_failed
 	python3 scripts/scan_chains.py $(HANDOFF)/nvc.v $(HANDOFF)/nvc_scan_chains $(CHECK_LEFS)
 	@python3 scripts/check_handoff.py nvc $(HANDOFF_TOP_RTL) $(HANDOFF) $(HANDOFF_REGISTERS)
-	@$(handoff_sdc_judge)
+	@$(call handoff_sdc_judge,$(HANDOFF_WORK),signoff/pending)
 	@echo "hand-off views took $$(( $$(date +%s) - $$(cat $(HANDOFF_WORK)/start) )) s"
 
 # Every mode and corner is written and checked before the constraints are judged, so that a miss reads at each
 # corner. A mode and corner fails unless its delivered file was checked and port slack is all that it missed;
-# such a miss is open, not failed, where signoff/pending lists the hand-off under the variant's key.
+# such a miss is open, not failed, where the list of open items names the hand-off under the variant's key.
+# $(1) folder of the checks, $(2) list of open items
 handoff_sdc_judge = \
-  test -f $(HANDOFF_WORK)/sdc_failed || exit 0; \
+  test -f $(1)/sdc_failed || exit 0; \
   status=0; \
-  for failed in $$(cat $(HANDOFF_WORK)/sdc_failed); do \
-    log=$(HANDOFF_WORK)/check_$$failed.log; \
+  for failed in $$(cat $(1)/sdc_failed); do \
+    log=$(1)/check_$$failed.log; \
     if ! grep -q "^FAIL .* port \(setup\|hold\) slack at " $$log 2>/dev/null || \
        grep "^FAIL" $$log | grep -qv "^FAIL .* port \(setup\|hold\) slack at " || \
-       grep -q "^FAIL" $(HANDOFF_WORK)/own_$$failed.log; then \
+       grep -q "^FAIL" $(1)/own_$$failed.log; then \
       echo "FAIL hand-off constraints $$failed: not written or not checked, or missed more than port slack"; status=1; \
-    elif grep -q "^handoff-$(VARIANT) " signoff/pending; then \
+    elif grep -q "^handoff-$(VARIANT) " $(2); then \
       echo "OPEN hand-off constraints $$failed on $(VARIANT): port slack, listed in signoff/pending"; \
     else \
       echo "FAIL hand-off constraints $$failed: port slack"; status=1; \
@@ -805,7 +806,22 @@ same-as-1.4:
 
 handoff: handoff-views
 
-handoff-bad-case: handoff-views-bad-case handoff-slack-bad-case
+handoff-bad-case: handoff-views-bad-case handoff-slack-bad-case handoff-verdict-bad-case
+
+# The verdict on the delivered constraints must fail on a port slack miss that no open item lists, and on a
+# check log with a failure other than port slack, though the list names the hand-off.
+.PHONY: handoff-verdict-bad-case
+handoff-verdict-bad-case: handoff-views
+	rm -rf $(HANDOFF_WORK)/bad_verdict
+	mkdir -p $(HANDOFF_WORK)/bad_verdict
+	cp $(HANDOFF_WORK)/check_func_SS.log $(HANDOFF_WORK)/own_func_SS.log $(HANDOFF_WORK)/bad_verdict/
+	echo func_SS > $(HANDOFF_WORK)/bad_verdict/sdc_failed
+	cat tests/cases/handoff_port_slack_miss.txt >> $(HANDOFF_WORK)/bad_verdict/check_func_SS.log
+	: > $(HANDOFF_WORK)/bad_verdict/pending
+	@$(call expect_failure,$(call handoff_sdc_judge,$(HANDOFF_WORK)/bad_verdict,$(HANDOFF_WORK)/bad_verdict/pending),$(HANDOFF_WORK)/bad_verdict/unlisted.log,^FAIL hand-off constraints func_SS: port slack$$)
+	echo "handoff-$(VARIANT)   listed for the bad case" > $(HANDOFF_WORK)/bad_verdict/pending
+	echo "FAIL nvc_func_SS.sdc read: a warning" >> $(HANDOFF_WORK)/bad_verdict/check_func_SS.log
+	@$(call expect_failure,$(call handoff_sdc_judge,$(HANDOFF_WORK)/bad_verdict,$(HANDOFF_WORK)/bad_verdict/pending),$(HANDOFF_WORK)/bad_verdict/other.log,^FAIL hand-off constraints func_SS: not written or not checked)
 
 # earlier releases, each rebuilt from its commit in a work tree under build/
 # Tags do not travel with the repository, so a release is named by its commit. The rebuilt final DEF must equal the
