@@ -9,7 +9,7 @@ and the floorplan in the specification (Herford-NVC vocoder engine
 specification). Figures here come from sign-off run r11 (commit 057d9ce)
 unless another run is named; those of release 1.2 come from runs r19 and
 r20, those of release 1.3 from runs r22 and r23, those of release 1.4
-from run r29, and those of release 1.5's square derivative from run r33.
+from run r29, and those of release 1.5's square derivative from run r35.
 
 Release 1.5: square derivative
 ------------------------------
@@ -37,22 +37,22 @@ into ``build/nvc_sq/handoff``, with the same files and checks as release
      - 800 ps in ``func`` and 10 ns in ``shift``, as in release 1.4; port
        delays of 400, 360, 445 and 480 ps
    * - insertion delay
-     - the mean clock arrival at the registers is 363.8, 270.4 and 217.6 ps
-       at SS, TT and FF (``make VARIANT=sq insertion-delay``), 7.9, 7.2 and
-       6.5 ps later than release 1.4's 1.5:1 layout. The chip balances its
+     - the mean clock arrival at the registers is 365.7, 272.1 and 219.3 ps
+       at SS, TT and FF (``make VARIANT=sq insertion-delay``), 9.8, 8.9 and
+       8.2 ps later than release 1.4's 1.5:1 layout. The chip balances its
        clock to these figures
    * - netlist and scan chains
-     - 42,145 logic cells at synthesis, 51,190 placed of which 613 spare; 24
-       chains of 551 to 552 flops with 179 lockup latches
+     - 42,145 logic cells at synthesis, 51,010 placed of which 613 spare; 24
+       chains of 550 to 552 flops with 267 lockup latches
        (``nvc_scan_chains``)
    * - power
      - 45.62 mW at TT in the active window (sign-off), of which the SRAM
        estimates are 18.8 mW; standard-cell leakage at SS in the idle window
-       1.03 mW, over the 0.753 mW of release 1.1 (open)
+       0.961 mW, over the 0.753 mW of release 1.1 (open)
    * - fetch latency and idle ratio on the routed database
      - 5 clock edges from address issue to lane operand for all 16 banks, one
-       path structure, the least stage slack 64 ps at SS; idle power 9.53% of
-       the active window's at TT (2.229 against 23.389 mW)
+       path structure, the least stage slack 30 ps at SS; idle power 9.50% of
+       the active window's at TT (2.223 against 23.386 mW)
 
 Pins by edge
 ~~~~~~~~~~~~
@@ -91,28 +91,28 @@ Timing views against release 1.4
 
 ``make handoff-compare HANDOFF_BEFORE=build/nvc/handoff
 HANDOFF_AFTER=build/nvc_sq/handoff`` compares every arc. At SS the setup
-constraints of the inputs move by -11.5 to +88.4 ps on ``feat_*``, +44.0 to
-+65.0 ps on ``pcm_ready``, -123.1 to +22.6 ps on ``wld_*`` and -87.2 to
-+26.6 ps on ``reg_*``, and their hold constraints by -71.8 to -7.6, -51.9
-to -33.4, -20.9 to +108.3 and -23.5 to +87.3 ps. Where both views have a
-clock-to-output arc at SS, those of ``pcm_*`` move by -143.8 to +85.1 ps and
-those of ``reg_*`` by -24.3 to +50.2 ps; 119 arcs of the register port and
-91 of the PCM port are written as new groups and are not compared arc for
-arc. The abstract is new: the outline and every pin differ from release
-1.4's.
+constraints of the inputs move by -17.9 to +106.9 ps on ``feat_*``, +48.8 to
++69.2 ps on ``pcm_ready``, -119.3 to +23.4 ps on ``wld_*`` and -87.0 to
++31.0 ps on ``reg_*``, and their hold constraints by -90.6 to +18.3, -56.2
+to -33.2, -25.2 to +105.5 and -11.4 to +86.8 ps. Where both views have a
+clock-to-output arc at SS, those of ``pcm_*`` move by -141.3 to -35.2 ps and
+those of ``reg_*`` by -14.5 to +51.2 ps; 98 arcs on 30 pins of the register
+port and 90 on 17 pins of the PCM port are written as new groups and are not
+compared arc for arc. The abstract is new: the outline and every pin differ
+from release 1.4's.
 
 Port slack with the delivered constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In mode ``func`` at SS, 16 of the 308 ports miss setup with the delivered
-constraints, all of them read data of the register port: the worst is
-``reg_rdata[18]`` at -11.1 ps, 18.2 ps below the block's own +4.0 ps,
-because a number carries no clock reconvergence credit. Every input meets
-setup, and hold at SS meets 0 (+29.1 ps at ``reg_addr[4]``). The check
-stops at the first failing corner, so TT and FF and mode ``shift`` were not
-read on the square (open). A chip that integrates the square must give
-these outputs 11.1 ps of its own budget or take the block's own
-constraints with the tree's arrival.
+With the delivered constraints one of the 308 ports misses setup:
+``reg_rdata[4]``, the STATUS bit FEAT_WAIT from ``u_seq.feat_wait``, by
+1.5 ps in mode ``func`` at SS (open). Every other port meets setup and hold
+in both modes at SS, TT and FF; the least hold is +12.6 ps at
+``reg_addr[4]`` at FF. The outputs read 10.5 ps (FF) to 36.5 ps (SS) less
+than with the block's own constraints, because a number carries no clock
+reconvergence credit. A chip that integrates the square must give that
+output 1.5 ps of its own budget or take the block's own constraints with
+the tree's arrival.
 
 Release 1.4
 -----------

@@ -1620,6 +1620,20 @@ M5 and M7, which the macros leave free. The scan ports stand at the middle of
 the south edge, where the chains, cut in strips from west to east, start and
 end; they are timed in shift mode at ten times the period.
 
+Scan chains, square
+~~~~~~~~~~~~~~~~~~~
+
+The chains are stitched and ordered as on the 1.5:1 die (Scan), with one
+setting of the square's own. A shift path whose hold slack at FF, by the
+timer after the order, is under 8 ps takes a lockup latch, where the 1.5:1
+die takes one only under 0 ps and leaves the rest to the repair's hold
+buffers. With the 1.5:1 die's rule the square kept 130 hold buffers that end
+at scan inputs, against the specification's 100 (run r33). With 8 ps it keeps
+79 and 267 lockup latches, and the hold-fix cells stay within 2,000 (run
+r35). A target of 10 ps, the repair's own margin, left 65 with 303 latches,
+but sign-off's timing then read +4.8 ps of setup and +9.3 ps of hold,
+against +6.2 and +12.5 ps with 8 ps (run r35).
+
 Square power grid
 ~~~~~~~~~~~~~~~~~
 

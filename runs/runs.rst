@@ -331,3 +331,12 @@ r04 on.
      - 40, 21
      - 0
      - 34,659 (1.5:1), 34,677 (square)
+   * - r35 square with lockup latches under 8 ps
+     - 0db061f (layout), 0714212 (record)
+     - six trial layouts (delivered budgets in the flow, lockup targets of 5, 8 and 10 ps); the square rebuilt with 8 ps, sign-off with --record (SIGNOFF PASS, 30 passed), own checks, hand-off, DRC draws
+     - +6.2
+     - 0
+     - +12.5
+     - 22
+     - 0
+     - 34,680
