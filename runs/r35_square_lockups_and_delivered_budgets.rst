@@ -3,7 +3,7 @@ r35 The square: lockup target, delivered budgets in the flow
 
 Run r33's square left four of its own targets open: the register port, the
 hand-off constraints, leakage, and the hold buffers at scan inputs (130
-against 100). Six trial layouts were built at 8 threads in scratch folders,
+against 100). Seven trial layouts were built at 8 threads in scratch folders,
 each from the floorplan or the clock tree on, and read with the flow's
 extraction, with ``signoff run --only timing`` and with the project's
 hand-off and port-group checks. The trial folders and logs were scratch
@@ -100,6 +100,13 @@ block's own constraints. Built again with ``make VARIANT=sq gds`` in
 1.5:1 layout of the same tree still equals run r29's (``make
 same-as-1.4``).
 
+A seventh trial, G, aimed at leakage: D's settings with every SLVT cell
+barred from the flow's own repairs (``DONT_USE_CELLS``), so that SLVT came
+back only where the recovery's mending put it. The recovery ended with
+3,005 SLVT cells against D's 7,638, but at -26.4 ps of setup, and the hold
+ECO left 91 endpoints under its target (-3.0 ps). The repairs need the
+SLVT cells where they put them, and G was not taken.
+
 The delivered figures follow the register that the hand-off check takes as
 its reference, nearest the mean arrival in its own session: on D's layout
 ``u_regs.scale2[13]``, 5.2 ps earlier than the mean early arrival at SS,
@@ -176,6 +183,9 @@ with the listing taken out, with an extra FAIL line in a check log, and
 with a check log missing; ``make handoff-verdict-bad-case``, now part of
 ``make handoff-bad-case``, repeats the first two on a copy of the SS check
 of either layout.
+
+``make VARIANT=sq own-bad-cases`` on this layout exited 0: each own check
+failed on its bad case, as it must.
 
 ``make VARIANT=sq handoff-bad-case`` ran on the square for the first time,
 since its views now build with the miss reported open, and each of its bad

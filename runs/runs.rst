@@ -333,10 +333,19 @@ r04 on.
      - 34,659 (1.5:1), 34,677 (square)
    * - r35 square with lockup latches under 8 ps
      - 0db061f (layout), 0714212 (record)
-     - six trial layouts (delivered budgets in the flow, lockup targets of 5, 8 and 10 ps); the square rebuilt with 8 ps, sign-off with --record (SIGNOFF PASS, 30 passed), own checks, hand-off, DRC draws
+     - seven trial layouts (delivered budgets in the flow, lockup targets of 5, 8 and 10 ps, delivered output mending, repairs without SLVT); the square rebuilt with 8 ps, sign-off with --record (SIGNOFF PASS, 30 passed), own checks, hand-off, DRC draws
      - +6.2
      - 0
      - +12.5
      - 22
      - 0
      - 34,680
+   * - r36 release 1.5
+     - 0714212
+     - make signoff from a clean clone: 1.5:1 DEF equal to r29's, release 1.3 rebuilt and equal to r23's, SIGNOFF PASS with the release bars on both configurations (31 passed each, record compared), square DEF equal to r35's; own checks pass but the open items of each layout; make handoff and handoff-bad-case exit 0 on both layouts, the square's one delivered miss reported open
+     - +12.0 (1.5:1), +6.2 (square)
+     - 0
+     - +8.8 (1.5:1), +12.5 (square)
+     - 40, 22
+     - 0
+     - 34,659 (1.5:1), 34,680 (square)

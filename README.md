@@ -16,7 +16,7 @@ compatible with release 1.3. Release 1.5 adds the square derivative,
 the fabric to the west. Both are signed off (SIGNOFF PASS with the release
 bars); each has own targets open, listed below by layout.
 
-| 1.5:1 layout (release 1.4, run r29) | square derivative (release 1.5, run r33) |
+| 1.5:1 layout (release 1.4, run r29) | square derivative (release 1.5, run r35) |
 |---|---|
 | <img src="doc/nvc_floorplan.png" width="380"> | <img src="doc/nvc_sq_floorplan.png" width="300"> |
 
@@ -32,48 +32,48 @@ at the east edge. The routed layouts are in
 ## Targets
 
 Release 1.4's figures are run r29's, the layout of commit 2b678d5, rebuilt
-byte for byte from this tree. The square's are run r33's, the layout of
-commit 3096f26 (settings in `flow/variants/sq.tcl`), with its sign-off,
-own checks, hand-off and DRC draws on that layout; the release run r34
+byte for byte from this tree. The square's are run r35's, the layout of
+commit 0db061f (settings in `flow/variants/sq.tcl`), with its sign-off,
+own checks, hand-off and DRC draws on that layout; the release run r36
 rebuilt both layouts from a clean clone (Release). Runs are recorded in
 [runs/](runs/runs.rst). Limits are the specification's; "open" marks an item
 listed in `signoff/pending`.
 
-| target | limit | 1.5:1 (release 1.4, r29) | square (release 1.5, r33) |
+| target | limit | 1.5:1 (release 1.4, r29) | square (release 1.5, r35) |
 |---|---|---|---|
 | die, aspect (sign-off goal) | 62,371 um2, 1.5:1 / 57,600 um2, sides within 1% | 62,371 um2, 1.501:1 | 57,537 um2, 239.976 x 239.760 um, 1.0009:1 |
 | edges | DSP west, fabric north / DSP east, fabric west | `feat_*`, `pcm_*` west; `wld_*`, `reg_*` north | `feat_*`, `pcm_*` east; `wld_*`, `reg_*` west |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 800 ps (sign-off) | 0 or more | +12.0 ps | +6.7 ps |
-| hold at FF (sign-off goal) | +8 ps or more | +8.8 ps | +13.0 ps |
-| register port setup at SS, inputs into the register file / read data (own check) | +35 ps; the square no less than release 1.4 | +18.4 / +26.1 ps (open) | +6.7 / +4.0 ps (open) |
-| port paths with the delivered constraints (hand-off check) | 0 or more, setup and hold, SS, TT, FF | worst setup +4.5 ps (`reg_rdata[2]`, SS), worst hold +8.9 ps (`reg_we`, FF) | 16 read data outputs below 0 at SS, worst -11.1 ps (`reg_rdata[18]`); inputs and hold at SS met; TT and FF not read (open) |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 800 ps (sign-off) | 0 or more | +12.0 ps | +6.2 ps |
+| hold at FF (sign-off goal) | +8 ps or more | +8.8 ps | +12.5 ps |
+| register port setup at SS, inputs into the register file / read data (own check) | +35 ps; the square no less than release 1.4 | +18.4 / +26.1 ps (open) | +4.4 / +11.4 ps (open) |
+| port paths with the delivered constraints (hand-off check) | 0 or more, setup and hold, SS, TT, FF | worst setup +4.5 ps (`reg_rdata[2]`, SS), worst hold +8.9 ps (`reg_we`, FF) | `reg_rdata[4]` -1.5 ps in `func` at SS; every other port met, setup and hold, both modes, SS, TT and FF (open) |
 | port signals against the folded release 1.3 RTL (own trace comparison) | equal every cycle, every bench run | 11 runs, 468,895 cycles, every port equal | the same RTL |
 | block power, active window at TT (sign-off goal) | 47.9 mW at most | 45.90 mW | 45.62 mW |
-| standard-cell area, spare cells included (sign-off goal) | 9,300 um2 at most | 9,028.5 um2 | 9,028.9 um2 |
-| standard-cell leakage at SS, idle window | 0.753 mW at most | 0.607 mW | 1.031 mW (open) |
-| clock-tree transition, every pin, both modes, every corner | 80 ps | 72.8 ps | 77.5 ps |
-| hold-fix cells (hold buffers and lockup latches) | 2,000 at most | 1,125 | 1,315 |
-| hold buffers ending at a scan input | 100 at most | 155 (open) | 130 (open) |
-| mean clock arrival at the registers, SS / TT / FF | measured and stated | 355.9 / 263.2 / 211.1 ps | 363.8 / 270.4 / 217.6 ps |
-| scan shift | 100 MHz, full scan, 700 flops a chain at most | 24 chains of 551 to 553, 135 lockup latches, every chain shifts intact | 24 chains of 551 to 552, 179 lockup latches, every chain shifts intact |
-| port skew at the port registers | 40 ps (sign-off) | 27.0 ps | 20.2 ps |
+| standard-cell area, spare cells included (sign-off goal) | 9,300 um2 at most | 9,028.5 um2 | 9,031.8 um2 |
+| standard-cell leakage at SS, idle window | 0.753 mW at most | 0.607 mW | 0.961 mW (open) |
+| clock-tree transition, every pin, both modes, every corner | 80 ps | 72.8 ps | 73.2 ps |
+| hold-fix cells (hold buffers and lockup latches) | 2,000 at most | 1,125 | 1,469 |
+| hold buffers ending at a scan input | 100 at most | 155 (open) | 79 |
+| mean clock arrival at the registers, SS / TT / FF | measured and stated | 355.9 / 263.2 / 211.1 ps | 365.7 / 272.1 / 219.3 ps |
+| scan shift | 100 MHz, full scan, 700 flops a chain at most | 24 chains of 551 to 553, 135 lockup latches, every chain shifts intact | 24 chains of 550 to 552, 267 lockup latches, every chain shifts intact |
+| port skew at the port registers | 40 ps (sign-off) | 27.0 ps | 21.9 ps |
 | routing layers | signals M1 to M7 | M2 to M7, supply pins on M9 | M2 to M7, supply pins on M9 |
 | static IR drop | 3% a rail | 0.68% | 0.76% |
-| SLVT share | 28% of cells at most | 7.10% | 16.75% |
-| weight fetch | 5 cycles for every bank | 5 edges for all 16 banks, 12 ps worst stage slack | 5 edges for all 16 banks, 64 ps worst stage slack |
-| idle power | 15% of full load at most | 8.61% | 9.53% |
+| SLVT share | 28% of cells at most | 7.10% | 15.16% |
+| weight fetch | 5 cycles for every bank | 5 edges for all 16 banks, 12 ps worst stage slack | 5 edges for all 16 banks, 30 ps worst stage slack |
+| idle power | 15% of full load at most | 8.61% | 9.50% |
 | throughput (sign-off goal) | 2,800 cycles a sample at most | 2,250 | 2,250 |
 | spare cells | a group within 40 um of every logic cell, 1.5% at most, release 1.1's change near the register port | 714 in 42 groups, 37.5 um, 1.40% | 613 in 47 groups (16 of 17 cells, 31 of 11), 35.9 um, 1.20% |
 | size | about 50,000 cells, 100,000 at most | 42,145 logic cells at synthesis | 42,145 logic cells at synthesis |
-| DRC draws on the final layout | eight passing | 8 seeds and the record run: 359 of 651 windows, 84.1% of the signal wire | 8 seeds and the record run, all passing: 302 of 576 windows, 83.4% of the signal wire |
-| sign-off | SIGNOFF PASS with the release bars | 31 passed (r30, r34) | 31 passed, 15 faults judged (r34) |
+| DRC draws on the final layout | eight passing | 8 seeds and the record run: 359 of 651 windows, 84.1% of the signal wire | 8 seeds and the record run, all passing: 307 of 576 windows, 83.9% of the signal wire |
+| sign-off | SIGNOFF PASS with the release bars | 31 passed (r30, r34, r36) | 31 passed, 15 faults judged (r36) |
 
 ## Release
 
-Release 1.5's layouts, scripts and configurations are commit 66f3430; the
-commits after it add documents and records only. From a clean clone of
-66f3430, with the lock beside it and an empty build folder, `make signoff`
-(run r34):
+Release 1.5's layouts, scripts and configurations are commit 0714212; the
+commits after it add the scripted bad cases of the hand-off verdict,
+documents and records. From a clean clone of 0714212, with the lock
+beside it and an empty build folder, `make signoff` (run r36):
 
 - rebuilt the 1.5:1 layout with its final DEF equal to run r29's
   (ae65a372...), rebuilt release 1.3 from a5722c7 as its frozen start, equal
@@ -82,23 +82,27 @@ commits after it add documents and records only. From a clean clone of
 - built the square and ran `signoff run signoff/nvc_sq.toml --release`,
   whose frozen check starts from the 1.5:1 layout of the same tree:
   SIGNOFF PASS, 31 passed, with the frozen check, the goals, 15 planted
-  faults and the record judged; its final DEF equals run r33's
-  (101293d7...);
+  faults and the record judged; its final DEF equals run r35's
+  (f884438d...);
 - ran the own checks on each layout, which passed but for the open items
-  below, and exited 0 (run r34, [runs/r34_release_1_5.rst](runs/r34_release_1_5.rst)).
+  below, and exited 0 after 100 minutes
+  ([runs/r36_release_1_5.rst](runs/r36_release_1_5.rst)).
 
-In the same clone `make handoff` and `make handoff-bad-case` passed for the
-1.5:1 layout, the delivered constraints included. `make VARIANT=sq handoff`
-built the square's views and failed its constraint check on the read data
-(open, below). CI (`.ci/run`) ran green from a clean clone of 66f3430 with
-an empty HOME: 18 steps in 15 minutes. `make release RELEASE=1.4` rebuilt
-release 1.4 from 270fbf5 in a work tree, with its final DEF equal to run
-r29's, and its own `make signoff` (SIGNOFF PASS, 30 passed, the lock check
-not applicable in a work tree) and `make handoff` exited 0. The square's DRC draws and `make VARIANT=sq own-bad-cases` ran on
-run r33's layout, which the release run rebuilt byte for byte.
+In the same clone `make handoff` and `make handoff-bad-case` exited 0 on
+both layouts. Every port of the 1.5:1 layout meets its delivered
+constraints. With the square's, one output misses setup, reported open
+(below), and every other port meets setup and hold in both modes at SS, TT
+and FF. CI (`.ci/run`)
+ran green from a clean clone of b6bc025, whose layouts and flow are
+0714212's, with an empty HOME: 18 steps in 16 minutes. `make release
+RELEASE=1.4` rebuilt release 1.4 from 270fbf5 in a work tree, with its
+final DEF equal to run r29's, and its own `make signoff` and `make handoff`
+exited 0 (run r34). The square's DRC draws and `make VARIANT=sq
+own-bad-cases` ran on run r35's layout, which the release run rebuilt byte
+for byte.
 
 The square needed no RTL change. What it takes beyond release 1.4's flow
-(runs r31 and r32, and the specification, Release 1.5):
+(runs r31, r32 and r35, and the specification, Release 1.5):
 
 - the layout scripts and the floorplan, pin and spare checks read the
   variant's settings (`flow/variants/`), and the 1.5:1 variant's results
@@ -110,6 +114,8 @@ The square needed no RTL change. What it takes beyond release 1.4's flow
 - the register port's registers in a region at the west end of the spine,
   its leaves on a clock buffer of their own, and a threshold recovery that
   mends every path of the port below its target and keeps their cells;
+- a lockup latch on every shift path under 8 ps of hold slack, in place of
+  the repair's hold buffers;
 - spare groups of 11 cells on the grid and of 17 round the register port.
 
 Open on the 1.5:1 layout (release 1.4, unchanged; `signoff/pending`, keys
@@ -123,19 +129,21 @@ ending in `-1g25`):
 
 Open on the square (keys ending in `-sq`):
 
-- Register port (port-groups): +6.7 ps on its inputs and +4.0 ps on its
+- Register port (port-groups): +4.4 ps on its inputs and +11.4 ps on its
   read data against +35 ps and release 1.4's +18.4 / +26.1 ps, after the
-  region, the port's own clock buffer and the recovery that keeps its paths
-  (run r32). The register nearest the mean arrival, which the budgets count
-  from, is a sampler register at the east end, whose clock shares only the
-  root with the port's.
-- Delivered constraints (handoff): 16 read data outputs miss setup at SS,
-  the worst by 11.1 ps, since a number gives no reconvergence credit; TT and
-  FF were not read, because the check stops at its first failing corner.
-- Leakage (leakage): 1.031 mW at SS against 0.753 mW, from 8,473 SLVT cells
+  region, the port's own clock buffer, the recovery that keeps its paths
+  (run r32) and the flow timing the ports against the delivered figures
+  (run r35). The select registers both capture the address and launch the
+  read data, so no clock shift helps both.
+- Delivered constraints (handoff): `reg_rdata[4]` misses setup by 1.5 ps in
+  `func` at SS; every other port meets setup and hold in both modes at SS,
+  TT and FF. A number gives no reconvergence credit, and the delivered
+  figures move by several ps with the register that the check takes as its
+  reference (run r35, trial F).
+- Leakage (leakage): 0.961 mW at SS against 0.753 mW, from 7,638 SLVT cells
   against the 1.5:1 layout's 3,559; a trial with a smaller repair margin
-  missed setup by 17.6 ps (run r33).
-- Hold buffers at scan inputs (hold-fix): 130 against 100, not attempted.
+  missed setup by 17.6 ps (run r33), and one with SLVT barred from the
+  flow's repairs by 26.4 ps (run r35).
 
 Other limits of what was checked, none of which fails a check:
 
@@ -152,13 +160,11 @@ Other limits of what was checked, none of which fails a check:
 - The 1.5:1 layout keeps release 1.4's threshold recovery, which mends only
   the worst path at each endpoint of a port group (run r32 found this on the
   square); changing it would change release 1.4's layout.
-- The square's hand-off bad cases did not run, since they need its views to
-  pass first.
 - The ECO scripts of release 1.3's metal change stay for the next change;
   they were not run on either layout.
-- The port-group check and the flow's own timing pick the register nearest
-  the mean arrival afresh on each layout, and the port slacks move with it
-  by up to about 15 ps between runs of the square (run r32).
+- The port-group check, the hand-off check and the flow's own timing each
+  pick the register nearest the mean arrival afresh, and the port slacks
+  move with it by 5 to 15 ps between runs of the square (runs r32 and r35).
 
 Earlier releases are named by commit, since tags do not travel with the
 repository: release 1.0 is e067964, 1.1 is 96908c1, 1.2 is 8cd0527, 1.3 is
