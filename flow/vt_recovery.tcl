@@ -32,6 +32,10 @@ proc worst_setup {} {
   return [expr {[sta::worst_slack_cmd max] * 1e12}]
 }
 
+if {[info exists ::env(NVC_VARIANT_TCL)]} {
+  source $::env(NVC_VARIANT_TCL)
+}
+
 # port groups with targets of their own
 # Sign-off read the paths from the input ports about 3 ps below this extraction, against about 1 ps for the
 # rest, so those paths are held 4 ps higher. The register port's read data and its inputs keep the margin that a
@@ -51,6 +55,19 @@ set port_groups [list \
   [list register_in [list -from $register_inputs] [expr {$::env(NVC_REGISTER_PORT_TARGET) - $::env(NVC_SETUP_TARGET)}]] \
   [list register_out [list -to $register_outputs] [expr {$::env(NVC_REGISTER_PORT_TARGET) - $::env(NVC_SETUP_TARGET)}]]]
 
+# The budgets of the other ports count from the register that sign-off picks on the final layout. Against this
+# session's pick the paths of the reset synchronizer took 43 ps of clock reconvergence credit and against
+# sign-off's 18 ps (run r37), and a pick beyond the first branches of the tree shares only the root. Where the
+# variant asks for it, the paths of these ports, outputs too, keep that much more than the target.
+if {[info exists ::variant] && [dict exists $::variant recovery_port_margin]} {
+  set port_margin [dict get $::variant recovery_port_margin]
+  set other_outputs [get_ports {feat_ready pcm_valid pcm_data[*] wld_ready}]
+  set port_groups [list \
+    [list inputs [list -from $other_inputs] $port_margin] \
+    [list outputs [list -to $other_outputs] $port_margin] \
+    {*}[lrange $port_groups 1 end]]
+}
+
 # worst slack of a group less its margin, so that every group compares with the one target
 proc group_worst {group} {
   lassign $group name selection margin
@@ -66,6 +83,9 @@ proc worst_port_setup {} {
 }
 
 set target $::env(NVC_SETUP_TARGET)
+if {[info exists ::outside] && [set at [lsearch $::outside -reference_pin]] >= 0} {
+  puts "threshold recovery: port budgets from [get_full_name [lindex $::outside $at+1]]"
+}
 set start_slack [worst_setup]
 puts "threshold recovery: worst setup slack [format %.1f $start_slack] ps at the start, target $target ps"
 
@@ -97,10 +117,6 @@ while {[llength $front] > 0} {
   set front $next
 }
 puts "threshold recovery: [dict size $clock_cells] clock network cells kept"
-
-if {[info exists ::env(NVC_VARIANT_TCL)]} {
-  source $::env(NVC_VARIANT_TCL)
-}
 
 # candidates: logic cells on LVT or SLVT
 set candidates {}
@@ -147,6 +163,22 @@ proc set_flavor {inst flavor} {
   replace_cell [$inst getName] [get_lib_cells */$master]
 }
 
+# names of the timer's cells as the database spells them
+# The database escapes the brackets of a register's bus bit and the timer does not, so the recovery of release 1.4
+# matched no register by name when it took cells back. The square matches exactly, and where a path still misses
+# once its own cells and loads are back, it also takes back the drivers of the path's side inputs, whose slews
+# the timer merges at each output, and the registers beside the path's own on their clock nets.
+set exact_reverts [expr {[info exists ::variant] && [dict exists $::variant recovery_reverts] && [dict get $::variant recovery_reverts] eq "exact"}]
+proc cell_key {inst} {
+  if {$::exact_reverts} {
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {$db_inst ne "NULL"} {
+      return [$db_inst getName]
+    }
+  }
+  return [get_name $inst]
+}
+
 # paths below the target
 # Logic cells on the worst paths move one step to a lower threshold voltage, a few paths at a time, until the
 # target is met or a round gains nothing. Hold buffers stay as they are, since they must keep their delay.
@@ -155,7 +187,7 @@ proc path_cells {path_end} {
   foreach pin [[$path_end path] pins] {
     set inst [$pin instance]
     if {$inst ne "NULL" && ![string match hold* [get_name $inst]]} {
-      dict set cells [get_name $inst] 1
+      dict set cells [cell_key $inst] 1
     }
   }
   return [dict keys $cells]
@@ -167,15 +199,69 @@ proc path_loads {path_end} {
   foreach pin [[$path_end path] pins] {
     set inst [$pin instance]
     if {$inst ne "NULL"} {
-      dict set cells [get_name $inst] 1
+      dict set cells [cell_key $inst] 1
     }
     foreach net [get_nets -quiet -of_objects $pin] {
       foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
-        dict set cells [get_name [$load instance]] 1
+        dict set cells [cell_key [$load instance]] 1
       }
     }
   }
   return [dict keys $cells]
+}
+
+# drivers of the side inputs of a path's cells, levels deep, and the registers on the clock nets of its start,
+# its end and the port budgets' reference register
+proc path_neighbours {path_end levels} {
+  set cells {}
+  set front {}
+  foreach pin [[$path_end path] pins] {
+    if {[$pin instance] ne "NULL"} {
+      lappend front [$pin instance]
+    }
+  }
+  for {set level 0} {$level < $levels} {incr level} {
+    set next {}
+    foreach inst $front {
+      foreach input [get_pins -quiet -of_objects $inst -filter "direction==input"] {
+        set net [get_nets -quiet -of_objects $input]
+        if {$net eq ""} {
+          continue
+        }
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+          set key [cell_key [$driver instance]]
+          if {![dict exists $cells $key]} {
+            dict set cells $key 1
+            lappend next [$driver instance]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  set registers [list [$path_end startpoint] [$path_end endpoint]]
+  if {$::reference_pin ne ""} {
+    lappend registers $::reference_pin
+  }
+  foreach pin $registers {
+    if {[$pin instance] eq "NULL"} {
+      continue
+    }
+    foreach clock_pin [get_pins -quiet -of_objects [$pin instance] -filter "direction==input"] {
+      set net [get_nets -quiet -of_objects $clock_pin]
+      if {![string match */CLK [get_full_name $clock_pin]] || $net eq ""} {
+        continue
+      }
+      foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        dict set cells [cell_key [$load instance]] 1
+      }
+    }
+  }
+  return [dict keys $cells]
+}
+set ::reference_pin ""
+if {$exact_reverts && [info exists ::outside] && [set at [lsearch $::outside -reference_pin]] >= 0} {
+  set ::reference_pin [lindex $::outside $at+1]
 }
 # paths that miss their target: every path below the target, and each port group's below its own
 # Where the register port's paths are kept, every path of the port below its floor is taken, not only the worst
@@ -213,6 +299,14 @@ proc floors_of {value} {
   }
   return $floors
 }
+
+proc report_groups {when} {
+  foreach group $::port_groups {
+    lassign $group name selection margin
+    puts "threshold recovery: $when, port group $name [format %.1f [expr {[group_worst $group] + $margin}]] ps, target [format %.1f [expr {$::target + $margin}]] ps"
+  }
+}
+report_groups "at the start"
 
 set port_target [floors_of $target]
 set faster 0
@@ -315,10 +409,15 @@ foreach margin {80 50 30 15 8 4} {
     lassign $entry inst flavor
     dict set previous [$inst getName] $flavor
   }
+  set levels 0
   for {set pass 0} {$pass < 50 && [short_of $floor $port_floor]} {incr pass} {
     set back 0
     foreach path_end [missing_paths $floor $port_floor] {
-      foreach name [path_loads $path_end] {
+      set names [path_loads $path_end]
+      if {$levels > 0} {
+        lappend names {*}[path_neighbours $path_end $levels]
+      }
+      foreach name $names {
         if {[dict exists $previous $name] && ![dict exists $kept $name]} {
           set_flavor [$block findInst $name] [dict get $previous $name]
           dict set kept $name 1
@@ -328,7 +427,10 @@ foreach margin {80 50 30 15 8 4} {
     }
     incr reverted $back
     if {$back == 0} {
-      break
+      if {!$exact_reverts || $levels >= 4} {
+        break
+      }
+      incr levels
     }
   }
   if {[short_of $floor $port_floor]} {
@@ -344,6 +446,8 @@ foreach margin {80 50 30 15 8 4} {
   set moved [expr {$moved + [llength $changed] - $reverted}]
   puts "threshold recovery: margin $margin ps, [llength $changed] cells changed, $reverted taken back, worst setup slack [format %.1f [worst_setup]] ps"
 }
+
+report_groups "at the end"
 
 # result by flavor
 set counts {R 0 L 0 SL 0}

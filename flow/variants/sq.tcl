@@ -96,6 +96,13 @@ dict set ::variant register_port_region {INCLUSIVE 1.08 105.0 31.08 135.0}
 dict set ::variant register_port_clock BUFx16f_ASAP7_75t_L
 dict set ::variant register_port_paths kept
 
+# threshold recovery
+# Cells are taken back by their names in the database, and with the side inputs' drivers and clock neighbours of a
+# path that still misses, so that a round is no longer taken back whole. The paths of the feature, PCM and weight
+# load ports keep 40 ps over the target against the port budgets' reference register.
+dict set ::variant recovery_reverts exact
+dict set ::variant recovery_port_margin 40.0
+
 # floorplan check
 dict set ::variant utilization_range {55.0 70.0}
 dict set ::variant port_edges {
