@@ -22,7 +22,7 @@ nvc_sq,bench_active_start_ns,5556
 nvc_sq,bench_idle_end_ns,46952
 nvc_sq,bench_idle_start_ns,45353
 nvc_sq,bench_sample_cycles,2250
-nvc_sq,cell_area_um2,9031.81
+nvc_sq,cell_area_um2,9031.45
 nvc_sq,core_area_um2,56505.1
 nvc_sq,die_area_um2,57536.6
 nvc_sq,excepted_endpoints,4
@@ -30,8 +30,8 @@ nvc_sq,exceptions,6
 nvc_sq,hold_slack_ns,0.012531
 nvc_sq,max_delays_ns,0.4
 nvc_sq,period_ns,0.8
-nvc_sq,power_mw,45.6167
-nvc_sq,setup_slack_ns,0.006226
+nvc_sq,power_mw,45.3841
+nvc_sq,setup_slack_ns,0.003478
 nvc_sq,synth_cells,42145
 nvc_sq,timed_endpoints,57205
-nvc_sq,wire_length_um,594529
+nvc_sq,wire_length_um,594484
