@@ -417,7 +417,7 @@ the run records of release 1.4, before the square was laid out.
      - the floorplan check's macro orientation item on the square, seen to
        fail on the draft arrangement (``make VARIANT=sq
        floorplan-bad-case``); the router's 0 violations on the square's
-       layouts, the table's pins included (runs r33 and r35)
+       layouts, the table's pins included (runs r33, r35 and r37)
    * - D2
      - medium
      - Release 1.4's 42 groups of 17 spare cells cover its floorplan. In the

@@ -9,7 +9,7 @@ and the floorplan in the specification (Herford-NVC vocoder engine
 specification). Figures here come from sign-off run r11 (commit 057d9ce)
 unless another run is named; those of release 1.2 come from runs r19 and
 r20, those of release 1.3 from runs r22 and r23, those of release 1.4
-from run r29, and those of release 1.5's square derivative from run r35.
+from run r29, and those of release 1.5's square derivative from run r37.
 
 Release 1.5: square derivative
 ------------------------------
@@ -42,17 +42,17 @@ into ``build/nvc_sq/handoff``, with the same files and checks as release
        8.2 ps later than release 1.4's 1.5:1 layout. The chip balances its
        clock to these figures
    * - netlist and scan chains
-     - 42,145 logic cells at synthesis, 51,010 placed of which 613 spare; 24
+     - 42,145 logic cells at synthesis, 51,005 placed of which 613 spare; 24
        chains of 550 to 552 flops with 267 lockup latches
        (``nvc_scan_chains``)
    * - power
-     - 45.62 mW at TT in the active window (sign-off), of which the SRAM
-       estimates are 18.8 mW; standard-cell leakage at SS in the idle window
-       0.961 mW, over the 0.753 mW of release 1.1 (open)
+     - 45.38 mW at TT in the active window (sign-off), of which sign-off
+       counts 19.9 mW in the SRAM macros (estimates); standard-cell leakage at SS in the idle window
+       0.585 mW, within the 0.753 mW of release 1.1
    * - fetch latency and idle ratio on the routed database
      - 5 clock edges from address issue to lane operand for all 16 banks, one
-       path structure, the least stage slack 30 ps at SS; idle power 9.50% of
-       the active window's at TT (2.223 against 23.386 mW)
+       path structure, the least stage slack 9 ps at SS; idle power 9.33% of
+       the active window's at TT (2.163 against 23.173 mW)
 
 Pins by edge
 ~~~~~~~~~~~~
@@ -91,27 +91,32 @@ Timing views against release 1.4
 
 ``make handoff-compare HANDOFF_BEFORE=build/nvc/handoff
 HANDOFF_AFTER=build/nvc_sq/handoff`` compares every arc. At SS the setup
-constraints of the inputs move by -17.9 to +106.9 ps on ``feat_*``, +48.8 to
-+69.2 ps on ``pcm_ready``, -119.3 to +23.4 ps on ``wld_*`` and -87.0 to
-+31.0 ps on ``reg_*``, and their hold constraints by -90.6 to +18.3, -56.2
-to -33.2, -25.2 to +105.5 and -11.4 to +86.8 ps. Where both views have a
-clock-to-output arc at SS, those of ``pcm_*`` move by -141.3 to -35.2 ps and
-those of ``reg_*`` by -14.5 to +51.2 ps; 98 arcs on 30 pins of the register
-port and 90 on 17 pins of the PCM port are written as new groups and are not
-compared arc for arc. The abstract is new: the outline and every pin differ
-from release 1.4's.
+constraints (rising clock) of the inputs move by -6.0 to +106.9 ps on
+``feat_*``, +48.8 to +69.2 ps on ``pcm_ready``, -119.4 to +11.3 ps on
+``wld_*`` and -51.5 to +43.1 ps on ``reg_*``, and their hold constraints by
+-90.6 to -11.3, -56.2 to -33.2, -14.3 to +105.5 and -33.3 to +48.7 ps.
+Where both views have a clock-to-output arc at SS (cell rise and cell
+fall), those of ``pcm_*`` move by -142.6 to +88.2 ps and those of ``reg_*``
+by -26.0 to +100.4 ps; 10 arcs on 7 pins of the register port and 29 on 10
+pins of the PCM port are written in one of the two views only and are not
+compared. The abstract is new: the outline and every pin differ from
+release 1.4's.
 
 Port slack with the delivered constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With the delivered constraints one of the 308 ports misses setup:
-``reg_rdata[4]``, the STATUS bit FEAT_WAIT from ``u_seq.feat_wait``, by
-1.5 ps in mode ``func`` at SS (open). Every other port meets setup and hold
-in both modes at SS, TT and FF; the least hold is +12.6 ps at
-``reg_addr[4]`` at FF. The outputs read 10.5 ps (FF) to 36.5 ps (SS) less
-than with the block's own constraints, because a number carries no clock
-reconvergence credit. A chip that integrates the square must give that
-output 1.5 ps of its own budget or take the block's own constraints with
+With the delivered constraints 18 of the 308 ports miss setup in mode
+``func`` at SS (open): ``reg_ack`` and 17 of the read data bits, the worst
+``reg_rdata[22]`` by 4.1 ps, from ``u_regs.read_select[13]``. Every other
+port meets setup and hold in both modes at SS, TT and FF; the least hold is
++11.3 ps at ``reg_we`` at FF. The outputs read 10.5 ps (FF) to 31.2 ps (TT)
+less than with the block's own constraints, because a number carries no
+clock reconvergence credit. The numbers are the arrivals of the register
+nearest the mean (334.4 ps early and 396.7 ps late at SS); run r35's
+layout had the same mean and the same read data paths, but its pick
+arrived 5.3 ps later on the early side, and only one port missed, by
+1.5 ps. A chip that integrates the square must give the register port's
+outputs 4.1 ps of its own budget or take the block's own constraints with
 the tree's arrival.
 
 Release 1.4

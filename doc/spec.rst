@@ -866,9 +866,10 @@ Threshold voltages
 Synthesis and timing repair use all three flavours. Once the layout is
 routed, a recovery stage moves logic cells whose setup slack exceeds a
 target to RVT, or from SLVT to LVT where less slack remains. The flavours
-share their footprints and pins, so no wire changes. Clock cells, registers,
-latches and spare cells keep their cells, so the clock tree and every hold
-check stay as they are or gain. Release 1.2's target is 33 ps at the slow
+share their footprints and pins, so no wire changes. Clock cells, clock
+gates, latches and spare cells keep their cells and registers only leave
+SLVT for LVT, so the clock tree and every hold check stay as they are or
+gain. Release 1.2's target is 33 ps at the slow
 corner by the flow's own extraction, which read within about 1.5 ps of
 sign-off's either way, and 37 ps on the paths from the input ports, which
 sign-off read about 3 ps lower. Cells on the
@@ -1668,6 +1669,22 @@ of 0 ps. Three measures hold its paths in the square.
 
 The 1.5:1 variant takes none of the three, so that its layout stays run
 r29's.
+
+The square's threshold recovery differs from release 1.4's in two more
+settings of the variant (``recovery_reverts``, ``recovery_port_margin``).
+A round takes its cells back by the names that the database gives them.
+Release 1.4's recovery compared the timer's names, whose bus bits carry no
+escaped brackets, so it never took a register back and took most rounds
+back whole. Where a path still misses once its own cells and loads are
+back, the round also takes back the drivers of the path's side inputs and
+the registers on the clock nets of its start, its end and the port budgets'
+reference register, one level further each pass up to four. The paths of
+the feature, PCM and weight load ports keep 40 ps over the recovery's
++5 ps, because sign-off picks the register from which their budgets count
+again on the final layout, and the reconvergence credit of one output path
+against the two picks differed by 25 ps. With these the square has 3,451
+SLVT cells and its standard cells leak 0.585 mW at SS in the idle window
+(run r37).
 
 Spare cells, square
 ~~~~~~~~~~~~~~~~~~~

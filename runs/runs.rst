@@ -349,3 +349,21 @@ r04 on.
      - 40, 22
      - 0
      - 34,659 (1.5:1), 34,680 (square)
+   * - r37 square with the recovery's names corrected
+     - 107a768 (layout), 4f96cf7 (record)
+     - the recovery's rounds found taken back whole (registers matched by the wrong name); the square rebuilt with exact names, side-input and clock-neighbour reverts and 40 ps on the other ports, sign-off with --record (SIGNOFF PASS, 30 passed), own checks, hand-off, DRC draws; leakage 0.961 to 0.585 mW
+     - +3.5
+     - 0
+     - +12.5
+     - 22
+     - 0
+     - 34,680
+   * - r38 release 1.5
+     - d923505
+     - make signoff from a clean clone: 1.5:1 DEF equal to r29's, release 1.3 rebuilt and equal to r23's, SIGNOFF PASS with the release bars on both configurations (31 passed each, record compared), square DEF equal to r37's; own checks pass but the open items of each layout (leakage now passes on the square); make handoff and handoff-bad-case exit 0 on both layouts, the square's 18 delivered misses reported open
+     - +12.0 (1.5:1), +3.5 (square)
+     - 0
+     - +8.8 (1.5:1), +12.5 (square)
+     - 40, 22
+     - 0
+     - 34,659 (1.5:1), 34,680 (square)

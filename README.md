@@ -16,7 +16,7 @@ compatible with release 1.3. Release 1.5 adds the square derivative,
 the fabric to the west. Both are signed off (SIGNOFF PASS with the release
 bars); each has own targets open, listed below by layout.
 
-| 1.5:1 layout (release 1.4, run r29) | square derivative (release 1.5, run r35) |
+| 1.5:1 layout (release 1.4, run r29) | square derivative (release 1.5, run r37) |
 |---|---|
 | <img src="doc/nvc_floorplan.png" width="380"> | <img src="doc/nvc_sq_floorplan.png" width="300"> |
 
@@ -32,48 +32,48 @@ at the east edge. The routed layouts are in
 ## Targets
 
 Release 1.4's figures are run r29's, the layout of commit 2b678d5, rebuilt
-byte for byte from this tree. The square's are run r35's, the layout of
-commit 0db061f (settings in `flow/variants/sq.tcl`), with its sign-off,
-own checks, hand-off and DRC draws on that layout; the release run r36
-rebuilt both layouts from a clean clone (Release). Runs are recorded in
+byte for byte from this tree. The square's are run r37's, the layout of
+commit 107a768 (settings in `flow/variants/sq.tcl`), with its sign-off
+(`--record`), own checks, hand-off and DRC draws on that layout; the release
+run r38 rebuilt both layouts from a clean clone (Release). Runs are recorded in
 [runs/](runs/runs.rst). Limits are the specification's; "open" marks an item
 listed in `signoff/pending`.
 
-| target | limit | 1.5:1 (release 1.4, r29) | square (release 1.5, r35) |
+| target | limit | 1.5:1 (release 1.4, r29) | square (release 1.5, r37) |
 |---|---|---|---|
 | die, aspect (sign-off goal) | 62,371 um2, 1.5:1 / 57,600 um2, sides within 1% | 62,371 um2, 1.501:1 | 57,537 um2, 239.976 x 239.760 um, 1.0009:1 |
 | edges | DSP west, fabric north / DSP east, fabric west | `feat_*`, `pcm_*` west; `wld_*`, `reg_*` north | `feat_*`, `pcm_*` east; `wld_*`, `reg_*` west |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 800 ps (sign-off) | 0 or more | +12.0 ps | +6.2 ps |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 800 ps (sign-off) | 0 or more | +12.0 ps | +3.5 ps |
 | hold at FF (sign-off goal) | +8 ps or more | +8.8 ps | +12.5 ps |
-| register port setup at SS, inputs into the register file / read data (own check) | +35 ps; the square no less than release 1.4 | +18.4 / +26.1 ps (open) | +4.4 / +11.4 ps (open) |
-| port paths with the delivered constraints (hand-off check) | 0 or more, setup and hold, SS, TT, FF | worst setup +4.5 ps (`reg_rdata[2]`, SS), worst hold +8.9 ps (`reg_we`, FF) | `reg_rdata[4]` -1.5 ps in `func` at SS; every other port met, setup and hold, both modes, SS, TT and FF (open) |
+| register port setup at SS, inputs into the register file / read data (own check) | +35 ps; the square no less than release 1.4 | +18.4 / +26.1 ps (open) | +3.4 / +14.1 ps (open) |
+| port paths with the delivered constraints (hand-off check) | 0 or more, setup and hold, SS, TT, FF | worst setup +4.5 ps (`reg_rdata[2]`, SS), worst hold +8.9 ps (`reg_we`, FF) | 18 ports below 0 in `func` at SS, `reg_ack` and 17 read data bits, worst `reg_rdata[22]` -4.1 ps; every other port met, setup and hold, both modes, SS, TT and FF (open) |
 | port signals against the folded release 1.3 RTL (own trace comparison) | equal every cycle, every bench run | 11 runs, 468,895 cycles, every port equal | the same RTL |
-| block power, active window at TT (sign-off goal) | 47.9 mW at most | 45.90 mW | 45.62 mW |
-| standard-cell area, spare cells included (sign-off goal) | 9,300 um2 at most | 9,028.5 um2 | 9,031.8 um2 |
-| standard-cell leakage at SS, idle window | 0.753 mW at most | 0.607 mW | 0.961 mW (open) |
+| block power, active window at TT (sign-off goal) | 47.9 mW at most | 45.90 mW | 45.38 mW |
+| standard-cell area, spare cells included (sign-off goal) | 9,300 um2 at most | 9,028.5 um2 | 9,031.4 um2 |
+| standard-cell leakage at SS, idle window | 0.753 mW at most | 0.607 mW | 0.585 mW |
 | clock-tree transition, every pin, both modes, every corner | 80 ps | 72.8 ps | 73.2 ps |
 | hold-fix cells (hold buffers and lockup latches) | 2,000 at most | 1,125 | 1,469 |
 | hold buffers ending at a scan input | 100 at most | 155 (open) | 79 |
 | mean clock arrival at the registers, SS / TT / FF | measured and stated | 355.9 / 263.2 / 211.1 ps | 365.7 / 272.1 / 219.3 ps |
 | scan shift | 100 MHz, full scan, 700 flops a chain at most | 24 chains of 551 to 553, 135 lockup latches, every chain shifts intact | 24 chains of 550 to 552, 267 lockup latches, every chain shifts intact |
-| port skew at the port registers | 40 ps (sign-off) | 27.0 ps | 21.9 ps |
+| port skew at the port registers | 40 ps (sign-off) | 27.0 ps | 21.8 ps |
 | routing layers | signals M1 to M7 | M2 to M7, supply pins on M9 | M2 to M7, supply pins on M9 |
 | static IR drop | 3% a rail | 0.68% | 0.76% |
-| SLVT share | 28% of cells at most | 7.10% | 15.16% |
-| weight fetch | 5 cycles for every bank | 5 edges for all 16 banks, 12 ps worst stage slack | 5 edges for all 16 banks, 30 ps worst stage slack |
-| idle power | 15% of full load at most | 8.61% | 9.50% |
+| SLVT share | 28% of cells at most | 7.10% | 6.85% |
+| weight fetch | 5 cycles for every bank | 5 edges for all 16 banks, 12 ps worst stage slack | 5 edges for all 16 banks, 9 ps worst stage slack |
+| idle power | 15% of full load at most | 8.61% | 9.33% |
 | throughput (sign-off goal) | 2,800 cycles a sample at most | 2,250 | 2,250 |
 | spare cells | a group within 40 um of every logic cell, 1.5% at most, release 1.1's change near the register port | 714 in 42 groups, 37.5 um, 1.40% | 613 in 47 groups (16 of 17 cells, 31 of 11), 35.9 um, 1.20% |
 | size | about 50,000 cells, 100,000 at most | 42,145 logic cells at synthesis | 42,145 logic cells at synthesis |
 | DRC draws on the final layout | eight passing | 8 seeds and the record run: 359 of 651 windows, 84.1% of the signal wire | 8 seeds and the record run, all passing: 307 of 576 windows, 83.9% of the signal wire |
-| sign-off | SIGNOFF PASS with the release bars | 31 passed (r30, r34, r36) | 31 passed, 15 faults judged (r36) |
+| sign-off | SIGNOFF PASS with the release bars | 31 passed (r30, r34, r36, r38) | 31 passed, 15 faults judged (r38) |
 
 ## Release
 
-Release 1.5's layouts, scripts and configurations are commit 0714212; the
-commits after it add the scripted bad cases of the hand-off verdict,
-documents and records. From a clean clone of 0714212, with the lock
-beside it and an empty build folder, `make signoff` (run r36):
+Release 1.5's layouts, scripts and configurations are commit d923505; the
+commits after it add documents and records. From a clean clone of d923505,
+with the lock beside it and an empty build folder, `make signoff` (run
+r38):
 
 - rebuilt the 1.5:1 layout with its final DEF equal to run r29's
   (ae65a372...), rebuilt release 1.3 from a5722c7 as its frozen start, equal
@@ -82,27 +82,25 @@ beside it and an empty build folder, `make signoff` (run r36):
 - built the square and ran `signoff run signoff/nvc_sq.toml --release`,
   whose frozen check starts from the 1.5:1 layout of the same tree:
   SIGNOFF PASS, 31 passed, with the frozen check, the goals, 15 planted
-  faults and the record judged; its final DEF equals run r35's
-  (f884438d...);
+  faults and the record judged; its final DEF equals run r37's
+  (9ab514de...);
 - ran the own checks on each layout, which passed but for the open items
-  below, and exited 0 after 100 minutes
-  ([runs/r36_release_1_5.rst](runs/r36_release_1_5.rst)).
+  below, and exited 0 after 93 minutes
+  ([runs/r38_release_1_5.rst](runs/r38_release_1_5.rst)).
 
 In the same clone `make handoff` and `make handoff-bad-case` exited 0 on
 both layouts. Every port of the 1.5:1 layout meets its delivered
-constraints. With the square's, one output misses setup, reported open
-(below), and every other port meets setup and hold in both modes at SS, TT
-and FF. CI (`.ci/run`)
-ran green from a clean clone of b6bc025, whose layouts and flow are
-0714212's, with an empty HOME: 18 steps in 16 minutes. `make release
+constraints. With the square's, 18 outputs of the register port miss setup,
+reported open (below), and every other port meets setup and hold in both
+modes at SS, TT and FF. CI_LINE `make release
 RELEASE=1.4` rebuilt release 1.4 from 270fbf5 in a work tree, with its
 final DEF equal to run r29's, and its own `make signoff` and `make handoff`
 exited 0 (run r34). The square's DRC draws and `make VARIANT=sq
-own-bad-cases` ran on run r35's layout, which the release run rebuilt byte
+own-bad-cases` ran on run r37's layout, which the release run rebuilt byte
 for byte.
 
 The square needed no RTL change. What it takes beyond release 1.4's flow
-(runs r31, r32 and r35, and the specification, Release 1.5):
+(runs r31, r32, r35 and r37, and the specification, Release 1.5):
 
 - the layout scripts and the floorplan, pin and spare checks read the
   variant's settings (`flow/variants/`), and the 1.5:1 variant's results
@@ -114,6 +112,11 @@ The square needed no RTL change. What it takes beyond release 1.4's flow
 - the register port's registers in a region at the west end of the spine,
   its leaves on a clock buffer of their own, and a threshold recovery that
   mends every path of the port below its target and keeps their cells;
+- a threshold recovery that takes cells back by their names in the
+  database, with the side inputs' drivers and clock neighbours of a path
+  that still misses, and keeps the other ports' paths 40 ps over its target
+  (run r37): 3,451 SLVT cells against 7,638, and 0.585 mW of leakage against
+  0.961 mW;
 - a lockup latch on every shift path under 8 ps of hold slack, in place of
   the repair's hold buffers;
 - spare groups of 11 cells on the grid and of 17 round the register port.
@@ -129,21 +132,19 @@ ending in `-1g25`):
 
 Open on the square (keys ending in `-sq`):
 
-- Register port (port-groups): +4.4 ps on its inputs and +11.4 ps on its
+- Register port (port-groups): +3.4 ps on its inputs and +14.1 ps on its
   read data against +35 ps and release 1.4's +18.4 / +26.1 ps, after the
   region, the port's own clock buffer, the recovery that keeps its paths
   (run r32) and the flow timing the ports against the delivered figures
-  (run r35). The select registers both capture the address and launch the
+  (run r35). The worst paths are SLVT from the launching register to the
+  port, and the select registers both capture the address and launch the
   read data, so no clock shift helps both.
-- Delivered constraints (handoff): `reg_rdata[4]` misses setup by 1.5 ps in
-  `func` at SS; every other port meets setup and hold in both modes at SS,
-  TT and FF. A number gives no reconvergence credit, and the delivered
-  figures move by several ps with the register that the check takes as its
-  reference (run r35, trial F).
-- Leakage (leakage): 0.961 mW at SS against 0.753 mW, from 7,638 SLVT cells
-  against the 1.5:1 layout's 3,559; a trial with a smaller repair margin
-  missed setup by 17.6 ps (run r33), and one with SLVT barred from the
-  flow's repairs by 26.4 ps (run r35).
+- Delivered constraints (handoff): 18 outputs miss setup in `func` at SS,
+  `reg_ack` and 17 read data bits, the worst `reg_rdata[22]` by 4.1 ps;
+  every other port meets setup and hold in both modes at SS, TT and FF. A
+  number gives no reconvergence credit. The read data paths are run r35's,
+  where one port missed by 1.5 ps, but the register nearest the mean whose
+  arrivals the numbers give now arrives 5.3 ps earlier (run r37).
 
 Other limits of what was checked, none of which fails a check:
 
@@ -159,12 +160,20 @@ Other limits of what was checked, none of which fails a check:
   groups in one of two views, and those are not compared arc for arc.
 - The 1.5:1 layout keeps release 1.4's threshold recovery, which mends only
   the worst path at each endpoint of a port group (run r32 found this on the
-  square); changing it would change release 1.4's layout.
+  square) and takes no register back by name, so that most of its rounds
+  are taken back whole (run r37); changing it would change release 1.4's
+  layout.
+- The square's recovery keeps 40 ps on the feature, PCM and weight load
+  ports' paths against its own pick of the reference register; the own
+  check reads them at +20.2 ps or more against sign-off's pick (run r37).
+  The fetch path's least stage slack fell from 30 to 9 ps with the recovery.
 - The ECO scripts of release 1.3's metal change stay for the next change;
   they were not run on either layout.
 - The port-group check, the hand-off check and the flow's own timing each
   pick the register nearest the mean arrival afresh, and the port slacks
-  move with it by 5 to 15 ps between runs of the square (runs r32 and r35).
+  move with it by 5 to 15 ps between runs of the square (runs r32 and r35),
+  and the delivered numbers by 5.3 ps between two layouts of the square
+  with the same mean (run r37).
 
 Earlier releases are named by commit, since tags do not travel with the
 repository: release 1.0 is e067964, 1.1 is 96908c1, 1.2 is 8cd0527, 1.3 is
