@@ -132,6 +132,93 @@ levels and record not applicable). Every own check passed but the register
 port's groups, which stay open (port-groups-sq); the leakage check now
 passes and its pending row is gone.
 
+Worst endpoints of the sign-off run with ``--record``, mode ``func``
+(``scripts/worst_endpoints.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - start
+     - end
+     - slack (ps)
+     - unit
+   * - setup at SS
+     - ``reg_wdata[14]``
+     - ``u_regs.cfg_error$_SDFFE_PP0P_/D``
+     - +3.5
+     - input ``reg_wdata`` to register port
+   * - setup at SS
+     - ``reg_wdata[21]``
+     - ``u_regs.base1[29]$_SDFFE_PP0P_/D``
+     - +3.9
+     - input ``reg_wdata`` to register port
+   * - setup at SS
+     - ``reg_wdata[21]``
+     - ``u_regs.base1[53]$_SDFFE_PP0P_/D``
+     - +4.5
+     - input ``reg_wdata`` to register port
+   * - setup at SS
+     - ``reg_wdata[21]``
+     - ``u_regs.base1[41]$_SDFFE_PP0P_/D``
+     - +5.2
+     - input ``reg_wdata`` to register port
+   * - setup at SS
+     - ``reg_wdata[18]``
+     - ``u_regs.base1[2]$_SDFFE_PP0P_/D``
+     - +5.4
+     - input ``reg_wdata`` to register port
+   * - hold at FF
+     - ``u_gate0.u_activation.lookup_tag[16]$_DFFE_PP_/QN``
+     - ``u_gate0.u_activation.out_tag[24]$_DFFE_PP_/SI``
+     - +12.5
+     - gate unit 0
+   * - hold at FF
+     - ``u_gate1.prefetch_word[12][36]$_DFFE_PP_/QN``
+     - ``u_gate1.prefetch_word[13][49]$_DFFE_PP_/SI``
+     - +12.9
+     - gate unit 1
+   * - hold at FF
+     - ``u_gate1.act_collect[39]$_DFFE_PP_/QN``
+     - ``u_gate1.act_pending_data[51]$_DFFE_PP_/SI``
+     - +13.1
+     - gate unit 1
+   * - hold at FF
+     - ``u_gate1.prefetch_word[11][52]$_DFFE_PP_/QN``
+     - ``u_gate1.prefetch_word[10][52]$_DFFE_PP_/SI``
+     - +13.1
+     - gate unit 1
+   * - hold at FF
+     - ``u_regs.seed[31]$_SDFFE_PP0P_/QN``
+     - ``u_regs.seed[28]$_SDFFE_PP0P_/SI``
+     - +13.3
+     - register port
+
+Port groups by the own check (sign-off's parasitics and reference
+register), setup at SS and hold at FF in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - setup
+     - hold
+   * - register port, inputs
+     - +3.4 (``reg_wdata[14]``)
+     - +12.8
+   * - register port, read data
+     - +14.1 (``reg_rdata[22]``)
+     - +31.8
+   * - weight load, inputs / ready
+     - +46.6 / +30.5
+     - +17.4 / +42.6
+   * - features, inputs / ready
+     - +44.5 / +26.1
+     - +33.0 / +68.9
+   * - PCM, ready / outputs
+     - +76.3 / +20.2
+     - +47.6 / +32.4
+
 The delivered constraints
 -------------------------
 

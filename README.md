@@ -92,7 +92,9 @@ In the same clone `make handoff` and `make handoff-bad-case` exited 0 on
 both layouts. Every port of the 1.5:1 layout meets its delivered
 constraints. With the square's, 18 outputs of the register port miss setup,
 reported open (below), and every other port meets setup and hold in both
-modes at SS, TT and FF. CI_LINE `make release
+modes at SS, TT and FF. CI (`.ci/run`) ran green from a clean clone of
+9766fe3, whose layouts and flow are d923505's, with an empty HOME: 18 steps
+in 14 minutes. `make release
 RELEASE=1.4` rebuilt release 1.4 from 270fbf5 in a work tree, with its
 final DEF equal to run r29's, and its own `make signoff` and `make handoff`
 exited 0 (run r34). The square's DRC draws and `make VARIANT=sq
