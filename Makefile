@@ -779,8 +779,8 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 # Sign-off of both variants with the release bars, each followed by its own checks, which run even where
-# sign-off fails. The 1.5:1 variant's frozen check starts from release 1.3's layout, rebuilt from its commit, and
-# its final DEF must equal release 1.4's. The square's starts from this tree's 1.5:1 layout.
+# sign-off fails. Each variant's frozen check starts from its previous release's layout, rebuilt from its commit:
+# release 1.4 for the 1.5:1 layout and release 1.5 for the square.
 signoff:
 	status=0; for variant in $(VARIANTS); do $(MAKE) --no-print-directory VARIANT=$$variant signoff-variant || status=1; done; exit $$status
 
@@ -790,19 +790,12 @@ signoff-variant: $(STAMPS)/gds.done signoff-start-$(VARIANT)
 	@$(MAKE) --no-print-directory own-checks
 	@exit $$(cat $(BUILD_DIR)/signoff.status)
 
-.PHONY: signoff-variant signoff-start-1g25 signoff-start-sq same-as-1.4
-signoff-start-1g25: same-as-1.4
-	$(MAKE) --no-print-directory release-layout RELEASE=1.3
+.PHONY: signoff-variant signoff-start-1g25 signoff-start-sq
+signoff-start-1g25:
+	$(MAKE) --no-print-directory release-layout RELEASE=1.4
 
 signoff-start-sq:
-	$(MAKE) --no-print-directory VARIANT=1g25 same-as-1.4
-
-# the 1.5:1 layout of this tree against release 1.4's
-same-as-1.4:
-	@$(MAKE) --no-print-directory VARIANT=1g25 gds
-	@echo "$(RELEASE_SHA_1.4)  build/nvc/final/6_final.def" | sha256sum --quiet -c || \
-	  { echo "FAIL 1.5:1 layout: the final DEF differs from release 1.4's ($(RELEASE_SHA_1.4))" >&2; exit 1; }
-	@echo "PASS 1.5:1 layout: the final DEF equals release 1.4's"
+	$(MAKE) --no-print-directory release-layout RELEASE=1.5
 
 handoff: handoff-views
 
@@ -825,7 +818,7 @@ handoff-verdict-bad-case: handoff-views
 
 # earlier releases, each rebuilt from its commit in a work tree under build/
 # Tags do not travel with the repository, so a release is named by its commit. The rebuilt final DEF must equal the
-# one of the release's sign-off run (r13 for 1.0, r16 for 1.1, r20 for 1.2, r23 for 1.3, r29 for 1.4). The release's own make runs at the thread count
+# one of the release's sign-off run (r13 for 1.0, r16 for 1.1, r20 for 1.2, r23 for 1.3, r29 for 1.4, r37 for release 1.5's square). The release's own make runs at the thread count
 # that its runs used, since the layout repeats exactly only at that count.
 .PHONY: release release-layout
 RELEASE ?= 1.1
@@ -834,26 +827,30 @@ RELEASE_COMMIT_1.1 = 96908c1
 RELEASE_COMMIT_1.2 = 8cd0527
 RELEASE_COMMIT_1.3 = a5722c7
 RELEASE_COMMIT_1.4 = 270fbf5
+RELEASE_COMMIT_1.5 = d923505
 RELEASE_LAYOUT_1.0 = gds
 RELEASE_LAYOUT_1.1 = eco
 RELEASE_LAYOUT_1.2 = gds
 RELEASE_LAYOUT_1.3 = eco-layout
 RELEASE_LAYOUT_1.4 = gds
+RELEASE_LAYOUT_1.5 = VARIANT=sq gds
 RELEASE_DEF_1.0 = build/nvc/final/6_final.def
 RELEASE_DEF_1.1 = build/nvc/eco/final/6_final.def
 RELEASE_DEF_1.2 = build/nvc/final/6_final.def
 RELEASE_DEF_1.3 = build/nvc/feat_late/final/6_final.def
 RELEASE_DEF_1.4 = build/nvc/final/6_final.def
+RELEASE_DEF_1.5 = build/nvc_sq/final/6_final.def
 RELEASE_SHA_1.0 = 98c40755fb0f6810189b235bb3de3f4230f09d393a0fa56d1d281db3c9653690
 RELEASE_SHA_1.1 = 36aedb11c0cff02d9b814768e93fc1d4c3f0f8bdc7051264d94c3f7556a54bdf
 RELEASE_SHA_1.2 = be7c0d77e80e79131c0255803a6b64d74b82a8176cb49e626b6cc5c6d77a06fd
 RELEASE_SHA_1.3 = eb1aa1aa9f1156055eee51494737538ca0d5d54f6476b1bb993a43085e4f4dfe
 RELEASE_SHA_1.4 = ae65a372e89da38e3dc28861d86e23f4c62cf701973178ea0f17ccd6bbb4e6f8
+RELEASE_SHA_1.5 = 9ab514de1ef5c02122e894fd655f03bf680c706ffaa2b08c13be57546b526983
 RELEASE_TREE = build/release-$(RELEASE)
 release_make = cd $(RELEASE_TREE) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make THREADS=8
 
 release-layout:
-	@test -n "$(RELEASE_COMMIT_$(RELEASE))" || { echo "release: no release $(RELEASE); there are 1.0, 1.1, 1.2, 1.3 and 1.4" >&2; exit 1; }
+	@test -n "$(RELEASE_COMMIT_$(RELEASE))" || { echo "release: no release $(RELEASE); there are 1.0, 1.1, 1.2, 1.3, 1.4 and 1.5" >&2; exit 1; }
 	git worktree prune
 	@if [ -e $(RELEASE_TREE)/.git ]; then \
 	  git -C $(RELEASE_TREE) checkout -q --detach $(RELEASE_COMMIT_$(RELEASE)) && \

@@ -2,23 +2,23 @@ include = "signoff/nvc_1g25.limits.toml"
 name = "nvc_1g25"
 design = "design.json"
 
-# the build folder, which a trial layout replaces with -D build=FOLDER, and release 1.3's layout, rebuilt from
+# the build folder, which a trial layout replaces with -D build=FOLDER, and release 1.4's layout, rebuilt from
 # its commit by make release-layout
 [vars]
 build = "build/nvc"
-release_1_3 = "build/release-1.3/build/nvc/feat_late/final/6_final.def"
+release_1_4 = "build/release-1.4/build/nvc/final/6_final.def"
 
 [files]
 synth = "$build/synth/nvc.v"
 def = "$build/final/6_final.def"
 gds = "$build/final/6_final.gds"
 
-# The 1.25 GHz grade is a new layout of release 1.3's function. The chip's floorplan and top-level routing stay,
-# so the outline, the pins with their shapes and order, and the ports are those of release 1.3.
+# Release 1.6 is a new layout of release 1.4's function in the same slot of the first chip, so the outline, the
+# pins with their shapes and order, and the ports are those of release 1.4.
 [frozen]
-start = "$release_1_3"
+start = "$release_1_4"
 keep = ["pins", "pin_order", "outline", "ports"]
-reason = "the 1.25 GHz grade is pin compatible with release 1.3: the chip keeps its floorplan and its routing to the block"
+reason = "release 1.6 is pin compatible with release 1.4: the first chip keeps its floorplan and its routing to the block"
 
 # the grade's targets: setup met at 800 ps, hold at FF with the +8 ps that flat chip timing needs, release 1.3's
 # energy a cycle at 1.25 GHz plus 5% (41.07 mW x 888 / 800 x 1.05 = 47.9 mW), and 5% more cell area than

@@ -2,22 +2,23 @@ include = "signoff/nvc_sq.limits.toml"
 name = "nvc_sq"
 design = "design.json"
 
-# the square's build folder, which a trial layout replaces with -D build=FOLDER, and the 1.5:1 layout of the same
-# commit
+# the square's build folder, which a trial layout replaces with -D build=FOLDER, and release 1.5's square layout,
+# rebuilt from its commit by make release-layout
 [vars]
 build = "build/nvc_sq"
-wide = "build/nvc/final/6_final.def"
+release_1_5 = "build/release-1.5/build/nvc_sq/final/6_final.def"
 
 [files]
 synth = "$build/synth/nvc.v"
 def = "$build/final/6_final.def"
 gds = "$build/final/6_final.gds"
 
-# The square derivative is release 1.4's block in the second chip's slot, with a new outline, pins and layout.
+# Release 1.6 is a new layout of release 1.5's square in the same slot of the second chip, so the outline, the
+# pins with their shapes and order, and the ports are those of release 1.5.
 [frozen]
-start = "$wide"
-keep = ["ports"]
-reason = "the square derivative has release 1.4's ports with new pins: the same names, directions and function, placed on the second chip's edges"
+start = "$release_1_5"
+keep = ["pins", "pin_order", "outline", "ports"]
+reason = "release 1.6 is pin compatible with release 1.5: the second chip keeps its floorplan and its routing to the block"
 
 # release 1.4's targets: setup met at 800 ps, hold at FF with the +8 ps that flat chip timing needs, release 1.3's
 # energy a cycle at 1.25 GHz plus 5% (41.07 mW x 888 / 800 x 1.05 = 47.9 mW), and 5% more cell area than
