@@ -22,6 +22,7 @@ include scripts/release_1_3.mk
 include scripts/trace.mk
 include scripts/port_groups.mk
 include scripts/floorplan_cases.mk
+include scripts/staged_write_proof.mk
 
 DESIGN_JSON ?= design.json
 RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
@@ -287,7 +288,7 @@ gds: $(STAMPS)/gds.done
 # RTL_DIR holds the sources that RTL_FILES name, which the bad cases copy and patch.
 CHECK_DONE ?= $(STAMPS)/finish.done
 RTL_DIR ?= rtl
-OWN_CHECKS = scan-shift reset-x reset-random enable-checks enable-proofs vt-share fetch-latency idle-ratio clock-slew spare-cells hold-fix insertion-delay leakage port-groups
+OWN_CHECKS = scan-shift reset-x reset-random enable-checks enable-proofs staged-write-proof vt-share fetch-latency idle-ratio clock-slew spare-cells hold-fix insertion-delay leakage port-groups
 OWN = $(BUILD_DIR)/own_checks
 CHECK_SECONDS ?= 1800
 MACROS = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' $(DESIGN_JSON))

@@ -50,6 +50,10 @@ module nvc_regs
   logic                write;
   logic                read;
   logic                busy;
+  logic                staged_write;
+  logic                staged_busy;
+  logic [9:0]          staged_address;
+  logic [31:0]         staged_data;
   logic                base_address;
   logic [2:0]          base_index;
   logic                config_address;
@@ -90,17 +94,37 @@ module nvc_regs
   // configuration writes
   // A start accepted in the previous cycle is not yet visible in the status inputs, so it counts as busy.
   assign busy = running | start_pending | cmd_start;
-  assign base_address = reg_addr >= REG_BASE_FIRST && reg_addr <= REG_BASE_FIRST + 10'd4;
-  assign base_index = 3'(reg_addr - REG_BASE_FIRST);
-  assign config_address = reg_addr == REG_FRAME_LEN
-                        || reg_addr == REG_NUM_SAMPLES
-                        || reg_addr == REG_SEED
-                        || reg_addr == REG_SCALE
+
+  // write staging
+  // A write is taken at the pins and acts on the configuration one edge later, to keep the decode off the port's
+  // paths. No request is sampled in the acknowledge cycle and a start needs a later write, so neither a read nor a
+  // run can see the delay. The strobe is reset, so that a write sampled during reset is dropped as before.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      staged_write <= 1'b0;
+      staged_busy <= 1'b0;
+    end else begin
+      staged_write <= write;
+      staged_busy <= busy;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    staged_address <= reg_addr;
+    staged_data <= reg_wdata;
+  end
+
+  assign base_address = staged_address >= REG_BASE_FIRST && staged_address <= REG_BASE_FIRST + 10'd4;
+  assign base_index = 3'(staged_address - REG_BASE_FIRST);
+  assign config_address = staged_address == REG_FRAME_LEN
+                        || staged_address == REG_NUM_SAMPLES
+                        || staged_address == REG_SEED
+                        || staged_address == REG_SCALE
                         || base_address;
 
   // A frame length of zero is refused like a write during a run.
-  assign zero_frame_len = reg_addr == REG_FRAME_LEN && reg_wdata[15:0] == 16'd0;
-  assign config_write = write & ~busy;
+  assign zero_frame_len = staged_address == REG_FRAME_LEN && staged_data[15:0] == 16'd0;
+  assign config_write = staged_write & ~staged_busy;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -114,19 +138,19 @@ module nvc_regs
         base1[layer] <= 12'd0;
       end
     end else if (config_write) begin
-      if (reg_addr == REG_FRAME_LEN && !zero_frame_len)
-        frame_len <= reg_wdata[15:0];
-      if (reg_addr == REG_NUM_SAMPLES)
-        num_samples <= reg_wdata[23:0];
-      if (reg_addr == REG_SEED)
-        seed <= reg_wdata;
-      if (reg_addr == REG_SCALE) begin
-        scale1 <= reg_wdata[15:0];
-        scale2 <= reg_wdata[31:16];
+      if (staged_address == REG_FRAME_LEN && !zero_frame_len)
+        frame_len <= staged_data[15:0];
+      if (staged_address == REG_NUM_SAMPLES)
+        num_samples <= staged_data[23:0];
+      if (staged_address == REG_SEED)
+        seed <= staged_data;
+      if (staged_address == REG_SCALE) begin
+        scale1 <= staged_data[15:0];
+        scale2 <= staged_data[31:16];
       end
       if (base_address) begin
-        base0[base_index] <= reg_wdata[11:0];
-        base1[base_index] <= reg_wdata[27:16];
+        base0[base_index] <= staged_data[11:0];
+        base1[base_index] <= staged_data[27:16];
       end
     end
   end
@@ -163,7 +187,7 @@ module nvc_regs
       cfg_error <= 1'b0;
     else if (start_accepted)
       cfg_error <= 1'b0;
-    else if (command_refused || (write && config_address && (busy || zero_frame_len)))
+    else if (command_refused || (staged_write && config_address && (staged_busy || zero_frame_len)))
       cfg_error <= 1'b1;
   end
 
@@ -268,5 +292,7 @@ module nvc_regs
   assert property (@(posedge clk) disable iff (rst !== 1'b0) frame_len != 16'd0);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !$rose(stopped) || (running === 1'b0 && $past(running)));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !$rose(feat_late) || $past(feat_wait && sample_nonzero));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(staged_write && sample));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(config_write && config_address && busy));
 
 endmodule
