@@ -22,6 +22,7 @@ include scripts/release_1_3.mk
 include scripts/trace.mk
 include scripts/port_groups.mk
 include scripts/floorplan_cases.mk
+include scripts/delivered.mk
 include scripts/staged_write_proof.mk
 
 DESIGN_JSON ?= design.json
@@ -800,7 +801,7 @@ signoff-start-sq:
 
 handoff: handoff-views
 
-handoff-bad-case: handoff-views-bad-case handoff-slack-bad-case handoff-verdict-bad-case
+handoff-bad-case: handoff-views-bad-case handoff-slack-bad-case handoff-verdict-bad-case handoff-delivered-bad-case
 
 # The verdict on the delivered constraints must fail on a port slack miss that no open item lists, and on a
 # check log with a failure other than port slack, though the list names the hand-off.

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] delivered_arrival.tcl]
+
 set failures 0
 proc verdict {passed subject message} {
   global failures
@@ -81,6 +83,41 @@ foreach complaint [lrange $complaints 0 19] {
 }
 if {$failed} {
   finish
+}
+
+# delivered clock arrival
+# The port delays of a delivered file count from its numbers, which must be the mean early and late arrival over
+# the flops of the views that it comes with. Numbers taken from another database, or from one register, fail.
+set arrival_tolerance 0.05
+if {!$recording} {
+  if {[catch {delivered_figures $sdc} carried]} {
+    verdict 0 "$subject delivered arrival" $carried
+    set carried {}
+  } elseif {![dict size $carried]} {
+    verdict 0 "$subject delivered arrival" "no figures of a clock's arrival"
+  }
+  set clocks {}
+  foreach clock [all_clocks] {
+    dict set clocks [string map {{[} _ {]} _} [get_name $clock]] [get_name $clock]
+  }
+  dict for {name figures} $carried {
+    lassign $figures carried_early carried_late
+    if {![dict exists $clocks $name]} {
+      verdict 0 "$subject delivered arrival" "figures of $name, which is no clock of the file"
+      continue
+    }
+    set clock [dict get $clocks $name]
+    if {[catch {delivered_arrival $clock} result]} {
+      verdict 0 "$subject delivered arrival" "$clock cannot be measured ($result)"
+      continue
+    }
+    lassign $result early late count
+    set figure [format "%s %.3f ps early and %.3f ps late, the mean over %d flops of these views %.3f and %.3f" \
+      $clock $carried_early $carried_late $count $early $late]
+    set passed [expr {abs($carried_early - $early) <= $arrival_tolerance && abs($carried_late - $late) <= $arrival_tolerance}]
+    verdict $passed "$subject delivered arrival" [expr {$passed ? "$figure, within $arrival_tolerance ps" : \
+      "$figure, [format "%+.3f and %+.3f ps" [expr {$carried_early - $early}] [expr {$carried_late - $late}]] away, over $arrival_tolerance ps"}]
+  }
 }
 
 # findings of check_setup, by kind

@@ -13,40 +13,17 @@ set source_sdc $::env(NVC_SDC)
 set corner $::env(NVC_CORNER)
 read_sdc $source_sdc
 
-# mean clock arrival at the registers
-# Every flop on the rising edge counts, and the memory macros do not. A reference pin would be timed early on the
-# early side of a check and late on its late side, so the mean of each is kept.
-proc register_arrival {clock} {
-  set early 0.0
-  set late 0.0
-  set count 0
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    if {[get_property [$pin instance] is_memory]} {
-      continue
-    }
-    set pin_early [get_property $pin arrival_min_rise]
-    set pin_late [get_property $pin arrival_max_rise]
-    if {![string is double -strict $pin_early] || ![string is double -strict $pin_late] || abs($pin_early) > 1e9 || abs($pin_late) > 1e9} {
-      error "[get_full_name $pin] has no arrival of $clock"
-    }
-    set early [expr {$early + $pin_early}]
-    set late [expr {$late + $pin_late}]
-    incr count
-  }
-  if {$count == 0} {
-    error "no register receives $clock"
-  }
-  return [list [expr {$early / $count}] [expr {$late / $count}] $count]
-}
+# mean clock arrival over the flops, the delivered figures
+source [file join [file dirname [info script]] delivered_arrival.tcl]
 
 # translation
 # The constraints run again in an interpreter of their own, where every command that the timer would take is
-# written out as given. Object queries stay as text, and the reference of the port delays becomes a number.
+# written out as given. Object queries stay as text, and the reference of the port delays becomes the mean
+# arrival as numbers.
 set signoff_procedures /opt/signoff/sdc.tcl
 set statements {}
 set pending {}
 set arrivals {}
-set means {}
 set references 0
 
 interp create reader
@@ -90,30 +67,18 @@ proc query {args} {
   return "\x01\[[sdc_line $args]\]"
 }
 
-# The block's own constraints count from the clock pin of the register nearest the mean arrival, which sign-off's
-# at_mean_arrival picks, so the delivered numbers are that pin's early and late arrival at this corner.
-proc reference_words {clock} {
-  global arrivals means corner
+# The block's own constraints count from sign-off's register nearest the mean arrival. The delivered file counts
+# from the mean early and late arrival over the flops themselves, as numbers, which do not move with that pick.
+proc arrival_words {clock} {
+  global arrivals corner
   if {![dict exists $arrivals $clock]} {
-    lassign [register_arrival $clock] mean_early mean_late count
-    set words [::at_mean_arrival $clock]
-    set position [lsearch $words -reference_pin]
-    if {$position < 0} {
-      error "at_mean_arrival gives no reference pin for $clock"
-    }
-    set pin [lindex $words [expr {$position + 1}]]
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    dict set arrivals $clock [list $early $late]
-    dict set means $clock [list $mean_early $mean_late]
+    lassign [delivered_arrival $clock] early late count
+    dict set arrivals $clock [list $early $late $count]
     set name [string map {{[} _ {]} _} $clock]
-    set mean [format %.1f [expr {($mean_early + $mean_late) / 2}]]
-    emit "# Port delays count from the arrival of $clock at [get_full_name $pin], the register nearest the mean arrival of"
-    emit "# the block's $count flops, $mean ps at corner $corner. Each check takes the early arrival on its early side and"
-    emit "# the late arrival on its late side."
-    emit "set nvc_${name}_arrival_early [format %.1f $early]"
-    emit "set nvc_${name}_arrival_late [format %.1f $late]"
-    puts "REFERENCE $corner $clock: [get_full_name $pin], [format %.1f $early] ps early, [format %.1f $late] ps late"
+    emit "# Port delays count from the mean arrival of $clock over the block's $count flops at corner $corner, the mean"
+    emit "# early arrival on the early side of each check and the mean late arrival on its late side."
+    emit "set nvc_${name}_arrival_early [format %.3f $early]"
+    emit "set nvc_${name}_arrival_late [format %.3f $late]"
   }
   return [list -clock $clock "\x02$clock"]
 }
@@ -191,7 +156,7 @@ proc source_file {path} {
 
 reader alias unknown record
 reader alias source source_file
-reader alias at_mean_arrival reference_words
+reader alias at_mean_arrival arrival_words
 reader alias mean_clock_arrival error "mean_clock_arrival is not carried; the constraints must use at_mean_arrival"
 
 # top-level commands of the file, each with the comments above it
@@ -223,9 +188,9 @@ puts $stream ""
 puts $stream [join $statements "\n"]
 close $stream
 
-dict for {clock times} $means {
-  lassign $times early late
-  puts [format "MEAN ARRIVAL %s %s %s: %.1f ps early, %.1f ps late, %.1f ps between them" $mode $corner $clock $early $late [expr {($early + $late) / 2}]]
+dict for {clock figures} $arrivals {
+  lassign $figures early late count
+  puts [format "MEAN ARRIVAL %s %s %s: %.3f ps early, %.3f ps late over %d flops, delivered" $mode $corner $clock $early $late $count]
 }
 set commands [llength [lsearch -all -regexp $statements {^[a-z]}]]
-puts "CARRIED $mode $corner: $commands commands into [file tail $::env(NVC_OUT)], $references port delays against the reference arrival"
+puts "CARRIED $mode $corner: $commands commands into [file tail $::env(NVC_OUT)], $references port delays against the mean arrival"

@@ -22,6 +22,12 @@ switch -- $corner {
   }
 }
 
+# constraints as the hand-off delivers them
+# NVC_SDC_DELIVERED marks constraints that the hand-off's writer made, whose port delays count from the delivered
+# figures as numbers.
+source [file join [file dirname [info script]] delivered_arrival.tcl]
+set delivered [expr {[info exists ::env(NVC_SDC_DELIVERED)] && $::env(NVC_SDC_DELIVERED) ne ""}]
+
 # one corner a session
 foreach lib $::env(NVC_LIBS) {
   read_liberty $lib
@@ -39,7 +45,7 @@ set ::clock_tree_built 1
 
 # Where sign-off has judged this layout, NVC_REFERENCE names the register that its constraints took, and the
 # port budgets count from that one.
-if {[info exists ::env(NVC_REFERENCE)] && $::env(NVC_REFERENCE) ne ""} {
+if {!$delivered && [info exists ::env(NVC_REFERENCE)] && $::env(NVC_REFERENCE) ne ""} {
   set reference [get_pins -quiet [string map {[ \\[ ] \\]} $::env(NVC_REFERENCE)]]
   if {[llength $reference] != 1} {
     puts "FAIL port group slack: NVC_REFERENCE '$::env(NVC_REFERENCE)' names [llength $reference] pins, not one"
@@ -53,10 +59,17 @@ read_sdc $::env(NVC_SDC)
 read_spef $::env(NVC_SPEF)
 puts "PARASITICS $::env(NVC_SPEF)"
 
-# the register of the port budgets, with its late and early clock arrival
+# the register of the port budgets, with its late and early clock arrival, or the delivered figures
 set out [open $::env(NVC_OUT).tmp w]
 puts $out "corner $corner $check [sta::unit_scale_abbreviation time][sta::unit_suffix time] $::env(NVC_SPEF)"
-if {[info exists ::outside] && [set at [lsearch $::outside -reference_pin]] >= 0} {
+if {$delivered} {
+  if {[catch {delivered_figures $::env(NVC_SDC)} figures] || [dict size $figures] != 1} {
+    puts "FAIL port group slack: $::env(NVC_SDC) carries no delivered figures of one clock ($figures)"
+    exit 1
+  }
+  lassign [lindex $figures 1] early late
+  puts $out [format "delivered %s early %.3f late %.3f" [lindex $figures 0] $early $late]
+} elseif {[info exists ::outside] && [set at [lsearch $::outside -reference_pin]] >= 0} {
   set pin [lindex $::outside [expr {$at + 1}]]
   puts $out "reference [get_full_name $pin] [format %.1f [get_property $pin arrival_max_rise]] [format %.1f [get_property $pin arrival_min_rise]]"
 } else {

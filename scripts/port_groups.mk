@@ -6,9 +6,16 @@ PORT_GROUPS = $(OWN)/port_groups
 signoff_reference = $$(sed -n 's/.*-reference_pin \[get_pins {\([^}]*\)}\].*/\1/p' $(call signoff_file,$(SIGNOFF_OUT)/timing/func/$(1)/effective.sdc,/dev/null) | head -n 1)
 
 # one corner a session, whose status the judge reads: $(1) folder, $(2) corner, $(3) constraints
-port_group_run = NVC_REFERENCE="$(call signoff_reference,$(2))" NVC_ODB=$(RESULTS)/6_final.odb NVC_LIBS="$(call corner_libs,$(2))" NVC_SDC=$(3) NVC_CORNER=$(2) \
-  NVC_SPEF=$(call signoff_file,$(SIGNOFF_OUT)/parasitics/$(2).spef,$(RESULTS)/6_final.spef) NVC_OUT=$(1)/$(2).txt \
-  timeout $(CHECK_SECONDS) $(call layout_script,scripts/port_group_slack.tcl,$(1)/$(2).log); echo $$? > $(1)/$(2).status
+# Then the same groups with the delivered figures: the hand-off's writer turns the constraints into delivered
+# ones in a session of its own, and another session times those.
+port_group_session = NVC_ODB=$(RESULTS)/6_final.odb NVC_LIBS="$(call corner_libs,$(1))" NVC_CORNER=$(1) \
+  NVC_SPEF=$(call signoff_file,$(SIGNOFF_OUT)/parasitics/$(1).spef,$(RESULTS)/6_final.spef)
+port_group_run = NVC_REFERENCE="$(call signoff_reference,$(2))" $(call port_group_session,$(2)) NVC_SDC=$(3) NVC_OUT=$(1)/$(2).txt \
+  timeout $(CHECK_SECONDS) $(call layout_script,scripts/port_group_slack.tcl,$(1)/$(2).log); echo $$? > $(1)/$(2).status; \
+  $(call port_group_session,$(2)) NVC_SDC=$(3) NVC_OUT=$(1)/$(2).delivered.sdc \
+  timeout $(CHECK_SECONDS) $(call layout_script,scripts/handoff_sdc.tcl,$(1)/$(2).delivered_sdc.log) && \
+  NVC_SDC_DELIVERED=1 $(call port_group_session,$(2)) NVC_SDC=$(1)/$(2).delivered.sdc NVC_OUT=$(1)/$(2).delivered.txt \
+  timeout $(CHECK_SECONDS) $(call layout_script,scripts/port_group_slack.tcl,$(1)/$(2).delivered.log); echo $$? > $(1)/$(2).delivered.status
 
 # $(1) folder, $(2) constraints
 port_group_measure = rm -rf $(1) && mkdir -p $(1) && $(call port_group_run,$(1),SS,$(2)); $(call port_group_run,$(1),FF,$(2))
@@ -18,7 +25,7 @@ port-groups: $(CHECK_DONE)
 	@python3 scripts/check_port_groups.py $(PORT_GROUPS)
 
 # The check must fail where the register port's output delay is 60 ps higher, and the read data path must lose
-# exactly that much against the own constraints.
+# exactly that much against the own constraints. It must also fail on a delivered figure that it cannot read.
 port-groups-bad-case: $(CHECK_DONE)
 	@rm -rf $(OWN)/port_groups_bad
 	@mkdir -p $(OWN)/port_groups_bad
@@ -29,6 +36,8 @@ port-groups-bad-case: $(CHECK_DONE)
 	@$(call port_group_run,$(OWN)/port_groups_bad/own,SS,constraints/nvc_func.sdc)
 	@test "$$(cat $(OWN)/port_groups_bad/own/SS.status)" = 0 || { tail -20 $(OWN)/port_groups_bad/own/SS.log; exit 1; }
 	python3 tests/cases/port_groups_late_fabric.py compare $(OWN)/port_groups_bad/own/SS.txt $(OWN)/port_groups_bad/late_fabric/SS.txt
+	python3 tests/cases/port_groups_delivered_garbled.py $(OWN)/port_groups_bad/late_fabric $(OWN)/port_groups_bad/garbled
+	@$(call expect_failure,python3 scripts/check_port_groups.py $(OWN)/port_groups_bad/garbled,$(OWN)/port_groups_bad/garbled.log,^FAIL port groups: .*SS.delivered.txt:[0-9]*: unreadable line 'group register_port_out setup .* ps from)
 
 # The hand-off constraint check must fail on delivered constraints that leave feat_ready 300 ps less of the cycle.
 handoff-slack-bad-case: handoff-views
