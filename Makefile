@@ -24,6 +24,7 @@ include scripts/port_groups.mk
 include scripts/floorplan_cases.mk
 include scripts/delivered.mk
 include scripts/staged_write_proof.mk
+include scripts/port_branch.mk
 
 DESIGN_JSON ?= design.json
 RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
