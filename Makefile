@@ -161,15 +161,20 @@ $(STAMPS)/route.done: $(STAMPS)/cts.done
 # move to a lower one. Flavours share their footprints and pins, so no wire changes. The targets are the flow's
 # extraction at the slow corner, which read within about 1.5 ps of sign-off's either way (runs r18 and r19): a
 # few ps over the grade's zero, and 3 ps over the register port's +35 ps.
+# Where the variant judges the ports against the delivered figures, the targets are 15 ps for the other ports,
+# 38 ps for the register port's inputs, and 20 ps for its read data, which sign-off's reference gives some 15 to
+# 18 ps of reconvergence credit (runs r37 and r38).
 RECOVERY_SETUP_TARGET = 5
 RECOVERY_REGISTER_PORT_TARGET = 38
+RECOVERY_DELIVERED_TARGETS = 15 38 20
 $(STAMPS)/recovery.sha: FORCE
-	@scripts/stamp.sh $@ flow/vt_recovery.tcl constraints/nvc_func.sdc =$(RECOVERY_SETUP_TARGET) =$(RECOVERY_REGISTER_PORT_TARGET) $(FLOW_SETTINGS)
+	@scripts/stamp.sh $@ flow/vt_recovery.tcl scripts/delivered_arrival.tcl constraints/nvc_func.sdc =$(RECOVERY_SETUP_TARGET) =$(RECOVERY_REGISTER_PORT_TARGET) "=$(RECOVERY_DELIVERED_TARGETS)" $(FLOW_SETTINGS)
 
 $(STAMPS)/recovery.done: $(STAMPS)/route.done $(STAMPS)/recovery.sha
 	NVC_ODB=$(RESULTS)/5_3_fillcell.odb NVC_OUT=$(RESULTS)/5_4_recovery.odb NVC_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" \
 	  NVC_SDC=constraints/nvc_func.sdc NVC_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
-	  NVC_SETUP_TARGET=$(RECOVERY_SETUP_TARGET) NVC_REGISTER_PORT_TARGET=$(RECOVERY_REGISTER_PORT_TARGET) $(call layout_script,flow/vt_recovery.tcl,$(BUILD_DIR)/recovery.log) || \
+	  NVC_SETUP_TARGET=$(RECOVERY_SETUP_TARGET) NVC_REGISTER_PORT_TARGET=$(RECOVERY_REGISTER_PORT_TARGET) \
+	  NVC_DELIVERED_TCL=scripts/delivered_arrival.tcl NVC_DELIVERED_TARGETS="$(RECOVERY_DELIVERED_TARGETS)" $(call layout_script,flow/vt_recovery.tcl,$(BUILD_DIR)/recovery.log) || \
 	  { tail -30 $(BUILD_DIR)/recovery.log; exit 1; }
 	@grep "^threshold recovery\|^FAIL" $(BUILD_DIR)/recovery.log
 	touch $@
@@ -178,17 +183,20 @@ $(STAMPS)/recovery.done: $(STAMPS)/route.done $(STAMPS)/recovery.sha
 # Cells that the recovery made faster take hold slack from the paths that they start, and the flow's repair
 # aims at its own estimate, so endpoints under the target at FF by this extraction get a delay cell at their pin,
 # in front of the last gate on their path whose setup slack at SS allows it. Only the touched nets are routed again.
+# Paths from the register port's inputs aim at 10 ps: they earn no reconvergence credit, so this extraction reads
+# them within about 1 ps of sign-off, and each ps of hold delay there costs about 2 ps of the port's setup.
 HOLD_ECO_TARGET = 14
+HOLD_ECO_PORT_TARGET = 10
 HOLD_ECO = $(BUILD_DIR)/hold_eco
 $(STAMPS)/hold_eco.sha: FORCE
-	@scripts/stamp.sh $@ flow/hold_eco.tcl constraints/nvc_func.sdc =$(HOLD_ECO_TARGET) $(FLOW_SETTINGS)
+	@scripts/stamp.sh $@ flow/hold_eco.tcl constraints/nvc_func.sdc =$(HOLD_ECO_TARGET) =$(HOLD_ECO_PORT_TARGET) =$(RECOVERY_REGISTER_PORT_TARGET) $(FLOW_SETTINGS)
 
 $(STAMPS)/hold_eco.done: $(STAMPS)/recovery.done $(STAMPS)/hold_eco.sha
 	rm -rf $(HOLD_ECO)
 	mkdir -p $(HOLD_ECO)
 	NVC_ODB=$(RESULTS)/5_4_recovery.odb NVC_OUT=$(RESULTS)/5_route.odb NVC_SLOW_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" \
 	  NVC_FAST_LIBS="$(FAST_CELL_LIBS) $(MACRO_LIBS)" NVC_SDC=constraints/nvc_func.sdc NVC_SPEF=$(RESULTS)/5_4_recovery.odb.spef \
-	  NVC_HOLD_TARGET=$(HOLD_ECO_TARGET) $(call layout_script,flow/hold_eco.tcl,$(HOLD_ECO)/hold_eco.log) || \
+	  NVC_HOLD_TARGET=$(HOLD_ECO_TARGET) NVC_HOLD_PORT_TARGET=$(HOLD_ECO_PORT_TARGET) NVC_REGISTER_PORT_RESERVE=$(RECOVERY_REGISTER_PORT_TARGET) $(call layout_script,flow/hold_eco.tcl,$(HOLD_ECO)/hold_eco.log) || \
 	  { tail -30 $(HOLD_ECO)/hold_eco.log; exit 1; }
 	@grep "^hold eco\|^FAIL" $(HOLD_ECO)/hold_eco.log | grep -v "^hold eco: left" | head -20
 	touch $@

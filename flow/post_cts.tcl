@@ -13,6 +13,9 @@ source $::env(NVC_SCAN_ORDER_TCL)
 # edges again, for the leaves that took lockup latches
 source $::env(NVC_CLOCK_EDGES_TCL)
 
+# register port branch, against the final mean
+register_port_tune
+
 # constraints against the built tree
 # The port budgets count from the mean clock arrival at the registers, which exists only once the tree is built.
 set ::clock_tree_built 1

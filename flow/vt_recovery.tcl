@@ -1,4 +1,4 @@
-foreach variable {NVC_ODB NVC_OUT NVC_LIBS NVC_SDC NVC_RCX_RULES NVC_SETUP_TARGET NVC_REGISTER_PORT_TARGET} {
+foreach variable {NVC_ODB NVC_OUT NVC_LIBS NVC_SDC NVC_RCX_RULES NVC_SETUP_TARGET NVC_REGISTER_PORT_TARGET NVC_DELIVERED_TCL NVC_DELIVERED_TARGETS} {
   if {![info exists ::env($variable)]} {
     puts "FAIL threshold recovery: $variable is not set"
     exit 1
@@ -10,13 +10,19 @@ foreach lib $::env(NVC_LIBS) {
 }
 read_db $::env(NVC_ODB)
 set block [ord::get_db_block]
+if {[info exists ::env(NVC_VARIANT_TCL)]} {
+  source $::env(NVC_VARIANT_TCL)
+}
+set delivered_view [expr {[info exists ::variant] && [dict exists $::variant recovery_port_view] && [dict get $::variant recovery_port_view] eq "delivered"}]
 
 # functional constraints at the slow corner, on extracted wires
 # A logic cell that moves to a higher threshold voltage gets slower, while clock cells, registers and latches are
 # left as they are, so setup is what can be lost and every hold check keeps or gains slack. The few cells that
 # move the other way, on paths below the target, are checked for hold by sign-off.
 set ::clock_tree_built 1
-read_sdc $::env(NVC_SDC)
+if {!$delivered_view} {
+  read_sdc $::env(NVC_SDC)
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(NVC_RCX_RULES)
 write_spef $::env(NVC_OUT).spef
@@ -25,15 +31,60 @@ read_spef $::env(NVC_OUT).spef
 # The port budgets count from the register nearest the mean arrival, which the constraints pick when they are
 # read. Read again on the extracted wires, they pick the register that sign-off picks, so that the port groups'
 # targets are measured as sign-off measures them.
+# In the delivered view they count instead from the mean early and late arrival over every flop, as numbers, as
+# the delivered constraints do: a -max input delay and a -min output delay from the late mean, the others from
+# the early one. The constraints are then read once only, since OpenSTA cannot replace a delay that had a
+# reference pin.
+source $::env(NVC_DELIVERED_TCL)
+set delivered_figures {}
+proc delivered_delay {command args} {
+  set at [lsearch $args -reference_pin]
+  if {!$::delivered_view || $at < 0} {
+    return [uplevel 1 [list nvc_sdc_$command {*}$args]]
+  }
+  set args [lreplace $args $at [expr {$at + 1}]]
+  set clock [lindex $args [expr {[lsearch $args -clock] + 1}]]
+  if {![dict exists $::delivered_figures $clock]} {
+    dict set ::delivered_figures $clock [lrange [delivered_arrival $clock] 0 1]
+    puts "threshold recovery: delivered figures of $clock [format {%.1f ps early, %.1f ps late} {*}[dict get $::delivered_figures $clock]]"
+  }
+  lassign [dict get $::delivered_figures $clock] early late
+  set value_at -1
+  for {set index 0} {$index < [llength $args]} {incr index} {
+    set word [lindex $args $index]
+    if {$word eq "-clock"} {
+      incr index
+    } elseif {[string is double -strict $word]} {
+      set value_at $index
+      break
+    }
+  }
+  set late_side [expr {("-max" in $args) == ($command eq "set_input_delay")}]
+  if {$value_at < 0 || ("-max" in $args) == ("-min" in $args)} {
+    error "threshold recovery: $command $args has no single side and value to count from the delivered figures"
+  }
+  set value [lindex $args $value_at]
+  set shift [expr {$late_side ? $late : $early}]
+  set value [expr {$command eq "set_input_delay" ? $value + $shift : $value - $shift}]
+  uplevel 1 [list nvc_sdc_$command {*}[lreplace $args $value_at $value_at $value]]
+}
+foreach command {set_input_delay set_output_delay} {
+  rename $command nvc_sdc_$command
+  interp alias {} $command {} delivered_delay $command
+}
 read_sdc $::env(NVC_SDC)
+foreach command {set_input_delay set_output_delay} {
+  interp alias {} $command {}
+  rename nvc_sdc_$command $command
+}
+if {$delivered_view && ![dict size $delivered_figures]} {
+  puts "FAIL threshold recovery: the constraints give no port delay against the mean arrival"
+  exit 1
+}
 
 # worst setup slack in ps
 proc worst_setup {} {
   return [expr {[sta::worst_slack_cmd max] * 1e12}]
-}
-
-if {[info exists ::env(NVC_VARIANT_TCL)]} {
-  source $::env(NVC_VARIANT_TCL)
 }
 
 # port groups with targets of their own
@@ -66,6 +117,22 @@ if {[info exists ::variant] && [dict exists $::variant recovery_port_margin]} {
     [list inputs [list -from $other_inputs] $port_margin] \
     [list outputs [list -to $other_outputs] $port_margin] \
     {*}[lrange $port_groups 1 end]]
+}
+
+# In the delivered view no path earns reconvergence credit against the reference, and the targets are those of
+# the delivered figures: the hand-off's zero with a margin for the other ports, the register port's +35 ps for its
+# inputs, which earn no credit against sign-off's reference either, and for its read data the +35 ps less the
+# credit that sign-off's reference gives them at the least (NVC_DELIVERED_TARGETS: other ports, register port
+# inputs, read data).
+if {$delivered_view} {
+  lassign $::env(NVC_DELIVERED_TARGETS) other_target input_target output_target
+  set target $::env(NVC_SETUP_TARGET)
+  set other_outputs [get_ports {feat_ready pcm_valid pcm_data[*] wld_ready}]
+  set port_groups [list \
+    [list inputs [list -from $other_inputs] [expr {$other_target - $target}]] \
+    [list outputs [list -to $other_outputs] [expr {$other_target - $target}]] \
+    [list register_in [list -from $register_inputs] [expr {$input_target - $target}]] \
+    [list register_out [list -to $register_outputs] [expr {$output_target - $target}]]]
 }
 
 # worst slack of a group less its margin, so that every group compares with the one target
@@ -361,15 +428,20 @@ set kept {}
 
 # Where the variant asks for it, cells on the register port's paths below the port's target keep their flavor:
 # the rounds would otherwise slow every such path down to the worst of its group, and a run's worst path
-# differs by some picoseconds from the next run's.
+# differs by some picoseconds from the next run's. In the delivered view the paths up to 25 ps over their
+# group's target keep theirs too, because a path of six cells loses about 20 ps from SLVT to LVT, and the
+# rounds guard only the group's worst path (run r42: the address decode into read_select went from +45.6 to
+# +21.9 ps while the group's worst was +14).
+set kept_cushion [expr {$delivered_view ? 25.0 : 0.0}]
 if {[info exists ::variant] && [dict exists $::variant register_port_paths] && [dict get $::variant register_port_paths] eq "kept"} {
   foreach group $port_groups {
     lassign $group name selection margin
     if {$name ni {register_in register_out}} {
       continue
     }
+    set kept_below [expr {$delivered_view ? $target + $margin + $kept_cushion : $::env(NVC_REGISTER_PORT_TARGET)}]
     foreach path_end [find_timing_paths -path_delay max {*}$selection -group_path_count 5000 -endpoint_path_count 20 \
-      -slack_max $::env(NVC_REGISTER_PORT_TARGET)] {
+      -slack_max $kept_below] {
       foreach cell [path_cells $path_end] {
         dict set kept $cell 1
       }

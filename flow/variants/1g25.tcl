@@ -56,6 +56,34 @@ dict set ::variant spare_radius 38.0
 dict set ::variant spare_cluster_groups 16
 dict set ::variant spare_grid_counts {nand2 2 nor2 2 aoi21 2 oai21 2 inv 2 buf 4 flop 2}
 
+# scan chains
+# A shift path with less than 8 ps of hold slack at FF by the timer takes a lockup latch in place of the repair's
+# hold buffers (release 1.4 left 155 hold buffers at scan inputs).
+dict set ::variant scan_lockup_target 8.0
+
+# register port
+# Its registers and the read data's ungated sources take their clock from a branch of their own, early at the
+# fast corner by what the read data's hold allows, and the threshold recovery keeps the flavor of every cell on
+# the port's paths below its target.
+dict set ::variant register_port_clock BUFx16f_ASAP7_75t_L
+dict set ::variant register_port_leaf_sinks 16
+# The aim is the branch's offset at the fast corner by the flow's estimate after the tree, and the floor its offset
+# at the slow corner. At -6 ps the branch arrived 26.6 ps before the mean at SS by sign-off, which took the inputs
+# to +27.5 ps while the read data kept +50.6 ps (run r43).
+dict set ::variant register_port_offset {-4.0 -30.0}
+dict set ::variant register_port_sources {^u_seq\.(running|done|start_pending|feat_wait)\$|^u_rst_sync\.q\$}
+dict set ::variant register_port_paths kept
+
+# threshold recovery
+# Cells are taken back by their names in the database, with the side inputs' drivers and clock neighbours of a
+# path that still misses. The paths of the feature, PCM and weight load ports keep 40 ps over the target against
+# the port budgets' reference register.
+dict set ::variant recovery_reverts exact
+dict set ::variant recovery_port_margin 40.0
+# The port groups are judged against the delivered figures, the mean early and late arrival over every flop,
+# since the register that sign-off picks, and its reconvergence credit with each path, moves between layouts.
+dict set ::variant recovery_port_view delivered
+
 # floorplan check
 dict set ::variant utilization_range {45.0 60.0}
 dict set ::variant port_edges {

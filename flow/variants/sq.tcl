@@ -89,11 +89,15 @@ dict set ::variant spare_grid_counts {nand2 2 nor2 2 aoi21 1 oai21 1 inv 2 buf 2
 
 # register port
 # Its registers stay in a region at the west end of the spine, level with
-# their pins. Their leaves take their clock from a buffer of their own, and the
-# threshold recovery keeps the flavor of every cell on the port's paths below
-# its target.
+# their pins. They and the read data's ungated sources take their clock from a
+# branch of their own, early at the fast corner by what the read data's hold
+# allows, and the threshold recovery keeps the flavor of every cell on the
+# port's paths below its target.
 dict set ::variant register_port_region {INCLUSIVE 1.08 105.0 31.08 135.0}
 dict set ::variant register_port_clock BUFx16f_ASAP7_75t_L
+dict set ::variant register_port_leaf_sinks 16
+dict set ::variant register_port_offset {-6.0 -30.0}
+dict set ::variant register_port_sources {^u_seq\.(running|done|start_pending|feat_wait)\$|^u_rst_sync\.q\$}
 dict set ::variant register_port_paths kept
 
 # threshold recovery
@@ -102,6 +106,9 @@ dict set ::variant register_port_paths kept
 # load ports keep 40 ps over the target against the port budgets' reference register.
 dict set ::variant recovery_reverts exact
 dict set ::variant recovery_port_margin 40.0
+# The port groups are judged against the delivered figures, the mean early and late arrival over every flop,
+# since the register that sign-off picks, and its reconvergence credit with each path, moves between layouts.
+dict set ::variant recovery_port_view delivered
 
 # floorplan check
 dict set ::variant utilization_range {55.0 70.0}
