@@ -21,7 +21,11 @@ releases 1.2 and 1.3, before work on the grade started. Rows D1 to D5 come
 from a reading of the release 1.5 plan (the square derivative) against the
 requirements, the square's locked limits, the macro abstracts, the
 specification, the integration notes, the floorplan, pin and grid scripts and
-the run records of release 1.4, before the square was laid out.
+the run records of release 1.4, before the square was laid out. Rows K1 to
+K5 come from a reading of the release 1.6 plan (the register port closed on
+both layouts) against both layouts' locked limits, sign-off's documentation
+and the records of runs r25 to r38, before the re-spin started. Rows K6 and
+K7 record the RTL changes that the re-spin made for K1.
 
 .. list-table::
    :header-rows: 1
@@ -476,3 +480,113 @@ the run records of release 1.4, before the square was laid out.
      - placed timing by port group on the first square placement (run r31);
        ``make VARIANT=sq port-groups`` and the hand-off constraint check at
        SS, TT and FF on the release layout
+   * - K1
+     - high
+     - The draft judged the round trip through the port on one select
+       register, ``read_select[13]``, which carried the square's worst input
+       only on run r33. On run r37 the worst input is ``reg_wdata[14]`` into
+       ``cfg_error`` (+3.4 ps) and the worst read data start at
+       ``read_select[13]`` (+14.1 ps). A clock branch moves all of the
+       port's registers at once, so what binds is the worst input into any
+       of them plus the worst read data launched from any of them: 17.5 ps
+       on the square and 44.5 ps on the 1.5:1 layout, against the 70 ps that
+       +35 ps on both sides needs. Read data from registers outside the
+       branch do not move with it.
+     - The binding sum is taken over every register of the branch at SS and
+       FF. The inputs get a lever of their own, the staged write of K6, and
+       read data from outside the branch keep their own +35 ps. The read
+       data's ungated sources in ``u_seq`` and ``u_rst_sync`` join the
+       branch.
+     - ``make port-branch-record`` on each layout's tree and routed
+       database (runs r40 to r43); the port-group check on the release
+       layout
+   * - K2
+     - high
+     - The draft blamed the port leaves' change of sign between FF and SS on
+       lightly loaded balancing buffers. Of the 40.5 ps after the reference
+       at FF on run r32, 18 ps were real skew, and the rest derates, which
+       change sign between the hold and setup analyses with no real skew at
+       all. A branch that parts high in the tree also loses reconvergence
+       credit against sign-off's reference (18.3 against 43.2 ps on r37).
+     - The target is the real offset (derates off), early at every corner,
+       recorded beside the derated offset and the credit. The branch taps
+       the tree as low as reaches the aim, and its buffers are RVT, whose
+       slow-to-fast delay ratio is nearer that of the clock gates behind
+       which most registers sit (run r41).
+     - ``make port-branch-record``: each register's real arrival, derated
+       offset and credit at SS, TT and FF
+   * - K3
+     - high
+     - The draft expected the early offset to relieve the inputs. The read
+       data's hold at FF (+31.8 ps on r37, about 10 ps less with the
+       delivered figures) bounds how early the branch can be at FF, and an
+       offset that scales with the corner gives its gain at SS to the read
+       data, the better side already. The same registers' internal paths
+       move with them (``busy`` into some 200 enables, status into
+       ``cfg_error``, configuration into ``u_sampler``, where run r25's own
+       buffer failed by 41.1 ps).
+     - The offset is bounded before it is chosen: at FF by the read data's
+       hold with both sets of figures, at SS by the 40 ps port skew, and by
+       the internal paths, all in the record. The inputs take the staged
+       write, and hold delay on the port's inputs goes on the short
+       branches in front of the gate where they join the long ones.
+     - the first tree's record on each layout; sign-off and the hand-off
+       check on the release layouts; the trace comparison after K6
+   * - K4
+     - high
+     - The draft delivered one mean arrival a corner. The delivered files
+       carry an early and a late arrival (334.4 and 396.7 ps at SS on r37),
+       and one number would move each budget about 31 ps in the block's
+       favour, past the integration notes' rule that delivered inputs are
+       never more than 2 ps more optimistic than sign-off. A figure taken
+       after the tree is not the routed layout's, and in the flow's
+       two-corner session the early mean is the fast corner's.
+     - The delivered pair is the mean early and the mean late arrival over
+       every flop at each corner, computed by one script
+       (``scripts/delivered_arrival.tcl``) in a session of one corner: by
+       the hand-off on the routed, extracted database, and by the flow after
+       the tree as an estimate. The hand-off keeps its comparison of the
+       delivered inputs with the block's own constraints.
+     - ``make handoff`` on both layouts at SS, TT and FF; its bad case, the
+       tree's estimate delivered in place of the routed figures, fails by
+       more than 7 ps
+   * - K5
+     - medium
+     - The draft had the port-group check read the delivered figures. The
+       +35 ps baselines were read against sign-off's reference with its
+       reconvergence credit, and one path reads +14.1 against -4.1 ps
+       (r37), so the target would move by 18 to 22 ps by definition alone.
+     - The +35 ps stays against sign-off's reference. The check prints each
+       group's slack with the delivered figures beside it, which the
+       hand-off judges against 0 ps.
+     - ``make port-groups`` on both layouts, printing both readings; its bad
+       cases still fail
+   * - K6
+     - high
+     - RTL change for K1. The worst inputs of the port were the 16-bit zero
+       test of the frame length into ``cfg_error`` and the write data's
+       fan-out into about 200 configuration registers behind ``busy`` (runs
+       r29 and r37).
+     - ``nvc_regs`` takes a write's address, data and ``busy`` at the pins
+       and writes the configuration and the configuration error one edge
+       later. Commands, acknowledge and reads keep their edge. No read sees
+       it, since a request is never sampled in the acknowledge cycle, and no
+       run does, since configuration is written only while idle.
+     - ``make staged-write-proof`` (the register file against release
+       1.5's, by induction) and its bad case; the trace comparison against
+       release 1.3's RTL (11 runs, every port at every edge); the locked
+       bench and mutants
+   * - K7
+     - medium
+     - RTL change for K1. With the staged write, the worst inputs of the port
+       ran from the address through the command decode into ``stopped`` and
+       ``cfg_error`` (+17.9 ps on the square, +28.9 ps on the 1.5:1 layout,
+       run r44): eight gates, because the status terms that decide whether a
+       start is accepted were built on the decoded stop bit.
+     - The status terms take the stop bit's data bit in place of the decoded
+       stop bit, since every use of them is gated by the decode of the write
+       to CTRL, and the decode joins them last. The function is unchanged at
+       every port and in every register.
+     - ``make staged-write-proof`` against release 1.5's register file; the
+       trace comparison (11 runs, every port equal); the bench and mutants;
+       run r45, where the square's inputs read +40.9 ps

@@ -158,11 +158,14 @@ module nvc_regs
   // commands
   // STOP acts first and clears a held start, then LOAD_RESTART, then START. A start written together with STOP or
   // LOAD_RESTART is issued one cycle later, so that the sequencer sees the held start cleared and the load pointer reset.
+  // The idle terms are formed from the status alone, and the write's decode joins them last, so that the port's
+  // pins reach the command registers through the decode and one gate. Every use of idle_after_stop is gated by
+  // ctrl_write, where the data bit stands for stop_bit.
   assign ctrl_write = write && reg_addr == REG_CTRL;
   assign start_bit = ctrl_write & reg_wdata[0];
   assign stop_bit = ctrl_write & reg_wdata[1];
   assign restart_bit = ctrl_write & reg_wdata[2];
-  assign held_after_stop = (start_pending | cmd_start) & ~stop_bit;
+  assign held_after_stop = (start_pending | cmd_start) & ~reg_wdata[1];
   assign idle_after_stop = ~running & ~held_after_stop;
   assign start_accepted = start_bit & idle_after_stop;
   assign restart_accepted = restart_bit & idle_after_stop;
@@ -175,10 +178,10 @@ module nvc_regs
       cmd_load_restart <= 1'b0;
       start_delayed <= 1'b0;
     end else begin
-      cmd_start <= (start_accepted & ~stop_bit & ~restart_bit) | start_delayed;
+      cmd_start <= (start_accepted & ~reg_wdata[1] & ~reg_wdata[2]) | start_delayed;
       cmd_stop <= stop_bit;
       cmd_load_restart <= restart_accepted;
-      start_delayed <= start_accepted & (stop_bit | restart_bit);
+      start_delayed <= start_accepted & (reg_wdata[1] | reg_wdata[2]);
     end
   end
 
