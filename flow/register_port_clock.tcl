@@ -2,8 +2,8 @@
 # The registers of u_regs both capture from the register port's pins and launch its read data, so a shift of their
 # clock moves setup slack between the two sides, and the read data's other sources that are clocked without a
 # gate join them. They get a branch of their own: leaf buffers that clock only them, clustered by place, under
-# branch buffers that tap the tree at the net that feeds most of their present leaves, or a level or two nearer
-# the root. A branch that parts low keeps more of the tree in common with sign-off's reference register, and so
+# branch buffers that tap the tree at the net that feeds most of their present leaves, or up to five levels
+# nearer the root. A branch that parts low keeps more of the tree in common with sign-off's reference register, and so
 # more reconvergence credit. The tap and the sizes are chosen once the rest of the tree is final (register_port_tune).
 if {[dict exists $::variant register_port_clock]} {
   set block [ord::get_db_block]
@@ -60,7 +60,7 @@ if {[dict exists $::variant register_port_clock]} {
   # tap candidates: the net above most present leaves, then the nets nearer the root
   set tap [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $parents] 0]]
   set taps [list $tap]
-  for {set level 0} {$level < 2} {incr level} {
+  for {set level 0} {$level < 5} {incr level} {
     set driver ""
     foreach iterm [$tap getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -291,8 +291,11 @@ proc register_port_tune {} {
           set fast [dict get $offsets $fast_scene]
           puts [format "register port clock: tap %s, %s, branch %s, leaves %s, offset %.1f ps at the slow corner, %.1f ps at the fast corner, edges %.1f and %.1f ps" \
             $tap_name $flavor $size $leaf_size $slow $fast $slew [worst_edge $leaf_nets]]
-          if {$slow >= $slow_floor && (![llength $choice] || abs($fast - $fast_aim) < abs([lindex $choice 4] - $fast_aim))} {
-            set choice [list $tap_name ${size}_ASAP7_75t_$flavor ${leaf_size}_ASAP7_75t_$flavor $slow $fast]
+          # An option early at both corners wins over any other.
+          set early [expr {$slow < 0 && $fast < 0}]
+          if {$slow >= $slow_floor && (![llength $choice] || $early > [lindex $choice 5] || \
+            ($early == [lindex $choice 5] && abs($fast - $fast_aim) < abs([lindex $choice 4] - $fast_aim)))} {
+            set choice [list $tap_name ${size}_ASAP7_75t_$flavor ${leaf_size}_ASAP7_75t_$flavor $slow $fast $early]
           }
         }
       }
@@ -304,7 +307,7 @@ proc register_port_tune {} {
   if {![llength $choice]} {
     error "register port clock: no tap and size keep the branch's edges within their aims and the slow corner above $slow_floor ps"
   }
-  lassign $choice tap_name size leaf_size slow fast
+  lassign $choice tap_name size leaf_size slow fast early
   retap $branches [$block findNet $tap_name]
   resize $branches $size
   resize $leaves $leaf_size
