@@ -32,9 +32,13 @@ proc gate_subtree {net} {
 
 # A gate with few registers can drive them itself, where the tree builder gave it one buffer or a small subtree
 # (run r41: eight registers behind three buffers arrived 50 ps after the mean, over the port skew limit). A
-# subtree whose registers lie further apart than one leaf can reach keeps its buffers: collapsed, a subtree of
-# 276 um broke the clock pin slew limit at TT (run r43).
+# subtree whose registers lie further apart than one leaf can reach keeps its buffers: collapsed, subtrees of
+# 276 um on the square and 160 um on the 1.5:1 layout broke the clock pin slew limit at TT (runs r43 and r45).
+# The variant may set the reach (clock_leaf_span, x plus y).
 set max_leaf_span 210.0
+if {[info exists ::variant] && [dict exists $::variant clock_leaf_span]} {
+  set max_leaf_span [dict get $::variant clock_leaf_span]
+}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue

@@ -1,6 +1,6 @@
 # register clock gates drive their registers directly, with edges sized for them
-source $::env(NVC_CLOCK_LEAVES_TCL)
 source $::env(NVC_VARIANT_TCL)
+source $::env(NVC_CLOCK_LEAVES_TCL)
 source $::env(NVC_REGISTER_PORT_CLOCK_TCL)
 source $::env(NVC_CLOCK_EDGES_TCL)
 

@@ -61,6 +61,12 @@ dict set ::variant spare_grid_counts {nand2 2 nor2 2 aoi21 2 oai21 2 inv 2 buf 4
 # hold buffers (release 1.4 left 155 hold buffers at scan inputs).
 dict set ::variant scan_lockup_target 8.0
 
+# clock leaves
+# A register clock gate drives a subtree of the tree builder's itself only where its registers lie within 130 um
+# (x plus y): a collapsed subtree of 160 um broke the clock pin slew limit at TT (run r45), and one of 126 um
+# brought u_group1's registers back within the port skew (run r43).
+dict set ::variant clock_leaf_span 130.0
+
 # register port
 # Its registers and the read data's ungated sources take their clock from a branch of their own, early at the
 # fast corner by what the read data's hold allows, and the threshold recovery keeps the flavor of every cell on
