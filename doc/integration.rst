@@ -11,6 +11,28 @@ unless another run is named; those of release 1.2 come from runs r19 and
 r20, those of release 1.3 from runs r22 and r23, those of release 1.4
 from run r29, and those of release 1.5's square derivative from run r37.
 
+Release 1.6: register port closed on both layouts
+--------------------------------------------------
+
+Release 1.6 is not yet released. It lays out both chips' blocks again with
+the same function, register map, ID, ports, pins, pin order and outlines,
+and closes the register port's reserve and its delivered constraints. Its
+figures for each chip will stand here once its release run has given them;
+those of its layouts so far are in the records of runs r40 to r45.
+
+The delivered constraints go back to the mean early and the mean late
+clock arrival over every flop at their corner, as Port delays defines them,
+in place of the arrivals of the register nearest the mean that releases 1.4
+and 1.5 delivered. One script (``scripts/delivered_arrival.tcl``) computes
+the pair in a session of one corner, on the routed, extracted database, and
+the hand-off check fails a file whose figures differ from the database's by
+more than 0.05 ps. On run r45's layouts every register-port path meets 0 ps
+with them at SS and FF: the read data keep +19.9 ps (first chip) and
++17.3 ps (second chip) of setup and +18.1 and +24.1 ps of hold, and the
+inputs +34.3 and +37.2 ps of setup and +8.1 and +6.4 ps of hold. The
+register port's clock now leads the mean by about 11 ps at SS and 8 ps at FF
+on the first chip's layout and 15 and 2 ps on the second's.
+
 Release 1.5: square derivative
 ------------------------------
 

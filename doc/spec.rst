@@ -1758,3 +1758,195 @@ key that names the variant.
    * - 1.5:1 layout built from this tree
      - r29's DEF
      - equal to r29's DEF
+
+Release 1.6: register port closed on both layouts
+-------------------------------------------------
+
+Release 1.6 lays out both layouts of the 1.25 GHz grade again: the 1.5:1
+layout of the first chip (release 1.4) and the square of the second
+(release 1.5). The function is release 1.4's cycle for cycle at every port,
+with the same register map, ID 0x4E564303, ports, pins, pin order and
+outlines. Each layout is signed off with its own configuration and locked
+limits, and its frozen check starts from its previous release rebuilt from
+its commit: release 1.4 (270fbf5, final DEF of run r29) for the 1.5:1 layout
+and release 1.5 (d923505, square DEF of run r37) for the square. Both keep
+the pins, the pin order, the outline and the ports.
+
+The release closes the register port's reserve for register-map changes in
+metal: +35 ps of setup at SS against sign-off's reference register on the
+inputs into the register file and on the read data. It also brings every
+port to 0 ps or more with the delivered constraints, and gives the 1.5:1
+layout the square's threshold recovery and lockup latches.
+
+The round trip through the port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+About 300 registers of ``u_regs`` both capture from the port's pins and
+launch its read data. A shift of their clock moves setup slack from one
+side to the other, so the sum of the worst input into any of them and the
+worst read data launched from any of them is fixed by the paths and not by
+the clock. With +35 ps on both sides the sum must be 70 ps or more at SS.
+It was 44.5 ps on release 1.4's layout and 17.5 ps on release 1.5's. Read
+data from registers outside the branch keep their own +35 ps.
+
+The inputs carry no reconvergence credit against the reference register,
+since their delay counts from it and not from a clock path, so each loses
+the 5% derates of both clock paths, about 39 ps at SS. They also carry hold
+delay, since their minimum delay is 0 ps and the capturing clock at FF is
+later than the reference's early arrival by the derates. The read data earn
+the credit of the tree that they share with the reference, 16 to 29 ps at
+SS on the layouts of run r43.
+
+Staged write
+~~~~~~~~~~~~
+
+The register file takes a write's address, data and the ``busy`` that it is
+judged against into registers at the pins, and writes the configuration
+registers and the configuration-write term of ``cfg_error`` one edge later.
+Commands, acknowledge and the read path keep their edge. No read sees the
+difference, because a request is never sampled in the acknowledge cycle, so
+a read is sampled two edges after a write at the earliest. No run sees it,
+because the configuration is written only while idle and a start needs a
+later write. The 16-bit zero test of the frame length and the write data's
+fan-out into about 200 enables leave the port's input paths, and 44 flops
+are added. A miter proof holds the register file to release 1.5's
+(``make staged-write-proof``), and the trace comparison against release
+1.3's RTL shows every port equal at every edge of every bench run.
+
+Port branch
+~~~~~~~~~~~
+
+The registers of ``u_regs`` and the read data's ungated sources
+(``u_seq.running``, ``done``, ``start_pending``, ``feat_wait`` and
+``u_rst_sync.q``) take their clock from a branch of their own
+(``flow/register_port_clock.tcl``): leaf buffers that clock only them,
+clustered by place to at most 16, under branch buffers of at most 12 leaves.
+Sources behind a register clock gate keep their gate and their place in the
+tree. Once the rest of the tree has its final sizes, the branch taps the net
+above its former leaves or up to five levels nearer the root, with buffers
+of LVT or RVT and sizes that bring its mean arrival, midway between early
+and late, nearest the variant's aim at the fast corner, preferring an option
+that is early at both corners, keeping the slow
+corner within its floor and the edges within the tree's slew aims (72 ps at
+the leaf buffers, 62 ps at the registers).
+
+The offset is bounded at FF by the read data's hold, at SS by the port skew
+of 40 ps that sign-off allows, and by the registers' internal paths: the
+configuration into ``u_sampler``, and the sequencer's status into
+``stopped``, ``feat_late`` and the staged ``busy``. LVT buffers are faster at
+SS against FF than the RVT clock gates behind which most registers sit, so a
+branch of them that is early at FF is far earlier at SS. With RVT buffers
+the branch is early at every corner by a ratio of about 2 between SS and FF
+(run r41).
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - 1.5:1
+     - square
+   * - aim at the fast corner, by the flow's estimate after the tree
+     - -4 ps
+     - -6 ps
+   * - floor at the slow corner
+     - -30 ps
+     - -30 ps
+
+Delivered figures
+~~~~~~~~~~~~~~~~~
+
+The delivered constraints count their port delays from the mean early and
+the mean late clock arrival over every flop at their corner, memories and
+clock gates excluded, with the block's derates. One script,
+``scripts/delivered_arrival.tcl``, computes the pair in a session of one
+corner, and refuses a session of several, where the early mean would be the
+fast corner's. The hand-off runs it on the routed, extracted database, and
+the flow runs it after the tree as an estimate. A -max input delay and a
+-min output delay take the late mean, the others the early one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - delay
+     - value in the delivered file
+   * - input, ``-max``
+     - budget + late mean
+   * - input, ``-min``
+     - 0 + early mean
+   * - output, ``-max``
+     - budget - early mean
+   * - output, ``-min``
+     - 0 - late mean
+
+A number earns no reconvergence credit, so the read data read 16 to 29 ps
+less with the delivered figures than against sign-off's reference, and the
+inputs read the same to about 1 ps. The hand-off's target is 0 ps on every
+port with the delivered figures. The port-group check judges the +35 ps
+against sign-off's reference and prints the delivered slack beside it.
+
+Recovery and hold ECO
+~~~~~~~~~~~~~~~~~~~~~
+
+Both layouts' threshold recovery matches cells by their database names,
+with the side-input and clock-neighbour reverts of the square, and judges
+the port groups against the delivered figures (``recovery_port_view
+delivered``): 38 ps for the register port's inputs, 20 ps for its read data,
+which sign-off's reference gives some 16 to 29 ps of credit, and 15 ps for
+the other ports. Cells on the register port's paths up to 25 ps over their
+group's target keep their flavor, since the rounds guard only each group's
+worst path.
+
+The hold ECO keeps the register port's reserve: a delay cell goes on a pin
+of a port path only where the path keeps 38 ps of setup by the flow's
+extraction. The flow's hold repair puts its cells where the short hold paths
+of a few loads leave a shared gate, so the long paths behind the same gate
+lose the delay at SS too. The ECO therefore removes every hold cell whose
+loads all lie on the port's paths, and puts the delay back on each short
+path's own branch, in front of the gate where it joins a long one, with an
+SLVT buffer where little setup is left.
+
+Clock leaves
+~~~~~~~~~~~~
+
+A register clock gate drives its registers itself where the tree builder
+gave it a buffer or a small subtree of at most 12 registers within 210 um
+(x plus y). On run r41 eight registers of ``u_group1`` behind three buffers
+arrived 50 ps after the mean, over the port skew limit. A subtree of 276 um,
+collapsed, broke the clock pin slew limit at TT (run r43).
+
+Release 1.6 targets
+~~~~~~~~~~~~~~~~~~~
+
+Every locked limit of each layout holds, and on top of them, on both
+layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+   * - setup at SS, hold at FF
+     - 0 or more, +8 ps or more (goals)
+   * - register port setup at SS against sign-off's reference
+     - +35 ps or more on the inputs and on the read data, from the branch
+       and from outside it
+   * - every port with the delivered figures, setup and hold, both modes,
+       SS, TT and FF
+     - 0 ps or more
+   * - the port branch at SS, TT and FF
+     - real offset early at every corner, with its derated offset and
+       credit recorded; port skew within 40 ps
+   * - hold-fix cells, hold buffers at scan inputs
+     - at most 2,000 and 100
+   * - ``power_mw``, ``cell_area_um2``, leakage at SS in the idle window
+     - at most 47.9 mW, 9,300 um2 (goals) and 0.753 mW
+   * - SLVT, idle ratio, fetch, IR drop, cycles a sample, clock-tree
+       transition
+     - the specification's limits, fetch by bank with each stage's least
+       slack, 80 ps at every pin
+   * - insertion delay at SS, TT, FF
+     - measured, with its change for each chip
+   * - spare cells, scan, DRC draws
+     - as on each layout's previous release; eight passing draws a layout
+   * - LEF
+     - byte for byte the previous release's, by layout

@@ -367,3 +367,66 @@ r04 on.
      - 40, 22
      - 0
      - 34,659 (1.5:1), 34,680 (square)
+   * - r39 releases 1.4 and 1.5 rebuilt
+     - 1f3ea0a
+     - make release-layout RELEASE=1.4 and 1.5: final DEFs equal to r29's and r37's, the frozen starts of release 1.6
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - r40 release 1.6, first layouts
+     - 6a8eab4 to 55a582f (uncommitted flow)
+     - both layouts to GDS with the staged write, the first port branch and the recovery in the delivered view; sign-off timing only: register port 1.5:1 +12.9 / +34.2 ps, square +23.2 / +40.8 ps (inputs / read data)
+     - -3.1 (1.5:1), +4.8 (square)
+     - n/a
+     - +13.1 (1.5:1), -5.9 (square)
+     - not read
+     - 0
+     - not read
+   * - r41 port branch by corner
+     - before 55a582f
+     - branch sized by its real offset at each corner, RVT buffers; sign-off timing only: register port 1.5:1 +28.8 / +43.8 ps, square +16.7 / +47.4 ps; port skew 50.0 ps on the 1.5:1 layout
+     - +8.3 (1.5:1), -2.2 (square)
+     - n/a
+     - +13.3 (1.5:1), +6.2 (square)
+     - not read
+     - 0
+     - not read
+   * - r42 hold ECO on the port
+     - before 55a582f
+     - the ECO keeps the port's 38 ps, then removes the repair's hold cells on port paths and pads short branches; sign-off timing only: inputs 1.5:1 +27.8 ps, square +19.2 ps
+     - +8.3 (1.5:1), -2.2 (square)
+     - n/a
+     - +12.2 (1.5:1), +2.3 (square)
+     - not read
+     - 0
+     - not read
+   * - r43 recovery cushion, clock leaves
+     - 55a582f
+     - recovery keeps port paths up to 25 ps over target, gates drive subtrees of up to 12 registers; sign-off timing only: square +37.0 / +47.3 ps (met), 1.5:1 +27.5 / +50.6 ps; square port skew 43.1 ps and TT clock pin slew 73.6 ps failed
+     - +4.5 (1.5:1), +6.1 (square)
+     - n/a
+     - +12.8 (1.5:1), +6.6 (square)
+     - not read
+     - 0
+     - not read
+   * - r44 aims by layout, port hold target
+     - 55a582f and uncommitted aims
+     - 1.5:1 aim -4 ps, subtrees over 210 um kept, SLVT hold cell at 15 ps, port inputs' hold target 10 ps; sign-off timing only: inputs 1.5:1 +28.9 ps, square +17.9 ps, both into stopped
+     - +2.4 (1.5:1), +1.2 (square)
+     - n/a
+     - +10.1 (1.5:1), +5.3 (square)
+     - not read
+     - 0
+     - not read
+   * - r45 command decode joined last, branch taps
+     - 9899e98, dfcd88d, be72988
+     - status terms of the command decode take the stop bit's data bit; the branch taps up to five levels up and prefers options early at both corners; the 1.5:1 layout collapses clock subtrees within 130 um; register port at SS 1.5:1 +35.6 / +37.6 ps, square +40.9 / +39.4 ps; sign-off timing (1.5:1) and a full sign-off (square)
+     - +5.9 (1.5:1), +6.6 (square)
+     - 0
+     - +7.6 (1.5:1), +6.6 (square)
+     - not read
+     - 0
+     - not read

@@ -1,0 +1,97 @@
+r45 Command decode joined last, branch taps up to five levels up
+================================================================
+
+Run r44 left the address through the command decode into ``stopped`` as
+the worst input on both layouts. The register file's status terms now take
+the stop bit's data bit in place of the decoded stop bit, so that the
+decode joins them last (commit 9899e98; the proof against release 1.5's
+register file, the trace comparison and the bench with its mutants pass).
+Both layouts were built from synthesis.
+
+On the 1.5:1 layout's new tree the three taps nearest the port's former
+leaves were all late at both corners, and the closest to the aim was
+taken:
+
+.. code-block:: text
+
+   tap clknet_6_0__f_clk, L, branch BUFx6f, leaves BUFx6f, offset 6.4 ps at the slow corner, 3.8 ps at the fast corner
+   register port clock: branch BUFx6f_ASAP7_75t_L on clknet_6_0__f_clk, leaves BUFx6f_ASAP7_75t_L
+
+The branch now looks up to five levels up and prefers an option early at
+both corners (commit dfcd88d): BUFx4 RVT on ``clknet_5_0_0_clk``, -9.9 and
+-7.0 ps by the flow's estimate. That layout then broke sign-off's clock pin
+slew limit at TT (66.1 ps against 60 at ``u_group3.group_data[36]``), behind
+``clockgate$_1518``, whose eight registers over 160 um the clock leaves had
+collapsed onto one buffer. The 1.5:1 variant therefore collapses subtrees
+within 130 um only (``clock_leaf_span``), and its tree was built again
+(r45b). The square's choice was the same, and its final DEF is byte for
+byte that of the first build (dc50b3cc...).
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off
+     - 1.5:1 (r45b, timing only)
+     - square (full run)
+   * - setup, hold
+     - +5.9, +7.6 ps
+     - +6.6, +6.6 ps
+   * - inputs at SS
+     - +35.6 ps, ``reg_addr[9]`` to ``read_select[1]``
+     - +40.9 ps, ``reg_addr[9]`` to ``read_select[8]``
+   * - read data of the branch at SS (credit); delivered
+     - +37.6 ps (16.1); +19.9 ps
+     - +39.4 ps (18.1); +17.3 ps
+   * - read data from outside the branch; delivered
+     - +39.0 ps; +21.4 ps
+     - +41.4 ps; +19.2 ps
+   * - sum
+     - 73.1 ps
+     - 80.3 ps
+   * - input hold at FF; delivered
+     - +7.7 ps; +8.1 ps
+     - +6.6 ps; +6.4 ps
+   * - read data hold at FF; delivered
+     - +23.7 ps; +18.1 ps
+     - +34.3 ps; +24.1 ps
+   * - u_regs real offset, SS / TT / FF
+     - -11.3 / -9.3 / -8.4 ps
+     - -15.4 / -7.2 / -2.2 ps
+   * - port skew at SS
+     - 22.6 ps
+     - 26.1 ps
+
+The register port keeps +35 ps at SS against sign-off's reference on both
+sides and on both layouts, and every port path of the register port meets
+0 ps with the delivered figures. The worst path out of u_regs, into
+``u_sampler``, keeps +9.3 ps (1.5:1) and +12.1 ps (square).
+
+Hold at FF misses sign-off's +8 ps goal on both layouts, at the register
+port's inputs into the staging registers and ``read_select``: the hold ECO
+adds delay on a port path only where the path keeps 38 ps of setup by the
+flow's extraction, and left 8 endpoints of the square under its 10 ps aim
+for that reason. The square's ``reg_wdata[8]`` into ``staged_data[8]``, for
+instance, has +55.7 ps of setup and +6.6 ps of hold.
+
+The square's full sign-off (``signoff run signoff/nvc_sq.toml``, without
+the release bars):
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   FAIL  goals        5 of 6 items passed
+           fail hold_slack_ns: 0.006602 (at least 0.008)
+   ERROR faults       14 of 15 items passed
+           error feat_late_set_by_first_frame: patch exited with 1: 1 out of 2 hunks FAILED
+   figures: ... cell_area_um2=9077.2 ... power_mw=46.227 period_ns=0.8 setup_slack_ns=0.006563 hold_slack_ns=0.006602
+   SIGNOFF FAIL nvc_sq (not signed off): 29 passed; failed: goals, faults; not applicable: antenna, rebuilt, levels
+
+The failing fault's patch carried the register file's last lines as
+context, which the staged write's two assertions had changed; it was made
+again against the changed file, with the same fault, and ``signoff run
+signoff/nvc_sq.toml --only faults`` then caught 15 of 15.
+
+Not run on these layouts: the own checks, the hand-off, the DRC draws, the
+1.5:1 layout's full sign-off and the release run.

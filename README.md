@@ -9,35 +9,89 @@ block in ASAP7 at 1.25 GHz (800 ps at SS): 42,145 logic cells at synthesis,
 about 51,000 placed cells with the spare cells among them, and 21 SRAM
 macros.
 
-The block ships in two layouts of the same RTL, function, register map and
-ID 0x4E564303. Release 1.4 is the 1.5:1 layout, 305.964 x 203.850 um, pin
+The block ships in two layouts of the same function, register map and ID
+0x4E564303. Release 1.4 is the 1.5:1 layout, 305.964 x 203.850 um, pin
 compatible with release 1.3. Release 1.5 adds the square derivative,
 239.976 x 239.760 um, for a second chip with its audio DSP to the east and
 the fabric to the west. Both are signed off (SIGNOFF PASS with the release
-bars); each has own targets open, listed below by layout.
+bars) and build from their commits with `make release`.
+
+Release 1.6, on this branch and not yet released, lays out both again to
+close the register port's +35 ps reserve for register-map changes in metal,
+with each layout's pins, pin order and outline kept. Its state is below
+(runs r39 to r45); the released layouts' figures follow it.
 
 | 1.5:1 layout (release 1.4, run r29) | square derivative (release 1.5, run r37) |
 |---|---|
 | <img src="doc/nvc_floorplan.png" width="380"> | <img src="doc/nvc_sq_floorplan.png" width="300"> |
 
-Each picture is a final layout drawn without routing, the standard cells
-shaded by unit and the spare cell groups black. On the 1.5:1 die four bank
-groups of 2 x 2 banks stand west and east of a vertical spine. In the square
-the banks stand in a north and a south row of eight columns, and the spine
-runs between them from the register port at the west edge to the front end
-at the east edge. The routed layouts are in
+Each picture is a final layout of the released releases, drawn without
+routing, the standard cells shaded by unit and the spare cell groups black.
+On the 1.5:1 die four bank groups of 2 x 2 banks stand west and east of a
+vertical spine. In the square the banks stand in a north and a south row of
+eight columns, and the spine runs between them from the register port at
+the west edge to the front end at the east edge. The routed layouts are in
 [doc/nvc_layout.png](doc/nvc_layout.png) and
 [doc/nvc_sq_layout.png](doc/nvc_sq_layout.png).
 
-## Targets
+## Release 1.6 (in progress)
 
-Release 1.4's figures are run r29's, the layout of commit 2b678d5, rebuilt
-byte for byte from this tree. The square's are run r37's, the layout of
-commit 107a768 (settings in `flow/variants/sq.tcl`), with its sign-off
+This tree builds both layouts of release 1.6: the staged configuration
+write and the command decode of the register file (`rtl/nvc_regs.sv`,
+proved against release 1.5's by `make staged-write-proof`), the register
+port's own clock branch, both layouts' threshold recovery judged against
+the delivered figures, hold delay moved off the port's long branches, and
+delivered figures defined as the mean early and late arrival over every
+flop (specification, Release 1.6). The figures are run r45's, the layouts
+that commit be72988 builds, timed by `signoff run --only timing` (1.5:1) and
+a full `signoff run` (square) and recorded with the port branch record's
+script on sign-off's parasitics and reference register. The own checks,
+the hand-off, the DRC draws and the release run were not run on these
+layouts. Their routed pictures are
+[doc/nvc_1g25_release_1_6_layout.png](doc/nvc_1g25_release_1_6_layout.png)
+and [doc/nvc_sq_release_1_6_layout.png](doc/nvc_sq_release_1_6_layout.png).
+
+| target | limit | 1.5:1 (r45) | square (r45) |
+|---|---|---|---|
+| setup at SS (sign-off) | 0 or more | +5.9 ps | +6.6 ps |
+| hold at FF (sign-off goal) | +8 ps or more | +7.6 ps (open) | +6.6 ps (open) |
+| register port at SS against sign-off's reference, inputs / read data of the branch / read data from outside it | +35 ps | +35.6 / +37.6 / +39.0 ps | +40.9 / +39.4 / +41.4 ps |
+| the same with the delivered figures | 0 or more (hand-off) | +34.3 / +19.9 / +21.4 ps | +37.2 / +17.3 / +19.2 ps |
+| register port hold at FF, inputs / read data, with the delivered figures | 0 or more (hand-off) | +8.1 / +18.1 ps | +6.4 / +24.1 ps |
+| port branch, mean real offset of u_regs from the reference at SS / TT / FF | early at every corner | -11.3 / -9.3 / -8.4 ps | -15.4 / -7.2 / -2.2 ps (latest register +4.7 ps at FF) |
+| port skew at SS | 40 ps (sign-off) | 22.6 ps | 26.1 ps |
+| frozen start | previous release's pins, pin order, outline, ports | not run | PASS against release 1.5 |
+| block power, cell area (sign-off goals) | 47.9 mW, 9,300 um2 at most | not run | 46.23 mW, 9,077.2 um2 |
+| sign-off | SIGNOFF PASS with the release bars | timing only: every check of the group passes | SIGNOFF FAIL, 29 passed: goals (hold) and faults (below) |
+
+The square's full sign-off judged DRC, LVS, IR drop, the frozen check, the
+bench, coverage, mutants, gate-level simulation and equivalence as passing.
+Its fault check failed on one of 15 planted faults whose patch no longer
+applied to the changed register file. The patch was made again for it,
+with the same fault, and the fault check run again on its own caught all
+15 faults.
+
+Open on release 1.6 (`signoff/pending`):
+
+- Hold at FF below the +8 ps goal on both layouts (the worst paths are the
+  register port's inputs into the staging registers, whose hold delay the
+  ECO adds only where the port keeps 38 ps of setup).
+- The own checks, the hand-off with its delivered constraints, the DRC
+  draws and the release run have not been run on release 1.6's layouts,
+  and the 1.5:1 layout's full sign-off (frozen check, goals, power, DRC)
+  has not either.
+
+## Targets of the released layouts
+
+Release 1.4's figures are run r29's, the layout of commit 2b678d5, which
+`make release RELEASE=1.4` rebuilds byte for byte (run r39). The square's
+are run r37's, the layout of commit 107a768, with its sign-off
 (`--record`), own checks, hand-off and DRC draws on that layout; the release
-run r38 rebuilt both layouts from a clean clone (Release). Runs are recorded in
-[runs/](runs/runs.rst). Limits are the specification's; "open" marks an item
-listed in `signoff/pending`.
+run r38 rebuilt both layouts from a clean clone of d923505 (Release), and
+`make release RELEASE=1.5` rebuilds the square byte for byte (run r39).
+This tree no longer builds these layouts. Runs are recorded in
+[runs/](runs/runs.rst). Limits are the specification's; "open" marks an
+item that was listed in `signoff/pending` at that release.
 
 | target | limit | 1.5:1 (release 1.4, r29) | square (release 1.5, r37) |
 |---|---|---|---|
@@ -123,8 +177,7 @@ The square needed no RTL change. What it takes beyond release 1.4's flow
   the repair's hold buffers;
 - spare groups of 11 cells on the grid and of 17 round the register port.
 
-Open on the 1.5:1 layout (release 1.4, unchanged; `signoff/pending`, keys
-ending in `-1g25`):
+Open at release 1.4 on the 1.5:1 layout (release 1.6 takes these up):
 
 - Register port +35 ps (port-groups): +18.4 ps on its inputs and +26.1 ps on
   its read data after three attempts (runs r25 to r27). A port budget counts
@@ -132,7 +185,7 @@ ending in `-1g25`):
   derates on the 356 ps tree take about 35 ps of the 290 ps.
 - Hold buffers at scan inputs (hold-fix): 155 against 100.
 
-Open on the square (keys ending in `-sq`):
+Open at release 1.5 on the square:
 
 - Register port (port-groups): +3.4 ps on its inputs and +14.1 ps on its
   read data against +35 ps and release 1.4's +18.4 / +26.1 ps, after the
@@ -179,12 +232,13 @@ Other limits of what was checked, none of which fails a check:
 
 Earlier releases are named by commit, since tags do not travel with the
 repository: release 1.0 is e067964, 1.1 is 96908c1, 1.2 is 8cd0527, 1.3 is
-a5722c7 and 1.4 is 270fbf5. `make release RELEASE=1.0` to `1.4` checks the
-commit out into a work tree under `build/`, runs its own layout, sign-off
-and hand-off there at 8 threads, and compares the final DEF with the
-released one; `make release-layout RELEASE=...` stops after the comparison.
-`make signoff` rebuilds release 1.3's layout that way as the frozen start of
-release 1.4's sign-off.
+a5722c7, 1.4 is 270fbf5 and 1.5 is d923505. `make release RELEASE=1.0` to
+`1.5` checks the commit out into a work tree under `build/`, runs its own
+layout, sign-off and hand-off there at 8 threads, and compares the final DEF
+with the released one; `make release-layout RELEASE=...` stops after the
+comparison. `make signoff` rebuilds releases 1.4 and 1.5 that way as the
+frozen starts of release 1.6's two layouts (run r39: both equal to the
+released DEFs).
 
 ## Building and testing
 
@@ -199,16 +253,19 @@ each step. `VARIANT=1g25` (the default) builds the 1.5:1 layout into
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: installs what it needs, then runs the model tests, the bench with coverage and mutants, the trace comparison against the folded release 1.3 RTL and its bad case, the bench's reset runs from random start states, the clock-gate enable checks and the draw proof, and on each variant the flow through global placement with its checks and bad cases, the equivalence proof and the early sign-off |
+| `bash .ci/run` | the test command: installs what it needs, then runs the model tests, the bench with coverage and mutants, the trace comparison against the folded release 1.3 RTL and its bad case, the bench's reset runs from random start states, the clock-gate enable checks, the draw proof, the staged write proof against release 1.5's register file and its bad case, and on each variant the flow through global placement with its checks and bad cases, the equivalence proof and the early sign-off |
 | `make bench` | the testbench on the RTL (`signoff run --only lock,design,bench`) |
 | `make trace-compare` | every port, every cycle, every bench run: the folded release 1.3 RTL (commit 09f0736) against the tree's |
 | `make synth`, `make place`, `make route`, `make gds` | the flow to each stage; a stage reruns only when its inputs' content changes |
 | `make placed-timing` | placed timing by class of path at SS and FF |
-| `make signoff` | on each variant in turn: its frozen start (release 1.3 rebuilt from its commit for the 1.5:1 layout, and the 1.5:1 layout, checked against release 1.4's, for the square), `signoff run signoff/nvc_VARIANT.toml --release`, then the project's own checks; a check listed in `signoff/pending` under the variant's key is reported as open |
+| `make port-branch-record` | the register port's clock branch and slack by corner, on the tree's database or, with `PORT_BRANCH_ODB` and `PORT_BRANCH_SPEF`, a routed one |
+| `make delivered-estimate` | the delivered figures after the tree, one corner a session |
+| `make staged-write-proof` | the register file against release 1.5's, by induction |
+| `make signoff` | on each variant in turn: its frozen start (release 1.4 rebuilt from its commit for the 1.5:1 layout, release 1.5 for the square), `signoff run signoff/nvc_VARIANT.toml --release`, then the project's own checks; a check listed in `signoff/pending` under the variant's key is reported as open |
 | `make own-checks`, `make own-bad-cases` | the own checks on a variant's layout, and each on its bad case |
 | `make handoff`, `make handoff-bad-case` | a variant's hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, constraints of each mode and corner, scan chain description) into `BUILD/handoff`, with their checks |
 | `make handoff-compare` | every timing arc and the abstract of two sets of views (`HANDOFF_BEFORE`, `HANDOFF_AFTER`) |
-| `make release RELEASE=1.0` to `1.4` | an earlier release rebuilt from its commit in a work tree under `build/`, with its own sign-off and hand-off, and its final DEF compared with the released one |
+| `make release RELEASE=1.0` to `1.5` | an earlier release rebuilt from its commit in a work tree under `build/`, with its own sign-off and hand-off, and its final DEF compared with the released one |
 | `make drc-draws` | eight more draws of sign-off's DRC with seeds of their own, and the record of the windows and wire they held |
 | `make power-table`, `make leakage` | the block's power by corner, state, kind of cell and Vt class, and the leakage target |
 | `make abstract-access` | a route from a wrapper die's edge to every signal pin of the abstract |
