@@ -123,6 +123,13 @@ acknowledge cycle is a new request and is acknowledged two cycles after the
 first. An address that names no register reads as zero. Writes to it, or
 to a read-only register, are ignored and never set CFG_ERROR.
 
+From release 1.6 a write to a configuration register (FRAME_LEN,
+NUM_SAMPLES, SEED, SCALE and the BASE registers), and the CFG_ERROR that a
+refused configuration write sets, reach the registers one edge after the
+acknowledging edge. No request or run can tell: the next request is sampled
+two edges after a write at the earliest, and a run starts only after a later
+write to CTRL. Writes to CTRL act at the acknowledging edge as before.
+
 .. list-table:: Registers
    :header-rows: 1
 
