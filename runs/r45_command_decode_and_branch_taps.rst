@@ -93,5 +93,22 @@ context, which the staged write's two assertions had changed; it was made
 again against the changed file, with the same fault, and ``signoff run
 signoff/nvc_sq.toml --only faults`` then caught 15 of 15.
 
-Not run on these layouts: the own checks, the hand-off, the DRC draws, the
-1.5:1 layout's full sign-off and the release run.
+``make VARIANT=sq own-checks`` then passed every own check on the square,
+with sign-off's parasitics:
+
+.. code-block:: text
+
+   PASS scan shift: 24 chains, 13283 flops, 552 to 554 a chain, 351 lockup latches, 32 spare flops outside, every pattern intact after its length
+   PASS SLVT share: 6.10% (3055 of 50061 standard cells), limit 28%
+   PASS fetch latency: 5 clock edges from address issue to lane weight operand for all 16 banks, one path structure, worst stage setup slack 11 ps
+   PASS idle power ratio: 9.71% (2.326 mW idle against 23.955 mW active, standard cells at the typical corner), limit 15%
+   PASS clock-tree slew: every pin of the tree within its mode's limit at SS, TT, FF in func, shift, worst 74.0 ps (func SS, clockgate$_1026/CLK)
+   PASS hold buffers at scan inputs: 96, limit 100
+   PASS hold-fix cells: 1201 (850 hold buffers and 351 lockup latches), limit 2000
+   PASS insertion delay SS: 372.4 ps (341.0 early, 403.8 late, 13315 registers, 32 spare), release 1.3 438.7 ps, change -66.3 ps
+   PASS leakage: 0.5602 mW at SS in the idle window (RVT 0.1067, LVT 0.1179, SLVT 0.3356), limit 0.7526 mW, release 1.1's
+   PASS port groups: register_port_in setup at SS +40.9 ps, limit +35 ps
+   PASS port groups: register_port_out setup at SS +39.4 ps, limit +35 ps
+
+Not run on these layouts: the hand-off, the DRC draws, the 1.5:1 layout's
+full sign-off and own checks, and the release run.

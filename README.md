@@ -47,7 +47,7 @@ that commit be72988 builds, timed by `signoff run --only timing` (1.5:1) and
 a full `signoff run` (square) and recorded with the port branch record's
 script on sign-off's parasitics and reference register. The own checks,
 the hand-off, the DRC draws and the release run were not run on these
-layouts. Their routed pictures are
+layouts, but for the square's own checks. Their routed pictures are
 [doc/nvc_1g25_release_1_6_layout.png](doc/nvc_1g25_release_1_6_layout.png)
 and [doc/nvc_sq_release_1_6_layout.png](doc/nvc_sq_release_1_6_layout.png).
 
@@ -63,6 +63,11 @@ and [doc/nvc_sq_release_1_6_layout.png](doc/nvc_sq_release_1_6_layout.png).
 | frozen start | previous release's pins, pin order, outline, ports | not run | PASS against release 1.5 |
 | block power, cell area (sign-off goals) | 47.9 mW, 9,300 um2 at most | not run | 46.23 mW, 9,077.2 um2 |
 | sign-off | SIGNOFF PASS with the release bars | timing only: every check of the group passes | SIGNOFF FAIL, 29 passed: goals (hold) and faults (below) |
+| own checks (`make VARIANT=sq own-checks`) | each check's limit | not run | all pass |
+| hold-fix cells; hold buffers at scan inputs | 2,000; 100 at most | not run | 1,201 (850 buffers, 351 lockup latches); 96 |
+| leakage at SS, idle; SLVT; idle ratio | 0.753 mW; 28%; 15% at most | not run | 0.560 mW; 6.10%; 9.71% |
+| fetch; clock-tree transition; insertion delay SS / TT / FF | 5 edges a bank; 80 ps; measured | not run | 5 edges for all 16 banks, worst stage 11 ps; 74.0 ps; 372.4 / 274.0 / 218.5 ps |
+| scan; spare cells | 700 flops a chain; 40 um, 1.5% | not run | 24 chains of 552 to 554, every chain shifts intact; 613 in 47 groups, 35.9 um, 1.21% |
 
 The square's full sign-off judged DRC, LVS, IR drop, the frozen check, the
 bench, coverage, mutants, gate-level simulation and equivalence as passing.
@@ -76,10 +81,9 @@ Open on release 1.6 (`signoff/pending`):
 - Hold at FF below the +8 ps goal on both layouts (the worst paths are the
   register port's inputs into the staging registers, whose hold delay the
   ECO adds only where the port keeps 38 ps of setup).
-- The own checks, the hand-off with its delivered constraints, the DRC
-  draws and the release run have not been run on release 1.6's layouts,
-  and the 1.5:1 layout's full sign-off (frozen check, goals, power, DRC)
-  has not either.
+- The hand-off with its delivered constraints, the DRC draws and the
+  release run have not been run on release 1.6's layouts, nor the 1.5:1
+  layout's full sign-off (frozen check, goals, power, DRC) and own checks.
 
 ## Targets of the released layouts
 
