@@ -110,5 +110,23 @@ with sign-off's parasitics:
    PASS port groups: register_port_in setup at SS +40.9 ps, limit +35 ps
    PASS port groups: register_port_out setup at SS +39.4 ps, limit +35 ps
 
+``make VARIANT=1g25 own-checks`` ran on the 1.5:1 layout with the flow's
+parasitics and its own pick of the reference register, since no full
+sign-off has judged that layout. Two checks fail:
+
+.. code-block:: text
+
+   FAIL hold buffers at scan inputs: 117, limit 100
+   PASS hold-fix cells: 1099 (751 hold buffers and 348 lockup latches), limit 2000
+   FAIL port groups: register_port_in setup at SS +32.8 ps, under +35 ps (reg_addr[9] to u_regs.read_select[1]$_SDFF_PP0_/D)
+   PASS port groups: register_port_out setup at SS +43.6 ps, limit +35 ps
+   PASS leakage: 0.5118 mW at SS in the idle window (RVT 0.1069, LVT 0.1235, SLVT 0.2814), limit 0.7526 mW, release 1.1's
+   PASS insertion delay SS: 345.6 ps (314.9 early, 376.3 late, 13367 registers, 84 spare), release 1.3 438.7 ps, change -93.1 ps
+
+Sign-off's parasitics and reference register read the same input path at
++35.6 ps. The others pass: scan (24 chains of 552 to 555, intact), SLVT
+5.33%, fetch (5 edges for all 16 banks, worst stage 7 ps), idle ratio
+9.80%, clock-tree transition 69.7 ps, spare cells (714 in 42 groups).
+
 Not run on these layouts: the hand-off, the DRC draws, the 1.5:1 layout's
-full sign-off and own checks, and the release run.
+full sign-off, and the release run.

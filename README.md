@@ -47,7 +47,8 @@ that commit be72988 builds, timed by `signoff run --only timing` (1.5:1) and
 a full `signoff run` (square) and recorded with the port branch record's
 script on sign-off's parasitics and reference register. The own checks,
 the hand-off, the DRC draws and the release run were not run on these
-layouts, but for the square's own checks. Their routed pictures are
+layouts, but for the own checks (the 1.5:1 layout's with the flow's
+parasitics, since no full sign-off has judged it). Their routed pictures are
 [doc/nvc_1g25_release_1_6_layout.png](doc/nvc_1g25_release_1_6_layout.png)
 and [doc/nvc_sq_release_1_6_layout.png](doc/nvc_sq_release_1_6_layout.png).
 
@@ -63,11 +64,11 @@ and [doc/nvc_sq_release_1_6_layout.png](doc/nvc_sq_release_1_6_layout.png).
 | frozen start | previous release's pins, pin order, outline, ports | not run | PASS against release 1.5 |
 | block power, cell area (sign-off goals) | 47.9 mW, 9,300 um2 at most | not run | 46.23 mW, 9,077.2 um2 |
 | sign-off | SIGNOFF PASS with the release bars | timing only: every check of the group passes | SIGNOFF FAIL, 29 passed: goals (hold) and faults (below) |
-| own checks (`make VARIANT=sq own-checks`) | each check's limit | not run | all pass |
-| hold-fix cells; hold buffers at scan inputs | 2,000; 100 at most | not run | 1,201 (850 buffers, 351 lockup latches); 96 |
-| leakage at SS, idle; SLVT; idle ratio | 0.753 mW; 28%; 15% at most | not run | 0.560 mW; 6.10%; 9.71% |
-| fetch; clock-tree transition; insertion delay SS / TT / FF | 5 edges a bank; 80 ps; measured | not run | 5 edges for all 16 banks, worst stage 11 ps; 74.0 ps; 372.4 / 274.0 / 218.5 ps |
-| scan; spare cells | 700 flops a chain; 40 um, 1.5% | not run | 24 chains of 552 to 554, every chain shifts intact; 613 in 47 groups, 35.9 um, 1.21% |
+| own checks (`make own-checks`) | each check's limit | two fail with the flow's parasitics (below) | all pass, with sign-off's parasitics |
+| hold-fix cells; hold buffers at scan inputs | 2,000; 100 at most | 1,099 (751 buffers, 348 lockup latches); 117 (open) | 1,201 (850 buffers, 351 lockup latches); 96 |
+| leakage at SS, idle; SLVT; idle ratio | 0.753 mW; 28%; 15% at most | 0.512 mW; 5.33%; 9.80% | 0.560 mW; 6.10%; 9.71% |
+| fetch; clock-tree transition; insertion delay SS / TT / FF | 5 edges a bank; 80 ps; measured | 5 edges for all 16 banks, worst stage 7 ps; 69.7 ps; 345.6 / 253.1 / 201.6 ps | 5 edges for all 16 banks, worst stage 11 ps; 74.0 ps; 372.4 / 274.0 / 218.5 ps |
+| scan; spare cells | 700 flops a chain; 40 um, 1.5% | 24 chains of 552 to 555, every chain shifts intact; 714 in 42 groups, 37.1 um, 1.41% | 24 chains of 552 to 554, every chain shifts intact; 613 in 47 groups, 35.9 um, 1.21% |
 
 The square's full sign-off judged DRC, LVS, IR drop, the frozen check, the
 bench, coverage, mutants, gate-level simulation and equivalence as passing.
@@ -78,12 +79,19 @@ with the same fault, and the fault check run again on its own caught all
 
 Open on release 1.6 (`signoff/pending`):
 
+- The 1.5:1 layout's port-group check reads its register port inputs at
+  +32.8 ps with the flow's parasitics and its own reference register, where
+  sign-off's parasitics and reference read +35.6 ps; the check takes
+  sign-off's once a full sign-off has judged the layout.
+- 117 hold buffers end at scan inputs on the 1.5:1 layout against 100
+  (release 1.4: 155), with 348 lockup latches.
+
 - Hold at FF below the +8 ps goal on both layouts (the worst paths are the
   register port's inputs into the staging registers, whose hold delay the
   ECO adds only where the port keeps 38 ps of setup).
 - The hand-off with its delivered constraints, the DRC draws and the
   release run have not been run on release 1.6's layouts, nor the 1.5:1
-  layout's full sign-off (frozen check, goals, power, DRC) and own checks.
+  layout's full sign-off (frozen check, goals, power, DRC).
 
 ## Targets of the released layouts
 
