@@ -45,10 +45,10 @@ delivered figures defined as the mean early and late arrival over every
 flop (specification, Release 1.6). The figures are run r45's, the layouts
 that commit be72988 builds, timed by `signoff run --only timing` (1.5:1) and
 a full `signoff run` (square) and recorded with the port branch record's
-script on sign-off's parasitics and reference register. The own checks,
-the hand-off, the DRC draws and the release run were not run on these
-layouts, but for the own checks (the 1.5:1 layout's with the flow's
-parasitics, since no full sign-off has judged it). Their routed pictures are
+script on sign-off's parasitics and reference register. The own checks ran
+on both (the 1.5:1 layout's with the flow's parasitics, since no full
+sign-off has judged it); the hand-off, the DRC draws and the release run
+were not run on these layouts. Their routed pictures are
 [doc/nvc_1g25_release_1_6_layout.png](doc/nvc_1g25_release_1_6_layout.png)
 and [doc/nvc_sq_release_1_6_layout.png](doc/nvc_sq_release_1_6_layout.png).
 
@@ -85,13 +85,13 @@ Open on release 1.6 (`signoff/pending`):
   sign-off's once a full sign-off has judged the layout.
 - 117 hold buffers end at scan inputs on the 1.5:1 layout against 100
   (release 1.4: 155), with 348 lockup latches.
-
 - Hold at FF below the +8 ps goal on both layouts (the worst paths are the
   register port's inputs into the staging registers, whose hold delay the
   ECO adds only where the port keeps 38 ps of setup).
-- The hand-off with its delivered constraints, the DRC draws and the
-  release run have not been run on release 1.6's layouts, nor the 1.5:1
-  layout's full sign-off (frozen check, goals, power, DRC).
+
+Not yet run on release 1.6's layouts: the hand-off with its delivered
+constraints, the DRC draws, the 1.5:1 layout's full sign-off (frozen check,
+goals, power, DRC) and the release run.
 
 ## Targets of the released layouts
 
