@@ -1909,10 +1909,12 @@ Clock leaves
 ~~~~~~~~~~~~
 
 A register clock gate drives its registers itself where the tree builder
-gave it a buffer or a small subtree of at most 12 registers within 210 um
-(x plus y). On run r41 eight registers of ``u_group1`` behind three buffers
-arrived 50 ps after the mean, over the port skew limit. A subtree of 276 um,
-collapsed, broke the clock pin slew limit at TT (run r43).
+gave it a buffer or a small subtree of at most 12 registers within a reach
+(x plus y) of 210 um on the square and 130 um on the 1.5:1 layout
+(``clock_leaf_span``). On run r41 eight registers of ``u_group1`` behind
+three buffers arrived 50 ps after the mean, over the port skew limit.
+Collapsed subtrees of 276 um on the square (run r43) and 160 um on the
+1.5:1 layout (run r45) broke the clock pin slew limit at TT.
 
 Release 1.6 targets
 ~~~~~~~~~~~~~~~~~~~
