@@ -24,6 +24,7 @@ include scripts/port_groups.mk
 include scripts/floorplan_cases.mk
 include scripts/delivered.mk
 include scripts/staged_write_proof.mk
+include scripts/commands.mk
 include scripts/port_branch.mk
 
 DESIGN_JSON ?= design.json
@@ -298,7 +299,7 @@ gds: $(STAMPS)/gds.done
 # RTL_DIR holds the sources that RTL_FILES name, which the bad cases copy and patch.
 CHECK_DONE ?= $(STAMPS)/finish.done
 RTL_DIR ?= rtl
-OWN_CHECKS = scan-shift reset-x reset-random enable-checks enable-proofs staged-write-proof vt-share fetch-latency idle-ratio clock-slew spare-cells hold-fix insertion-delay leakage port-groups
+OWN_CHECKS = scan-shift reset-x reset-random enable-checks enable-proofs staged-write-proof command-tests vt-share fetch-latency idle-ratio clock-slew spare-cells hold-fix insertion-delay leakage port-groups
 OWN = $(BUILD_DIR)/own_checks
 CHECK_SECONDS ?= 1800
 MACROS = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' $(DESIGN_JSON))

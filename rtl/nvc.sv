@@ -53,6 +53,7 @@ module nvc
   // status
   logic        running;
   logic        start_pending;
+  logic        run_beginning;
   logic        done;
   logic        feat_wait;
   logic        run_stopped;
@@ -299,6 +300,7 @@ module nvc
     .base1            (base1),
     .running          (running),
     .start_pending    (start_pending),
+    .run_beginning    (run_beginning),
     .loaded           (loaded),
     .done             (done),
     .feat_wait        (feat_wait),
@@ -357,6 +359,7 @@ module nvc
     .loaded           (loaded),
     .running          (running),
     .start_pending    (start_pending),
+    .run_beginning    (run_beginning),
     .done             (done),
     .feat_wait        (feat_wait),
     .run_stopped      (run_stopped),

@@ -21,6 +21,7 @@ module nvc_regs
   output logic [11:0]  base1 [5],
   input  logic         running,
   input  logic         start_pending,
+  input  logic         run_beginning,
   input  logic         loaded,
   input  logic         done,
   input  logic         feat_wait,
@@ -158,6 +159,7 @@ module nvc_regs
   // commands
   // STOP acts first and clears a held start, then LOAD_RESTART, then START. A start written together with STOP or
   // LOAD_RESTART is issued one cycle later, so that the sequencer sees the held start cleared and the load pointer reset.
+  // A start that the sequencer takes at the sampling edge is a run already, which the write's STOP cannot clear.
   // The idle terms are formed from the status alone, and the write's decode joins them last, so that the port's
   // pins reach the command registers through the decode and one gate. Every use of idle_after_stop is gated by
   // ctrl_write, where the data bit stands for stop_bit.
@@ -166,7 +168,7 @@ module nvc_regs
   assign stop_bit = ctrl_write & reg_wdata[1];
   assign restart_bit = ctrl_write & reg_wdata[2];
   assign held_after_stop = (start_pending | cmd_start) & ~reg_wdata[1];
-  assign idle_after_stop = ~running & ~held_after_stop;
+  assign idle_after_stop = ~running & ~run_beginning & ~held_after_stop;
   assign start_accepted = start_bit & idle_after_stop;
   assign restart_accepted = restart_bit & idle_after_stop;
   assign command_refused = (start_bit | restart_bit) & ~idle_after_stop;

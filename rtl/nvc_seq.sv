@@ -14,6 +14,7 @@ module nvc_seq
   input  logic        loaded,
   output logic        running,
   output logic        start_pending,
+  output logic        run_beginning,
   output logic        done,
   output logic        feat_wait,
   output logic        run_stopped,
@@ -210,6 +211,7 @@ module nvc_seq
   run_t        run_state;
   layer_t      layer;
   logic        stop_request;
+  logic        stop_seen;
   logic [5:0]  clear_count;
   logic [15:0] frame_position;
   logic [1:0]  settle_count;
@@ -278,6 +280,7 @@ module nvc_seq
 
   assign load_complete = loaded & ~cmd_load_restart;
   assign start_run = run_state == RUN_IDLE && (cmd_start || (start_pending && !cmd_stop)) && load_complete;
+  assign run_beginning = start_run;
 
   assign next_segment = final_segment ? 2'd0 : segment + 2'd1;
   assign next_group = group + 5'd1;
@@ -496,8 +499,11 @@ module nvc_seq
 
   // run control
   // A stopped run ends in the sample or frame state. Where the last sample has been written as the stop arrives,
-  // the run counts as finished.
-  assign run_stopped = stop_request && sample_count != num_samples && (run_state == RUN_SAMPLE || run_state == RUN_FRAME);
+  // the run counts as finished. The decisions take the registered command as well as the held request, so that a
+  // STOP ends a wait at the edge after its acknowledge, before the next request can be sampled, and a STOP
+  // acknowledged while a PCM word goes to the output register ends the run after that word.
+  assign stop_seen = stop_request || cmd_stop;
+  assign run_stopped = stop_seen && sample_count != num_samples && (run_state == RUN_SAMPLE || run_state == RUN_FRAME);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -564,7 +570,7 @@ module nvc_seq
           end
         end
         RUN_SAMPLE: begin
-          if (stop_request || sample_count == num_samples) begin
+          if (stop_seen || sample_count == num_samples) begin
             run_state <= RUN_IDLE;
             running <= 1'b0;
             done <= 1'b1;
@@ -577,8 +583,8 @@ module nvc_seq
           end
         end
         RUN_FRAME: begin
-          feat_wait <= !frame_full && !stop_request;
-          if (stop_request) begin
+          feat_wait <= !frame_full && !stop_seen;
+          if (stop_seen) begin
             run_state <= RUN_IDLE;
             running <= 1'b0;
             done <= 1'b1;

@@ -1,11 +1,13 @@
 # trace comparison
 # Every port of the top at every rising edge of every bench run, the RTL of TRACE_REFERENCE_COMMIT against the
-# sources that TRACE_DESIGN_FILES names. The reference takes its RTL, macro models and file list from that commit,
-# and both sides take the bench and the probe from the tree, so the stimulus is the same.
+# sources that TRACE_DESIGN_FILES names, equal but for the differences that TRACE_DIFFERENCES lists. The reference
+# takes its RTL, macro models and file list from that commit, and both sides take the bench and the probe from the
+# tree, so the stimulus is the same.
 .PHONY: trace-compare trace-compare-bad-case
 TRACE_REFERENCE_COMMIT ?= 09f0736
 TRACE_WORK ?= $(BUILD_DIR)/trace
 TRACE_DESIGN_FILES ?= $(RTL_FILES)
+TRACE_DIFFERENCES = tests/cases/trace_differences.txt
 TRACE_BENCH = tb/cells/ICGx1_ASAP7_75t_R.sv $(BENCH_FILES) tests/trace/nvc_port_trace.sv
 trace_runs = python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); period = design["clocks"][0]["period_ns"]; \
   print("\n".join("%s +period_ns=%g" % (run, period) for run in design["bench"]["plusargs"]))' $(DESIGN_JSON)
@@ -41,7 +43,8 @@ trace-compare:
 	  done; \
 	done < $(TRACE_WORK)/runs.txt
 
-	@python3 scripts/trace_compare.py $(TRACE_WORK)/runs.txt $(TRACE_WORK)/reference $(TRACE_WORK)/design
+	@python3 scripts/trace_compare.py $(TRACE_WORK)/runs.txt $(TRACE_WORK)/reference $(TRACE_WORK)/design \
+	  --expected $(TRACE_DIFFERENCES)
 
 # The comparison must fail on a copy of the RTL whose PCM port is a cycle late.
 trace-compare-bad-case:

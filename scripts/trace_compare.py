@@ -106,12 +106,13 @@ def read_trace(path):
     return ports, changes, last
 
 
-def first_difference(reference, design):
-    """The first cycle and port where the traces part, with both values, or None."""
+def differences(reference, design):
+    """Every cycle and port where the traces part, with both values; a missing line or a different length ends it."""
     ports, reference_changes, reference_last = reference
     _, design_changes, design_last = design
     reference_index = design_index = 0
     reference_values = design_values = None
+    found = []
     while reference_index < len(reference_changes) or design_index < len(design_changes):
         cycles = []
         if reference_index < len(reference_changes):
@@ -128,14 +129,29 @@ def first_difference(reference, design):
             design_values = design_changes[design_index][1]
             design_index += 1
         if reference_values is None or design_values is None:
-            return cycle, "(all)", "no line", "no line"
+            found.append((cycle, "(all)", "no line", "no line"))
+            return found
         for (name, _), reference_value, design_value in zip(ports, reference_values, design_values):
             if reference_value != design_value:
-                return cycle, name, reference_value, design_value
+                found.append((cycle, name, reference_value, design_value))
     if reference_last != design_last:
         cycle = min(reference_last, design_last) + 1
-        return cycle, "(all)", "cycle %d last" % reference_last, "cycle %d last" % design_last
-    return None
+        found.append((cycle, "(all)", "cycle %d last" % reference_last, "cycle %d last" % design_last))
+    return found
+
+
+def read_expected(path):
+    """The listed differences as {(run, cycle, port): (reference, design)}; each line is 'run cycle port reference
+    design', where run is the bench's plusargs joined by commas, and # starts a comment."""
+    expected = {}
+    for number, line in enumerate(path.read_text().splitlines(), start=1):
+        fields = line.split("#")[0].split()
+        if not fields:
+            continue
+        if len(fields) != 5 or not fields[1].isdigit():
+            raise ValueError("%s line %d: expected 'run cycle port reference design'" % (path, number))
+        expected[(fields[0].replace(",", " "), int(fields[1]), fields[2])] = (fields[3], fields[4])
+    return expected
 
 
 def bench_result(side, index):
@@ -164,6 +180,7 @@ def main():
     # and runI.trace.
     parser.add_argument("reference", type=pathlib.Path, help="folder of the reference RTL's runs")
     parser.add_argument("design", type=pathlib.Path, help="folder of the present RTL's runs")
+    parser.add_argument("--expected", type=pathlib.Path, help="differences that the design makes on purpose")
     arguments = parser.parse_args()
     sides = {"reference": arguments.reference, "design": arguments.design}
 
@@ -191,6 +208,15 @@ def main():
         fail("the ports of %s differ: reference %s, design %s" % (
             TOP, " ".join(port for port, _ in declared["reference"]), " ".join(port for port, _ in declared["design"])))
         return 1
+
+    expected = {}
+    if arguments.expected:
+        try:
+            expected = read_expected(arguments.expected)
+        except (OSError, ValueError) as error:
+            fail(str(error))
+            return 1
+    unseen = dict(expected)
 
     status = 0
     cycles = 0
@@ -220,16 +246,29 @@ def main():
             fail("run %s: the two traces list different ports" % label)
             status = 1
             continue
-        difference = first_difference(traces["reference"], traces["design"])
-        if difference:
-            cycle, port, reference_value, design_value = difference
+        for cycle, port, reference_value, design_value in differences(traces["reference"], traces["design"]):
+            key = (label, cycle, port)
+            if expected.get(key) == (reference_value, design_value):
+                del unseen[key]
+                continue
             fail("run %s, cycle %d, port %s: reference %s, design %s" % (label, cycle, port, reference_value,
                                                                          design_value))
             status = 1
+            break
         cycles += traces["design"][2]
 
+    # A listed difference that no longer occurs fails too, so that the list stays that of the design.
+    for (label, cycle, port), (reference_value, design_value) in sorted(unseen.items()):
+        fail("run %s, cycle %d, port %s: the listed difference (reference %s, design %s) did not occur" % (
+            label, cycle, port, reference_value, design_value))
+        status = 1
+
     if status == 0:
-        print("PASS trace comparison: %d runs, %d cycles, every port equal" % (len(runs), cycles))
+        if expected:
+            print("PASS trace comparison: %d runs, %d cycles, every port equal but the %d listed differences" % (
+                len(runs), cycles, len(expected)))
+        else:
+            print("PASS trace comparison: %d runs, %d cycles, every port equal" % (len(runs), cycles))
     return status
 
 

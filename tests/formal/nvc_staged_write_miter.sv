@@ -13,6 +13,7 @@ module nvc_staged_write_miter
   // status inputs, free
   input  logic         running,
   input  logic         start_pending,
+  input  logic         run_beginning,
   input  logic         loaded,
   input  logic         done,
   input  logic         feat_wait,
@@ -106,6 +107,7 @@ module nvc_staged_write_miter
     .base1            (design_base1),
     .running          (running),
     .start_pending    (start_pending),
+    .run_beginning    (run_beginning),
     .loaded           (loaded),
     .done             (done),
     .feat_wait        (feat_wait),
@@ -133,6 +135,14 @@ module nvc_staged_write_miter
   always_comb begin
     if (!started)
       assume (rst);
+  end
+
+  // A run that the sequencer begins at the sampling edge refuses the write's START and LOAD_RESTART, where release
+  // 1.5 took it for a held start that the write's STOP clears. That window is left out here, and the command tests
+  // cover it.
+  always_comb begin
+    if (run_beginning && u_release.ctrl_write && u_release.idle_after_stop && (reg_wdata[0] || reg_wdata[2]))
+      assume (1'b0);
   end
 
   // a write sampled in the previous cycle
