@@ -108,7 +108,7 @@ ci_check = ( $(4) NVC_ODB=$(RESULTS)/3_3_place_gp.odb NVC_CHECK_SDC=$(1) NVC_CHE
 ci-checks: $(STAMPS)/global_place.done
 	@$(call ci_check,$(FLOW_SDC),1,flow,NVC_SCAN_EN_FREE=1)
 	@$(call ci_check,constraints/nvc_func.sdc,1,func,)
-	@$(call ci_check,constraints/nvc_shift.sdc,0,shift,)
+	@$(call ci_check,constraints/nvc_shift.sdc,1,shift,)
 	@NVC_ODB=$(RESULTS)/3_3_place_gp.odb $(call layout_script,scripts/check_floorplan.tcl,$(PLACED)/check_floorplan.log); \
 	  status=$$?; grep "^PASS\|^FAIL\|^Error" $(PLACED)/check_floorplan.log; exit $$status
 

@@ -22,8 +22,10 @@ set_timing_derate -early -cell_delay 0.90 $typical_macros
 set_timing_derate -late -cell_delay 1.10 $typical_macros
 
 # scan enable
-# Shift mode holds scan_en high, which keeps every memory's clock gated off.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is high throughout shift, but it is left free here rather than held by case analysis. The timer takes the
+# kit's clock gate for a constant output once its test enable is constant, and would leave every register behind a
+# gate unclocked. Left free, it also times the functional paths and the memories at the shift period, which adds
+# checks and removes none.
 
 # port drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

@@ -37,8 +37,6 @@ foreach complaint $complaints {
 }
 
 # constrained endpoints
-# With scan_en held high, the timer passes no clock through a gate whose test enable is held at 1, so in shift mode
-# the registers behind the unit gates show as unclocked. That mode is checked for names only.
 if {$::env(NVC_CHECK_ENDPOINTS)} {
   utl::teeStringBegin
   check_setup -verbose
