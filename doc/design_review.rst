@@ -25,7 +25,10 @@ the run records of release 1.4, before the square was laid out. Rows K1 to
 K5 come from a reading of the release 1.6 plan (the register port closed on
 both layouts) against both layouts' locked limits, sign-off's documentation
 and the records of runs r25 to r38, before the re-spin started. Rows K6 and
-K7 record the RTL changes that the re-spin made for K1.
+K7 record the RTL changes that the re-spin made for K1. Rows K8 to K10
+record faults of the command decode and of the shift-mode constraints that
+were found against the interface and the specification after run r45, and
+their repair in the same re-spin.
 
 .. list-table::
    :header-rows: 1
@@ -590,3 +593,45 @@ K7 record the RTL changes that the re-spin made for K1.
      - ``make staged-write-proof`` against release 1.5's register file; the
        trace comparison (11 runs, every port equal); the bench and mutants;
        run r45, where the square's inputs read +40.9 ps
+   * - K8
+     - high
+     - STOP reached the sequencer's decisions two edges after its
+       acknowledging edge. Sampled one edge before a PCM word entered the
+       output register, it let the next sample run (four words, STATUS
+       0x0a, for three and 0x4a). Sampled during a wait for features, it left
+       RUNNING set for the next request, which refused a START or a
+       configuration write sampled two edges later.
+     - The run's end decisions, FEAT_WAIT's next value and ``run_stopped``
+       take the registered command as well as the held request, so a wait
+       ends at the edge after the acknowledge and the interface gives the
+       edges of both cases.
+     - ``make command-tests`` (cases A and B) and its bad case
+       ``stop_two_edges_late``; the trace comparison with four listed
+       cycles; the locked bench
+   * - K9
+     - high
+     - A write sampled at the edge at which a run begins (START with STOP,
+       then a write two edges later; or STOP with LOAD_RESTART at the edge
+       after a held start's last load word) was judged as if a held start
+       that its STOP clears were pending. Its LOAD_RESTART cleared the load
+       pointer during the run, and its START left RUNNING and START_PENDING
+       set together.
+     - The sequencer gives its start condition to the register file, which
+       counts it as a run: the write's START and LOAD_RESTART are refused
+       with CFG_ERROR, and its STOP ends the run after the clear.
+     - ``make command-tests`` (cases C and D) and its bad case
+       ``start_beginning_held``; ``make staged-write-proof`` outside this
+       window
+   * - K10
+     - high
+     - Mode ``shift`` held ``scan_en`` at 1 by case analysis. The timer then
+       takes the kit's clock gate for a constant output, so every register
+       behind a gate had no clock: OpenSTA found 26,578 unconstrained
+       endpoints in mode ``shift`` on release 1.4's clock-tree netlist.
+     - Mode ``shift`` leaves ``scan_en`` free, so every register is clocked
+       and the shift paths, lockup latches included, are timed at SS and FF.
+       The CI check on the global placement checks the endpoints of mode
+       ``shift`` as it does those of ``func``.
+     - CI's endpoint check in mode ``shift``, which fails with the former
+       constraints on release 1.4's placement; sign-off's timing in both
+       modes

@@ -15,8 +15,13 @@ Release 1.6: register port closed on both layouts
 --------------------------------------------------
 
 Release 1.6 is not yet released. It lays out both chips' blocks again with
-the same function, register map, ID, ports, pins, pin order and outlines,
-and closes the register port's reserve and its delivered constraints. Its
+the same register map, ID, ports, pins, pin order and outlines, and closes
+the register port's reserve and its delivered constraints. The function is
+release 1.4's but for two repairs of the command decode: a STOP reaches the
+run one edge earlier, and a request sampled at the edge at which a run
+begins is judged as during the run (interface, Commands and Requests that
+meet). Mode ``shift``'s constraints leave ``scan_en`` free, so that every
+register is clocked and every shift path is timed (Exceptions). Its
 figures for each chip will stand here once its release run has given them;
 those of its layouts so far are in the records of runs r40 to r45.
 
@@ -578,12 +583,14 @@ libraries are characterized at 100 C.
 Clock and reset
 ---------------
 
-``clk`` runs at 1.125 GHz (888 ps) in operation and at up to 100 MHz for
-scan shift. The insertion delay to the registers is 441 ps at the slow
-corner, 311 ps at the typical and 237 ps at the fast one, and the skew at
-the registers is 56 ps. Every pin of the clock tree has a transition of at
-most 88 ps, the limit that both modes' constraints set, and at most 80.1 ps
-at the slow corner. The block's input and output delays are counted
+``clk`` runs at 1.25 GHz (800 ps) in operation, from release 1.4 on, and
+at up to 100 MHz for scan shift. Releases 1.0 to 1.3 ran at 1.125 GHz
+(888 ps). The insertion delay to the registers, the mean clock arrival at
+SS, TT and FF, is 355.9, 263.2 and 211.1 ps in release 1.4 (run r29) and
+365.7, 272.1 and 219.3 ps in release 1.5's square (run r37). Every pin of
+the clock tree has a transition of at most 80 ps, the limit that both
+modes' constraints set from release 1.4 on (72.8 ps in run r29 and
+73.2 ps in run r37). The block's input and output delays are counted
 from the mean clock arrival at its registers, so a chip-level budget that
 counts from the clock pin must add this insertion delay.
 
@@ -601,8 +608,9 @@ counts from the clock pin must add this insertion delay.
    * - register port, ``reg_*``
      - 480 ps
 
-``rst_n`` is asynchronous, is synchronized inside the block by two flops,
-and must be held low for at least 4 clock cycles. It has a 400 ps maximum
+``rst_n`` is an asynchronous input. It is asserted and released through a
+two-flop synchronizer inside the block, so it needs a running clock, and it
+must be held low for at least 4 clock cycles. It has a 400 ps maximum
 delay and no hold requirement.
 
 Timing views
@@ -652,7 +660,7 @@ The views leave out the following:
 - a hold arc on ``rst_n``, and the 400 ps bound on its wire to the reset
   synchronizer
 - case analysis, so ``scan_en`` has setup and hold arcs although the block's
-  constraints hold it low in mode ``func`` and high in mode ``shift``
+  constraints hold it low in mode ``func``
 - power and leakage, which the Power section gives by corner and state
 - any difference between the corners inside the memories, whose models are
   characterized at the typical corner only
@@ -681,8 +689,8 @@ The chip receives one constraint file for each mode and corner,
 memory models, ``nvc.v`` and ``nvc.spef``. Each file holds every command of
 the block's own constraints in their order and with their comments: the
 clock and its uncertainty, the transition limit on the clock path, the
-propagated clock, the derates, the case analysis on ``scan_en``, the drive
-and load, the port delays and the reset exception. It sources no file, and
+propagated clock, the derates, the case analysis on ``scan_en`` in mode
+``func``, the drive and load, the port delays and the reset exception. It sources no file, and
 the chip's timer needs nothing but these views to read it.
 
 The block's own constraints, ``constraints/nvc_func.sdc`` and
@@ -692,7 +700,8 @@ machine, which gives ``-clock clk`` and, once ``::clock_tree_built`` is 1, a
 ``-reference_pin`` at the clock pin of the register nearest the mean clock
 arrival. Mode ``func`` holds ``scan_en`` low unless the environment variable
 ``NVC_SCAN_EN_FREE`` is set, as the layout flow and the timing views set it.
-The delivered files hold it low.
+The delivered files hold it low. Mode ``shift`` leaves ``scan_en`` free, as
+Exceptions explains.
 
 ``scripts/handoff_sdc.tcl`` makes each file in a layout session that holds
 the routed database, the corner's libraries, the parasitics that the timing
@@ -813,17 +822,21 @@ Each exception keeps the comment of the block's constraints above it.
        the clock edge at the pin, so that the bound does not carry the
        tree's latency.
    * - case analysis
-     - ``set_case_analysis 0`` on ``scan_en`` in mode ``func``, ``1`` in mode
-       ``shift``
-     - ``scan_en`` must be low in operation. In shift it is high, which
-       keeps every memory clock gated off.
+     - ``set_case_analysis 0`` on ``scan_en`` in mode ``func``, none in
+       mode ``shift``
+     - ``scan_en`` must be low in operation. In shift it is high, but a
+       constant 1 on the kit's clock gate makes the timer take the gate's
+       output for a constant, which would leave every register behind a
+       gate unclocked. Left free, ``scan_en`` lets mode ``shift`` time every
+       shift path, lockup latches included, and also the functional paths
+       and the memories at the shift period.
    * - memory derates
      - ``set_timing_derate -cell_delay`` 0.90 early and 1.10 late on the four
        memory types
      - The memory models are characterized at the typical corner only, so
        their delays carry twice the cells' 5%.
    * - clock transition
-     - ``set_max_transition -clock_path 88``
+     - ``set_max_transition -clock_path 80``
      - the limit of the specification, Clock structure, in both modes
 
 Check

@@ -1,9 +1,13 @@
 Herford-NVC interface
 =====================
 
-This is the interface of release 1.3. Earlier releases differ only in the
-ID and in the STATUS bits that they read as zero. Release 1.2 has the
-function of release 1.1.
+This is the interface of release 1.6, the 1.25 GHz grade in both layouts.
+Releases 1.3 to 1.5 differ from it in the timing of STOP and in the
+outcome of a command that meets a run beginning at its sampling edge
+(Commands, Requests that meet), and in the edge at which a configuration
+write reaches its register (Register port). Earlier releases differ also
+in the ID and in the STATUS bits that they read as zero. Release 1.2 has
+the function of release 1.1.
 
 .. list-table:: Releases
    :header-rows: 1
@@ -12,7 +16,7 @@ function of release 1.1.
      - ID
      - STATUS bit 6
      - STATUS bit 7
-   * - 1.3
+   * - 1.3 to 1.6
      - 0x4E564303
      - STOPPED
      - FEAT_LATE
@@ -42,11 +46,13 @@ Ports
    * - ``clk``
      - in
      - 1
-     - core clock, 1.125 GHz in operation, 100 MHz for scan shift
+     - core clock, 1.25 GHz in operation (1.125 GHz up to release 1.3),
+       100 MHz for scan shift
    * - ``rst_n``
      - in
      - 1
-     - reset, active low, asynchronous assertion
+     - reset, active low, asynchronous input, asserted and released through
+       a two-flop synchronizer, so it needs a running clock
    * - ``feat_valid``, ``feat_ready``, ``feat_data``
      - in, out, in
      - 1, 1, 64
@@ -83,11 +89,17 @@ Features
 A frame is 5 words. Word ``k`` holds features ``4k`` to ``4k + 3``, feature
 ``4k + j`` in bits ``16j + 15 : 16j``, as signed 16-bit numbers. The front
 end has a one-frame input buffer. ``feat_ready`` is high while a run is in
-progress and the buffer is not full. A frame job takes the buffered frame as
-soon as all 5 words are in, and the buffer is then free for the next frame,
-so the DSP can deliver frame ``k + 1`` at any time during frame ``k``. Words
-offered before the start command, or after a run ends, wait with
-``feat_ready`` low. A frame job that finds the buffer incomplete waits for
+progress and the buffer is not full, but for the first cycle of a run, in
+which the buffer is cleared. It rises two cycles after the acknowledge cycle
+of the START that begins the run (three with STOP in the same write, and
+two after the edge that takes the last load word for a held start), and
+falls in the cycle in which RUNNING clears. A frame job takes
+the buffered frame as soon as all 5 words are in, and the buffer is then
+free for the next frame, so the DSP can deliver frame ``k + 1`` at any time
+during frame ``k``. At a take, FEAT_WAIT clears one cycle before the buffer
+is free, so a STATUS read can show FEAT_WAIT clear while ``feat_ready`` is
+still low for that cycle. Words offered before the start command, or after
+a run ends, wait with ``feat_ready`` low. A frame job that finds the buffer incomplete waits for
 it, so late features delay the output and lose nothing. The buffer and the
 feature history are cleared by the start command.
 
@@ -106,7 +118,9 @@ A load is 4,352 words: the 4,096-word weight image (word ``w`` to bank
 ``w[3:0]``, row ``w[11:4]``) followed by the 256 embedding rows. The load
 pointer counts accepted words. ``wld_ready`` is high while no run is in
 progress and the pointer is below 4,352. The pointer is cleared by reset and
-by CTRL.LOAD_RESTART, and STATUS.LOADED is set when it reaches 4,352. A
+by CTRL.LOAD_RESTART, and STATUS.LOADED is set when it reaches 4,352.
+``wld_ready`` is low in the acknowledge cycle of an accepted LOAD_RESTART,
+which clears the pointer at the next edge. A
 weight load therefore never meets a running engine: words offered during a
 run wait with ``wld_ready`` low until the run ends.
 
@@ -121,7 +135,9 @@ effect at that edge, and for a read ``reg_rdata`` is valid while
 ``reg_ack`` is high (it is zero otherwise). A request held high through the
 acknowledge cycle is a new request and is acknowledged two cycles after the
 first. An address that names no register reads as zero. Writes to it, or
-to a read-only register, are ignored and never set CFG_ERROR.
+to a read-only register, are ignored and never set CFG_ERROR. Bits outside
+the listed fields, CTRL bits 31:3 included, are ignored on write and read
+as zero. They never set CFG_ERROR.
 
 From release 1.6 a write to a configuration register (FRAME_LEN,
 NUM_SAMPLES, SEED, SCALE and the BASE registers), and the CFG_ERROR that a
@@ -180,7 +196,9 @@ write to CTRL. Writes to CTRL act at the acknowledging edge as before.
      - SAMPLE_COUNT
      - read
      - 0
-     - bits 23:0, samples written to the output register in this run
+     - bits 23:0, samples written to the output register in this run,
+       counted, with LAST_CODE, one edge before the word enters the output
+       register
    * - 0x008
      - LOAD_COUNT
      - read
@@ -206,17 +224,31 @@ write to CTRL. Writes to CTRL act at the acknowledging edge as before.
 Commands
 ~~~~~~~~
 
-START begins a run when no run is in progress. If the load is incomplete,
-the start is held (START_PENDING) and the run begins in the cycle after the
-last load word is accepted. The run first clears the recurrent state (see the
-specification, Sample sequence), then produces NUM_SAMPLES samples, then sets
-DONE and clears RUNNING. START clears DONE and CFG_ERROR and sets LAST_CODE
-to 128. A run with NUM_SAMPLES zero ends at once after the clear.
+START begins a run when no run is in progress. The run begins (RUNNING set)
+at the edge after the acknowledging edge, or two edges after it when the
+write also holds STOP. If the load is still incomplete in the acknowledge
+cycle, as it always is after a LOAD_RESTART in the same write, the start is
+held (START_PENDING), and the run begins (RUNNING set, START_PENDING
+clear) at the edge after the one that takes the last load word. The run
+first clears the recurrent state for 64 cycles (see the specification,
+Sample sequence), then produces NUM_SAMPLES samples, then sets DONE and
+clears RUNNING. START clears DONE and CFG_ERROR and sets LAST_CODE to 128. A
+held START clears DONE and CFG_ERROR when it is written, and sets LAST_CODE
+to 128 when its run begins. A held start that STOP clears leaves LAST_CODE
+as it was. A run with NUM_SAMPLES zero ends at once after the clear.
 
-STOP ends a run after the sample in progress has written its PCM word. A run
-that is waiting for features with no sample in progress ends at once. Every
-end of a run sets DONE. STOPPED tells a stopped run from a finished one: it
-is set when a run ends because of STOP before NUM_SAMPLES samples were
+STOP acts on the run at the edge after its acknowledging edge. A run that
+waits for features there, or whose frame job has not yet taken its frame,
+ends at that edge, whether or not the frame is complete, so it has ended
+before the next request can be sampled. Otherwise the sample in progress is
+completed, and the run ends at the edge at which its PCM word enters the
+output register. A STOP sampled one edge before a PCM word enters the
+output register, or earlier in that sample once its frame has been taken,
+therefore ends the run after that word. A STOP sampled at the edge at which the word enters counts for
+the next sample, which ends the run at the next edge if that sample begins
+a frame and after its word otherwise. Every end of a run sets DONE.
+
+STOPPED tells a stopped run from a finished one: it is set when a run ends because of STOP before NUM_SAMPLES samples were
 written, so that SAMPLE_COUNT is then below NUM_SAMPLES. It is cleared by an
 accepted START and by reset, and nothing else changes it. STOPPED is set at
 the same clock edge as DONE, so a STATUS read never shows DONE set with
@@ -261,7 +293,24 @@ Requests that meet
      - STOP acts first, then LOAD_RESTART, then START one cycle later. With
        no run in progress the START is accepted and clears STOPPED; during a
        run it is ignored (CFG_ERROR set) and STOPPED is set when the stopped
-       run ends
+       run ends. The START is judged at the write: with a run in progress
+       at the write, whether waiting for features or not, it is ignored with
+       CFG_ERROR
+   * - request sampled at the edge at which a run begins, such as the next
+       write after START with STOP (two edges after it), or a write at the
+       edge after the one that takes the last load word of a held start
+     - judged as during the run: START, LOAD_RESTART and configuration
+       writes are ignored with CFG_ERROR, and a STOP acts as a STOP during
+       the clear. LOADED stays set
+   * - request sampled at the edge at which a run ends
+     - judged as during the run
+   * - STOP with LOAD_RESTART while START_PENDING, sampled at the edge that
+       takes the last load word or earlier
+     - STOP clears the held start and no run takes place; LOAD_RESTART
+       clears the pointer and LOADED
+   * - LOAD_RESTART and a load word at the same edge
+     - the word is written and counted first, and the pointer is cleared at
+       the next edge, so the new load starts at word 0
    * - weight load word offered during a run
      - waits with ``wld_ready`` low until the run ends
    * - START while the load is incomplete
@@ -273,8 +322,8 @@ Requests that meet
      - the engine waits; no sample is lost
    * - register reads during a run
      - always served; values are those of the acknowledge cycle
-   * - STOP reaches the run in the cycle in which the last sample's PCM word
-       is written, or while the last sample is in progress
+   * - STOP sampled while the last sample is in progress, up to the edge
+       before its PCM word enters the output register, or at that edge
      - the run has written NUM_SAMPLES samples, so it counts as finished:
        DONE set, STOPPED stays clear
    * - STOP with no run in progress and no held start
@@ -284,9 +333,18 @@ Requests that meet
        value, which the accepted START has cleared
    * - STOP while a run waits for features (FEAT_WAIT, every root clock gate
        off)
-     - the run ends at once: RUNNING clears, DONE and STOPPED are set.
-       FEAT_LATE is set if SAMPLE_COUNT is not zero, since FEAT_WAIT was 1
-       for at least one cycle
+     - the run ends at the edge after the acknowledging edge: RUNNING
+       clears, DONE and STOPPED are set, and ``feat_ready`` is low from that
+       cycle. A word taken at that edge goes into the stopped run's buffer,
+       which the next START empties. FEAT_LATE is set if FEAT_WAIT was 1
+       with SAMPLE_COUNT not zero. A STOP that ends the wait before FEAT_WAIT
+       rises leaves FEAT_LATE as it was
+   * - STOP during the clear with NUM_SAMPLES above zero
+     - the run ends when the clear ends, with no sample written, and DONE
+       and STOPPED are set. For a run that begins at edge B, the clear takes
+       the 64 cycles from B, and a STOP sampled at any edge up to B + 64 ends
+       the run at B + 65. One sampled at B + 65, before the first frame job
+       takes its frame, ends it at B + 66, also with no sample written
    * - START while RUNNING
      - ignored, CFG_ERROR set; STOPPED and FEAT_LATE keep their values
    * - START while STOPPED is set and no run is in progress

@@ -1765,7 +1765,8 @@ Release 1.6: register port closed on both layouts
 Release 1.6 lays out both layouts of the 1.25 GHz grade again: the 1.5:1
 layout of the first chip (release 1.4) and the square of the second
 (release 1.5). The function is release 1.4's cycle for cycle at every port,
-with the same register map, ID 0x4E564303, ports, pins, pin order and
+but in the windows of the command decode's repair (Command decode), with
+the same register map, ID 0x4E564303, ports, pins, pin order and
 outlines. Each layout is signed off with its own configuration and locked
 limits, and its frozen check starts from its previous release rebuilt from
 its commit: release 1.4 (270fbf5, final DEF of run r29) for the 1.5:1 layout
@@ -1810,8 +1811,37 @@ because the configuration is written only while idle and a start needs a
 later write. The 16-bit zero test of the frame length and the write data's
 fan-out into about 200 enables leave the port's input paths, and 44 flops
 are added. A miter proof holds the register file to release 1.5's
-(``make staged-write-proof``), and the trace comparison against release
-1.3's RTL shows every port equal at every edge of every bench run.
+(``make staged-write-proof``) outside the window of the command decode's
+repair, and the trace comparison against release 1.3's RTL shows every port
+equal at every edge of every bench run but the four cycles that Command
+decode gives.
+
+Command decode
+~~~~~~~~~~~~~~
+
+Two windows of the command decode differ from releases 1.3 to 1.5, which
+acted against the interface there (interface, Commands and Requests that
+meet). The sequencer decides on STOP at the edge after its acknowledging
+edge, from the registered command as well as from its held request, which
+alone reached the decisions one edge later before. A STOP therefore ends a
+wait for features one edge earlier, so RUNNING and ``feat_ready`` fall in
+the cycle after the acknowledge cycle and the next request finds the run
+ended, and a STOP sampled one edge before a PCM word enters the output
+register ends the run after that word, where the next sample used to run
+as well.
+
+A start that the sequencer begins at the edge that samples a write (the
+START of a START with STOP, or a held start whose load has just completed)
+counts as a run for that write, whose START and LOAD_RESTART are refused
+with CFG_ERROR and whose STOP ends the run after its clear. Releases 1.3 to
+1.5 took it for a held start that the write's STOP cleared, and accepted
+the write's commands against the run that was beginning.
+
+In the locked bench's runs the trace comparison finds the first change
+only: ``feat_ready`` low one cycle earlier in four cycles, each after a STOP
+in a wait (``tests/cases/trace_differences.txt``). The command tests
+(``make command-tests``) check both windows at the ports, and each of their
+bad cases restores one of the former decisions and fails.
 
 Port branch
 ~~~~~~~~~~~

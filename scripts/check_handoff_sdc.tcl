@@ -182,9 +182,8 @@ set reference [read $stream]
 close $stream
 
 # unconstrained endpoints and the other findings
-# A finding that the block's own constraints also give is no fault of the delivered file. In mode shift these are
-# the memories' pins and the registers that only the memories feed, since scan_en holds every memory clock off.
-# The scan path itself must stay timed in every mode.
+# A finding that the block's own constraints also give is no fault of the delivered file, such as the unread
+# feature bits. The scan path itself must stay timed in every mode.
 set own_findings [dict get $reference findings]
 foreach kind [lsort -unique [concat [dict keys $findings] [dict keys $own_findings] {{unconstrained endpoint}}]] {
   set found [expr {[dict exists $findings $kind] ? [dict get $findings $kind] : {}}]
