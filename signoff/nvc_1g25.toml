@@ -110,8 +110,8 @@ model = ["macros/fakeram7_256x32.v"]
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
-reason = "rst_n is asynchronous and reaches the logic only through the two-flop reset synchronizer"
+modes = ["func", "shift"]
+reason = "rst_n is asynchronous and reaches the logic only through the two-flop reset synchronizer, in both modes"
 
 # The engine keeps only the high byte of each 16-bit feature, as the value formats of the specification state.
 [[allow]]
