@@ -269,9 +269,11 @@ proc register_port_tune {} {
   # LVT buffers are faster at SS against FF than the RVT clock gates of the rest of the tree, so a branch of
   # them that is early at FF is far earlier at SS. RVT buffers narrow that, and the smaller sizes fill the steps
   # between taps.
+  # The tap's own net takes the branch buffers' inputs as new loads, so its edge is held to the branch's aim too.
   set choice {}
   foreach tap_name $::register_port_taps {
-    retap $branches [$block findNet $tap_name]
+    set tap_net [$block findNet $tap_name]
+    retap $branches $tap_net
     foreach flavor {L R} {
       foreach leaf_size {BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f} {
         resize $leaves ${leaf_size}_ASAP7_75t_$flavor
@@ -282,7 +284,7 @@ proc register_port_tune {} {
         }
         foreach size {BUFx24 BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx4 BUFx3 BUFx2} {
           resize $branches ${size}_ASAP7_75t_$flavor
-          set slew [worst_edge $branch_nets]
+          set slew [worst_edge [concat [list $tap_net] $branch_nets]]
           if {$slew > $slew_aim} {
             continue
           }
