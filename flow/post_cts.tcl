@@ -26,7 +26,27 @@ estimate_parasitics -placement
 # The hold repair may take the library's delay cells, which give a hold path more delay for less power and area
 # than a chain of buffers. The platform bars them with the other cells under one drive.
 unset_dont_use [get_lib_cells $::env(NVC_HOLD_CELLS)]
+
 repair_timing_helper
+
+# The repair removes buffers where that gains slack, the one between a port and its logic included, which
+# sign-off requires. A port left meeting logic gets a buffer again.
+set clock_ports [lmap pin [get_property [all_clocks] sources] {get_full_name $pin}]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![string match BUF* $master] && ![string match HB* $master] && ![string match INV* $master]} {
+      puts "port buffer: [$bterm getName] meets [[$iterm getInst] getName] ($master) after the repair"
+      insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0] -net [$net getName] \
+        -buffer_name port_buffer -net_name port_buffer_net
+      break
+    }
+  }
+}
 detailed_placement
 check_placement -verbose
 
