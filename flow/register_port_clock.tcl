@@ -266,13 +266,24 @@ proc register_port_tune {} {
     }
   }
 
+  # The tap's driver is sized for its former loads. With the branch buffers' inputs as well, it is taken up
+  # to the smallest size of its kind that holds the tap's own edge to the branch's aim.
+  proc driver_sizes {master} {
+    set sizes {BUFx4 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+    if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(\w+)$} $master -> size flavor] || [lsearch $sizes $size] < 0} {
+      return [list $master]
+    }
+    return [lmap larger [lrange $sizes [lsearch $sizes $size] end] {string cat $larger _ASAP7_75t_ $flavor}]
+  }
+
   # LVT buffers are faster at SS against FF than the RVT clock gates of the rest of the tree, so a branch of
   # them that is early at FF is far earlier at SS. RVT buffers narrow that, and the smaller sizes fill the steps
   # between taps.
-  # The tap's own net takes the branch buffers' inputs as new loads, so its edge is held to the branch's aim too.
   set choice {}
   foreach tap_name $::register_port_taps {
     set tap_net [$block findNet $tap_name]
+    set tap_drivers [lmap iterm [list [$tap_net getFirstOutput]] {expr {$iterm eq "NULL" ? [continue] : [$iterm getInst]}}]
+    set driver_master [lmap driver $tap_drivers {[$driver getMaster] getName}]
     retap $branches $tap_net
     foreach flavor {L R} {
       foreach leaf_size {BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f} {
@@ -284,20 +295,34 @@ proc register_port_tune {} {
         }
         foreach size {BUFx24 BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx4 BUFx3 BUFx2} {
           resize $branches ${size}_ASAP7_75t_$flavor
-          set slew [worst_edge [concat [list $tap_net] $branch_nets]]
-          if {$slew > $slew_aim} {
+          if {[worst_edge $branch_nets] > $slew_aim} {
             continue
           }
+          set fits 0
+          foreach driver_size [driver_sizes $driver_master] {
+            resize $tap_drivers $driver_size
+            if {[worst_edge [list $tap_net]] <= $slew_aim} {
+              set fits 1
+              break
+            }
+          }
+          if {!$fits} {
+            resize $tap_drivers $driver_master
+            continue
+          }
+          set slew [worst_edge [concat [list $tap_net] $branch_nets]]
           set offsets [register_port_offsets]
           set slow [dict get $offsets $slow_scene]
           set fast [dict get $offsets $fast_scene]
-          puts [format "register port clock: tap %s, %s, branch %s, leaves %s, offset %.1f ps at the slow corner, %.1f ps at the fast corner, edges %.1f and %.1f ps" \
-            $tap_name $flavor $size $leaf_size $slow $fast $slew [worst_edge $leaf_nets]]
+          puts [format "register port clock: tap %s (%s), %s, branch %s, leaves %s, offset %.1f ps at the slow corner, %.1f ps at the fast corner, edges %.1f and %.1f ps" \
+            $tap_name $driver_size $flavor $size $leaf_size $slow $fast $slew [worst_edge $leaf_nets]]
+          resize $tap_drivers $driver_master
           # An option early at both corners wins over any other.
           set early [expr {$slow < 0 && $fast < 0}]
           if {$slow >= $slow_floor && (![llength $choice] || $early > [lindex $choice 5] || \
             ($early == [lindex $choice 5] && abs($fast - $fast_aim) < abs([lindex $choice 4] - $fast_aim)))} {
-            set choice [list $tap_name ${size}_ASAP7_75t_$flavor ${leaf_size}_ASAP7_75t_$flavor $slow $fast $early]
+            set choice [list $tap_name ${size}_ASAP7_75t_$flavor ${leaf_size}_ASAP7_75t_$flavor $slow $fast $early \
+              $driver_size]
           }
         }
       }
@@ -309,10 +334,12 @@ proc register_port_tune {} {
   if {![llength $choice]} {
     error "register port clock: no tap and size keep the branch's edges within their aims and the slow corner above $slow_floor ps"
   }
-  lassign $choice tap_name size leaf_size slow fast early
-  retap $branches [$block findNet $tap_name]
+  lassign $choice tap_name size leaf_size slow fast early driver_size
+  set tap_net [$block findNet $tap_name]
+  retap $branches $tap_net
   resize $branches $size
   resize $leaves $leaf_size
-  puts [format "register port clock: branch %s on %s, leaves %s, offset %.1f ps at the fast corner against an aim of %.1f ps, %.1f ps at the slow corner" \
-    $size $tap_name $leaf_size $fast $fast_aim $slow]
+  resize [lmap iterm [list [$tap_net getFirstOutput]] {expr {$iterm eq "NULL" ? [continue] : [$iterm getInst]}}] $driver_size
+  puts [format "register port clock: branch %s on %s (driver %s), leaves %s, offset %.1f ps at the fast corner against an aim of %.1f ps, %.1f ps at the slow corner" \
+    $size $tap_name $driver_size $leaf_size $fast $fast_aim $slow]
 }
