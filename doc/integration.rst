@@ -23,7 +23,7 @@ begins is judged as during the run (interface, Commands and Requests that
 meet). Mode ``shift``'s constraints leave ``scan_en`` free, so that every
 register is clocked and every shift path is timed (Exceptions). Its
 figures for each chip will stand here once its release run has given them;
-those of its layouts so far are in the records of runs r40 to r45.
+those of its layouts so far are in the records of runs r40 to r46.
 
 The delivered constraints go back to the mean early and the mean late
 clock arrival over every flop at their corner, as Port delays defines them,
@@ -853,23 +853,19 @@ or a scan port, or when a port lacks a delay that the block's own
 constraints give it or has one that they do not. Register paths must keep
 their slack within 0.5 ps, and no port path may gain more than 2 ps.
 
-In mode ``func`` the delivered files leave no endpoint unconstrained, and
-the block's own constraints leave only the 32 unread feature bits, which
-drive nothing. In mode ``shift`` the delivered files leave 4,752 endpoints
-unconstrained, and the block's own constraints the same ones and the 32
-bits. None of them is used in a shift: they are 2,576 memory pins and the
-data pins of 2,176 registers whose only source is a memory output.
-``scan_en`` holds every memory clock off, so the memories neither launch nor
-capture, and their 21 clock pins are unclocked. Every scan input, scan
-enable pin and scan port is constrained.
+In both modes the delivered files leave no endpoint unconstrained, and the
+block's own constraints leave only the 32 unread feature bits, which drive
+nothing (run r46b, both layouts, SS, TT and FF). Mode ``shift`` leaves
+``scan_en`` free, so every register is clocked and every scan input, scan
+enable pin, lockup latch and scan port is timed at the shift period.
 
-OpenSTA 3.1, read with the same views of the run r09 layout at the slow
-corner, finds nothing in mode ``func``. In mode ``shift`` it leaves 26,897 endpoints unconstrained,
-among them 12,943 scan inputs, with the delivered file and with the block's
-own constraints alike. At the flop that was inspected, which sits behind a
-clock gate whose test enable is held at 1, that timer gives the clock pin a
-falling edge only, so the flop has no capturing edge. A chip that times mode
-``shift`` in OpenSTA must therefore time the scan paths another way.
+OpenSTA 3.1, read with release 1.4's clock-tree netlist, the slow corner's
+libraries and mode ``shift``'s constraints without parasitics, finds no
+unconstrained endpoint and no unclocked register. With ``scan_en`` held at 1
+by case analysis, as releases 1.0 to 1.5 delivered mode ``shift``, it finds
+26,578 unconstrained endpoints, because it takes the kit's clock gate for a
+constant output once its test enable is constant. A chip that times those
+releases' mode ``shift`` must therefore leave ``scan_en`` free as well.
 
 Bring-up
 --------

@@ -1856,9 +1856,11 @@ tree. Once the rest of the tree has its final sizes, the branch taps the net
 above its former leaves or up to five levels nearer the root, with buffers
 of LVT or RVT and sizes that bring its mean arrival, midway between early
 and late, nearest the variant's aim at the fast corner, preferring an option
-that is early at both corners, keeping the slow
-corner within its floor and the edges within the tree's slew aims (72 ps at
-the leaf buffers, 62 ps at the registers).
+that is early at both corners, keeping the slow corner within its floor and
+the edges within the tree's slew aims (72 ps at the tap's own loads and at
+the leaf buffers, 62 ps at the registers). The tap's driver is sized for its
+former loads, so each option takes it up to the smallest size of its kind
+that holds the tap's edge to its aim.
 
 The offset is bounded at FF by the read data's hold, at SS by the port skew
 of 40 ps that sign-off allows, and by the registers' internal paths: the

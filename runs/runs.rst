@@ -430,3 +430,21 @@ r04 on.
      - not read
      - 0
      - not read
+   * - r46a command decode repair, first build
+     - 82d4fa7, 2bcb6c7, 4be0daf
+     - STOP at the edge after its acknowledge, a run beginning at a write's edge refuses its commands, shift constraints without case analysis; 1.5:1 full sign-off (crossings in shift, hold +7.996 ps, three fault patches, record), clock-tree transition 104.3 ps on the branch's tap net; square stopped at the port buffer of feat_valid
+     - +6.1 (1.5:1)
+     - 0
+     - +8.0 (1.5:1)
+     - not read
+     - 0
+     - 9,068.8 cells (1.5:1)
+   * - r46b tap driver and port buffers
+     - b0d1a0f
+     - the tap's driver sized to hold the tap net to 72 ps, a buffer again on a port that the repair leaves meeting logic; full sign-off of both with --record, own checks and hand-off; register port inputs +32.1 (1.5:1) and +22.5 ps (square)
+     - +5.4 (1.5:1), +7.5 (square)
+     - 0
+     - +3.4 (1.5:1), +11.0 (square)
+     - not read
+     - 0
+     - 9,093.2 (1.5:1), 9,065.2 (square) cells
