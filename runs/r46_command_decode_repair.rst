@@ -162,3 +162,32 @@ all 16 banks, worst stage 14 and 11 ps), idle ratio (9.31% and 10.49%),
 clock-tree transition (73.3 and 71.6 ps), spare cells (714 in 42 groups,
 624 in 48), hold-fix cells, insertion delay (352.9 / 260.2 / 208.0 ps and
 351.0 / 257.9 / 206.0 ps at SS / TT / FF) and leakage.
+
+Release bars on the square (r46c)
+---------------------------------
+
+With the square's hold row removed from ``signoff/pending``, the same
+layout was judged with the release bars (``signoff run
+signoff/nvc_sq.toml --release``, its own output folder):
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        6 of 6 items passed
+   PASS  faults       15 of 15 items passed
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS nvc_sq: 31 passed; not applicable: antenna, rebuilt, levels
+
+Its own checks still hold the register port's inputs open, and its
+hand-off check of the delivered constraints fails at SS in both modes: the
+inputs' hold slack gains 2.0 ps against the block's own constraints, whose
+reference register (``u_gate0.reset_product[4][4]``) arrives about 2 ps
+before the mean early arrival there, at the check's 2.0 ps bound. The
+square's hand-off bad cases did not run behind that failure; the 1.5:1
+layout's hand-off and its bad cases passed. Every port of both layouts
+meets its delivered constraints, setup and hold, in both modes at SS, TT and
+FF.
+
+Not run on these layouts: the DRC draws, ``make handoff-compare`` against
+the previous releases, and the release run.

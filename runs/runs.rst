@@ -448,3 +448,12 @@ r04 on.
      - not read
      - 0
      - 9,093.2 (1.5:1), 9,065.2 (square) cells
+   * - r46c square with the release bars
+     - 6413078
+     - r46b's square judged by signoff run --release: SIGNOFF PASS, 31 passed, frozen, goals, 15 faults and the record judged; own checks hold the register port's inputs open, and the hand-off check its 2.0 ps input hold gain at SS
+     - +7.5 (square)
+     - 0
+     - +11.0 (square)
+     - not read
+     - 0
+     - 9,065.2 (square) cells

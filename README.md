@@ -5,7 +5,7 @@ GRU vocoder that turns 20 acoustic features a frame into 16-bit PCM, one
 sample at most every 2,800 cycles of its core clock. It streams int8
 weights from 16 SRAM banks through a two-level crossbar into 32 MAC lanes,
 and ends each sample with a softmax and an inverse-CDF draw. It is one flat
-block in ASAP7 at 1.25 GHz (800 ps at SS): 42,145 logic cells at synthesis,
+block in ASAP7 at 1.25 GHz (800 ps at SS): about 42,000 logic cells at synthesis,
 about 51,000 placed cells with the spare cells among them, and 21 SRAM
 macros.
 
@@ -18,8 +18,9 @@ bars) and build from their commits with `make release`.
 
 Release 1.6, on this branch and not yet released, lays out both again to
 close the register port's +35 ps reserve for register-map changes in metal,
-with each layout's pins, pin order and outline kept. Its state is below
-(runs r39 to r45); the released layouts' figures follow it.
+with each layout's pins, pin order and outline kept, and repairs two
+windows of the command decode and the shift-mode constraints. Its state is
+below (runs r39 to r46); the released layouts' figures follow it.
 
 | 1.5:1 layout (release 1.4, run r29) | square derivative (release 1.5, run r37) |
 |---|---|
@@ -37,61 +38,87 @@ the west edge to the front end at the east edge. The routed layouts are in
 ## Release 1.6 (in progress)
 
 This tree builds both layouts of release 1.6: the staged configuration
-write and the command decode of the register file (`rtl/nvc_regs.sv`,
-proved against release 1.5's by `make staged-write-proof`), the register
-port's own clock branch, both layouts' threshold recovery judged against
-the delivered figures, hold delay moved off the port's long branches, and
-delivered figures defined as the mean early and late arrival over every
-flop (specification, Release 1.6). The figures are run r45's, the layouts
-that commit be72988 builds, timed by `signoff run --only timing` (1.5:1) and
-a full `signoff run` (square) and recorded with the port branch record's
-script on sign-off's parasitics and reference register. The own checks ran
-on both (the 1.5:1 layout's with the flow's parasitics, since no full
-sign-off has judged it); the hand-off, the DRC draws and the release run
-were not run on these layouts. Their routed pictures are
+write of the register file (proved against release 1.5's by `make
+staged-write-proof`), the register port's own clock branch, both layouts'
+threshold recovery judged against the delivered figures, hold delay moved
+off the port's long branches, and delivered figures defined as the mean
+early and late arrival over every flop (specification, Release 1.6). It
+also repairs the command decode (interface, Commands and Requests that
+meet): STOP reaches the run at the edge after its acknowledge, so a wait for
+features ends before the next request and a STOP one edge before a PCM word
+ends the run after that word; and a write sampled at the edge at which a run
+begins is judged as during the run. The directed command tests (`make
+command-tests`) cover both windows, and the trace comparison against
+release 1.3's RTL lists the four cycles in which the locked bench's runs now
+differ (`feat_ready` one cycle earlier after a STOP in a wait). Mode
+`shift`'s constraints leave `scan_en` free, so every register is clocked
+and every shift path is timed in that mode, and CI holds mode `shift` to its
+endpoint check.
+
+The figures are run r46b's, the layouts that commit b0d1a0f builds, each
+judged by a full `signoff run` with `--record` and by `make own-checks` with
+sign-off's parasitics. The square, whose open hold row was then removed,
+was judged again by `signoff run signoff/nvc_sq.toml --release` (run r46c):
+SIGNOFF PASS, 31 passed, with the frozen check against release 1.5, the
+goals, 15 planted faults and the record judged. Release 1.6 is still not
+signed off: the items below stay open. The hand-off ran on both layouts;
+the DRC draws and the release run (`make signoff` from a clean clone) were
+not run on them. The routed pictures are
 [doc/nvc_1g25_release_1_6_layout.png](doc/nvc_1g25_release_1_6_layout.png)
 and [doc/nvc_sq_release_1_6_layout.png](doc/nvc_sq_release_1_6_layout.png).
 
-| target | limit | 1.5:1 (r45) | square (r45) |
+| target | limit | 1.5:1 (r46b) | square (r46b) |
 |---|---|---|---|
-| setup at SS (sign-off) | 0 or more | +5.9 ps | +6.6 ps |
-| hold at FF (sign-off goal) | +8 ps or more | +7.6 ps (open) | +6.6 ps (open) |
-| register port at SS against sign-off's reference, inputs / read data of the branch / read data from outside it | +35 ps | +35.6 / +37.6 / +39.0 ps | +40.9 / +39.4 / +41.4 ps |
-| the same with the delivered figures | 0 or more (hand-off) | +34.3 / +19.9 / +21.4 ps | +37.2 / +17.3 / +19.2 ps |
-| register port hold at FF, inputs / read data, with the delivered figures | 0 or more (hand-off) | +8.1 / +18.1 ps | +6.4 / +24.1 ps |
-| port branch, mean real offset of u_regs from the reference at SS / TT / FF | early at every corner | -11.3 / -9.3 / -8.4 ps | -15.4 / -7.2 / -2.2 ps (latest register +4.7 ps at FF) |
-| port skew at SS | 40 ps (sign-off) | 22.6 ps | 26.1 ps |
-| frozen start | previous release's pins, pin order, outline, ports | not run | PASS against release 1.5 |
-| block power, cell area (sign-off goals) | 47.9 mW, 9,300 um2 at most | not run | 46.23 mW, 9,077.2 um2 |
-| sign-off | SIGNOFF PASS with the release bars | timing only: every check of the group passes | SIGNOFF FAIL, 29 passed: goals (hold) and faults (below) |
-| own checks (`make own-checks`) | each check's limit | two fail with the flow's parasitics (below) | all pass, with sign-off's parasitics |
-| hold-fix cells; hold buffers at scan inputs | 2,000; 100 at most | 1,099 (751 buffers, 348 lockup latches); 117 (open) | 1,201 (850 buffers, 351 lockup latches); 96 |
-| leakage at SS, idle; SLVT; idle ratio | 0.753 mW; 28%; 15% at most | 0.512 mW; 5.33%; 9.80% | 0.560 mW; 6.10%; 9.71% |
-| fetch; clock-tree transition; insertion delay SS / TT / FF | 5 edges a bank; 80 ps; measured | 5 edges for all 16 banks, worst stage 7 ps; 69.7 ps; 345.6 / 253.1 / 201.6 ps | 5 edges for all 16 banks, worst stage 11 ps; 74.0 ps; 372.4 / 274.0 / 218.5 ps |
-| scan; spare cells | 700 flops a chain; 40 um, 1.5% | 24 chains of 552 to 555, every chain shifts intact; 714 in 42 groups, 37.1 um, 1.41% | 24 chains of 552 to 554, every chain shifts intact; 613 in 47 groups, 35.9 um, 1.21% |
+| setup at SS (sign-off) | 0 or more | +5.4 ps | +7.5 ps |
+| hold at FF (sign-off goal) | +8 ps or more | +3.4 ps (open) | +11.0 ps |
+| register port at SS against sign-off's reference, inputs / read data (own check) | +35 ps | +32.1 (open) / +43.9 ps | +22.5 (open) / +38.8 ps |
+| register port hold at FF, inputs / read data (own check) | 0 or more | +3.3 / +40.2 ps | +11.1 / +37.4 ps |
+| port skew at SS | 40 ps (sign-off) | 17.7 ps | 36.7 ps |
+| frozen start | previous release's pins, pin order, outline, ports | PASS against release 1.4 | PASS against release 1.5 |
+| block power, cell area (sign-off goals) | 47.9 mW, 9,300 um2 at most | 46.60 mW, 9,093.2 um2 | 46.28 mW, 9,065.2 um2 |
+| sign-off | SIGNOFF PASS with the release bars | SIGNOFF OPEN, 29 passed, open: goals (hold) | SIGNOFF PASS with the release bars, 31 passed (r46c) |
+| own checks (`make own-checks`) | each check's limit | all pass but port groups | all pass but port groups |
+| hold-fix cells; hold buffers at scan inputs | 2,000; 100 at most | 1,054 (773 buffers, 281 lockup latches); 89 | 1,297 (988 buffers, 309 lockup latches); 83 |
+| leakage at SS, idle; SLVT; idle ratio | 0.753 mW; 28%; 15% at most | 0.527 mW; 5.67%; 9.31% | 0.536 mW; 5.72%; 10.49% |
+| fetch; clock-tree transition; insertion delay SS / TT / FF | 5 edges a bank; 80 ps; measured | 5 edges for all 16 banks, worst stage 14 ps; 73.3 ps; 352.9 / 260.2 / 208.0 ps | 5 edges for all 16 banks, worst stage 11 ps; 71.6 ps; 351.0 / 257.9 / 206.0 ps |
+| scan; spare cells | 700 flops a chain; 40 um, 1.5% | 24 chains of 552 to 555, every chain shifts intact; 714 in 42 groups, 37.4 um, 1.41% | 24 chains of 552 to 554, every chain shifts intact; 624 in 48 groups, 36.2 um, 1.23% |
+| command tests; trace comparison | every check; equal but the listed cycles | 64 checks pass; 11 runs equal but 4 listed cycles | the same RTL |
 
-The square's full sign-off judged DRC, LVS, IR drop, the frozen check, the
-bench, coverage, mutants, gate-level simulation and equivalence as passing.
-Its fault check failed on one of 15 planted faults whose patch no longer
-applied to the changed register file. The patch was made again for it,
-with the same fault, and the fault check run again on its own caught all
-15 faults.
+`make handoff` built both layouts' views. On the 1.5:1 layout every check
+passed and `make handoff-bad-case` failed each bad case as it must. Every
+port of both layouts meets its delivered constraints, setup and hold, in
+both modes at SS, TT and FF (the inputs' hold at FF keeps +3.3 ps on the
+1.5:1 layout and +11.2 ps on the square), and neither mode leaves an
+endpoint unconstrained. On the square the check of the delivered
+constraints against the block's own fails at SS in both modes: the
+inputs' hold slack gains 2.0 ps, at the check's bound, because the block's
+own reference register lies about 2 ps before the mean early arrival there
+(open, below); its hand-off bad cases did not run behind that failure.
 
 Open on release 1.6 (`signoff/pending`):
 
-- The 1.5:1 layout's port-group check reads its register port inputs at
-  +32.8 ps with the flow's parasitics and its own reference register, where
-  sign-off's parasitics and reference read +35.6 ps; the check takes
-  sign-off's once a full sign-off has judged the layout.
-- 117 hold buffers end at scan inputs on the 1.5:1 layout against 100
-  (release 1.4: 155), with 348 lockup latches.
-- Hold at FF below the +8 ps goal on both layouts (the worst paths are the
-  register port's inputs into the staging registers, whose hold delay the
-  ECO adds only where the port keeps 38 ps of setup).
+- Hold at FF on the 1.5:1 layout: +3.4 ps against the +8 ps goal, at the
+  register port's inputs into `read_select`. The hold ECO moves hold cells
+  off the port's paths and puts delay back only where a path keeps the
+  port's 38 ps of setup, and it left five such inputs with no pin of that
+  slack.
+- The register port's inputs at SS against +35 ps: +32.1 ps on the 1.5:1
+  layout and +22.5 ps on the square, where run r45 read +35.6 and +40.9 ps
+  on the layouts before the command decode's repair. The threshold recovery
+  ended them at +23.1 and +20.8 ps by the flow's own reading against its
+  38 ps target.
+- The square's hand-off check at SS: its delivered constraints gain 2.0 ps
+  of input hold slack against the block's own constraints, at the bound
+  that the check sets for the distance of the block's reference register
+  from the mean arrival.
 
-Not yet run on release 1.6's layouts: the hand-off with its delivered
-constraints, the DRC draws, the 1.5:1 layout's full sign-off (frozen check,
-goals, power, DRC) and the release run.
+Run r46a, the first build of the repair, also failed the reset crossing in
+mode `shift`, three fault patches, the clock-tree transition of the 1.5:1
+layout (104.3 ps on the branch's tap net) and the square's port buffer on
+`feat_valid`; each was mended at its cause before r46b
+([runs/r46_command_decode_repair.rst](runs/r46_command_decode_repair.rst)).
+
+Not yet run on release 1.6's layouts: the DRC draws and the release run.
 
 ## Targets of the released layouts
 
@@ -265,9 +292,10 @@ each step. `VARIANT=1g25` (the default) builds the 1.5:1 layout into
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: installs what it needs, then runs the model tests, the bench with coverage and mutants, the trace comparison against the folded release 1.3 RTL and its bad case, the bench's reset runs from random start states, the clock-gate enable checks, the draw proof, the staged write proof against release 1.5's register file and its bad case, and on each variant the flow through global placement with its checks and bad cases, the equivalence proof and the early sign-off |
+| `bash .ci/run` | the test command: installs what it needs, then runs the model tests, the bench with coverage and mutants, the trace comparison against the folded release 1.3 RTL and its bad case, the bench's reset runs from random start states, the clock-gate enable checks, the draw proof, the staged write proof against release 1.5's register file and its bad case, the command tests and their bad cases, and on each variant the flow through global placement with its checks and bad cases, the equivalence proof and the early sign-off |
 | `make bench` | the testbench on the RTL (`signoff run --only lock,design,bench`) |
-| `make trace-compare` | every port, every cycle, every bench run: the folded release 1.3 RTL (commit 09f0736) against the tree's |
+| `make trace-compare` | every port, every cycle, every bench run: the folded release 1.3 RTL (commit 09f0736) against the tree's, equal but the differences that `tests/cases/trace_differences.txt` lists |
+| `make command-tests` | the directed tests of the register port's commands where they meet a run's start and end |
 | `make synth`, `make place`, `make route`, `make gds` | the flow to each stage; a stage reruns only when its inputs' content changes |
 | `make placed-timing` | placed timing by class of path at SS and FF |
 | `make port-branch-record` | the register port's clock branch and slack by corner, on the tree's database or, with `PORT_BRANCH_ODB` and `PORT_BRANCH_SPEF`, a routed one |
@@ -294,7 +322,7 @@ each step. `VARIANT=1g25` (the default) builds the 1.5:1 layout into
 | `macros/` | behavioural models of the four SRAM macro types |
 | `tb/` | the self-checking testbench, its clock-gate enable checker and a clock-gate model for simulation (locked) |
 | `model/` | the bit-exact reference model, the network generator and the weight compiler |
-| `tests/` | generated test cases, fault cases of the bench and of the own checks, the trace probe, the formal proofs and the model's own tests |
+| `tests/` | generated test cases, fault cases of the bench and of the own checks, the trace probe, the directed command tests, the formal proofs and the model's own tests |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | the flow settings, the variants' settings (`flow/variants/`) and the floorplan, pin, power grid, scan, spare cell, clock, register port, recovery, hold ECO and metal ECO scripts |
 | `scripts/` | the project's own checks, exports and hand-off scripts |
