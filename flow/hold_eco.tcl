@@ -1,4 +1,4 @@
-foreach variable {NVC_ODB NVC_OUT NVC_SLOW_LIBS NVC_FAST_LIBS NVC_SDC NVC_SPEF NVC_HOLD_TARGET NVC_HOLD_PORT_TARGET NVC_REGISTER_PORT_RESERVE} {
+foreach variable {NVC_ODB NVC_OUT NVC_SLOW_LIBS NVC_FAST_LIBS NVC_SDC NVC_SPEF NVC_RCX_RULES NVC_DELIVERED_SLOW NVC_DELIVERED_FAST NVC_HOLD_TARGET NVC_HOLD_PORT_TARGET NVC_REGISTER_PORT_RESERVE} {
   if {![info exists ::env($variable)]} {
     puts "FAIL hold eco: $variable is not set"
     exit 1
@@ -23,35 +23,131 @@ foreach lib $::env(NVC_FAST_LIBS) {
 read_db $::env(NVC_ODB)
 set block [ord::get_db_block]
 unset -nocomplain ::env(NVC_SCAN_EN_FREE)
+
+# The parasitics come before the constraints, since the register that the port budgets count from is picked by
+# its clock arrival when they are read: picked without wires, it read the square's address decode 13 ps above
+# sign-off at SS and its hold 6 ps below at FF (run r46b). They are read again for the ports' loads.
+read_spef -corner slow $::env(NVC_SPEF)
+read_spef -corner fast $::env(NVC_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(NVC_SDC)
 read_spef -corner slow $::env(NVC_SPEF)
 read_spef -corner fast $::env(NVC_SPEF)
 set target $::env(NVC_HOLD_TARGET)
 
-# setup slack through a pin, less the register port's reserve where the pin's worst path is one of the port's
+# port paths against the delivered figures
+# One register serves both corners here, while sign-off and the hand-off count each corner from its own mean
+# arrival, early and late, as the sessions of one corner give them (NVC_DELIVERED_SLOW and NVC_DELIVERED_FAST).
+# A path from or to a port takes the distance between the two as a correction of its slack.
+proc delivered {file corner} {
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  if {![regexp "delivered $corner clk early (\\S+) late (\\S+) ps" $text -> early late]} {
+    fail "$file gives no figures of clk at $corner"
+  }
+  return [list $early $late]
+}
+proc clock_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+  set head "(clk ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    fail "no arrival of clk at [get_full_name $pin] at $scene"
+  }
+  return [list $early $late]
+}
+set at [lsearch $::outside -reference_pin]
+if {$at < 0} {
+  fail "the constraints give the ports no reference register"
+}
+set reference [lindex $::outside $at+1]
+lassign [delivered $::env(NVC_DELIVERED_SLOW) SS] slow_early slow_late
+lassign [delivered $::env(NVC_DELIVERED_FAST) FF] fast_early fast_late
+lassign [clock_arrival $reference slow] reference_slow_early reference_slow_late
+lassign [clock_arrival $reference fast] reference_fast_early reference_fast_late
+set correction [dict create \
+  input_max [expr {$reference_slow_late - $slow_late}] \
+  input_min [expr {$fast_early - $reference_fast_early}] \
+  output_max [expr {$slow_early - $reference_slow_early}] \
+  output_min [expr {$reference_fast_late - $fast_late}]]
+puts [format "hold eco: ports from %s, corrections inputs %+.1f ps at SS, %+.1f ps at FF, outputs %+.1f ps at SS, %+.1f ps at FF" \
+  [get_full_name $reference] {*}[dict values $correction]]
+set input_names {}
+foreach port [all_inputs] {
+  dict set input_names [get_full_name $port] 1
+}
+set output_names {}
+foreach port [all_outputs] {
+  dict set output_names [get_full_name $port] 1
+}
+proc path_slack {path_end side} {
+  set slack [get_property $path_end slack]
+  if {[dict exists $::input_names [get_full_name [get_property $path_end startpoint]]]} {
+    set slack [expr {$slack + [dict get $::correction input_$side]}]
+  }
+  if {[dict exists $::output_names [get_full_name [get_property $path_end endpoint]]]} {
+    set slack [expr {$slack + [dict get $::correction output_$side]}]
+  }
+  return $slack
+}
+
+# setup slack through a pin at SS, less the register port's reserve where the pin's worst path is one of the port's
 # The port's paths keep the setup that a register-map change in spare cells needs (NVC_REGISTER_PORT_RESERVE), so
 # a delay cell never spends it: on run r40 one such cell took 37 ps from the address decode into cfg_error.
 set register_ports [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] reg_ack reg_rdata[*]}]
 set register_port_names [lmap port $register_ports {get_full_name $port}]
 set port_target $::env(NVC_HOLD_PORT_TARGET)
+# Returns the room, whether the path is the port's, and how many of this ECO's cells the path passes.
 proc setup_room {pin} {
-  set slack [get_property $pin slack_max]
-  if {$slack eq "" || $slack eq "INF" || ![string is double -strict $slack] || $slack > 1e20} {
-    return 1e9
+  set path [lindex [find_timing_paths -through $pin -path_delay max -scenes slow -group_path_count 1] 0]
+  if {$path eq ""} {
+    return {1e9 0 0}
   }
-  set path [lindex [find_timing_paths -through $pin -path_delay max -group_path_count 1] 0]
-  if {$path ne ""} {
-    foreach end [list [get_property $path startpoint] [get_property $path endpoint]] {
-      if {[get_full_name $end] in $::register_port_names} {
-        return [expr {$slack - $::env(NVC_REGISTER_PORT_RESERVE)}]
-      }
+  set slack [path_slack $path max]
+  if {![string is double -strict $slack] || $slack > 1e20} {
+    return {1e9 0 0}
+  }
+  set cells {}
+  foreach path_pin [[$path path] pins] {
+    set inst [$path_pin instance]
+    if {$inst ne "NULL" && [string match hold_eco* [get_name $inst]]} {
+      dict set cells [get_name $inst] 1
     }
   }
-  return $slack
+  foreach end [list [get_property $path startpoint] [get_property $path endpoint]] {
+    if {[get_full_name $end] in $::register_port_names} {
+      return [list [expr {$slack - $::env(NVC_REGISTER_PORT_RESERVE)}] 1 [dict size $cells]]
+    }
+  }
+  return [list $slack 0 [dict size $cells]]
 }
 
-# delay cells, with about what they add at FF and cost at SS
+# worst slack of a check at its corner, ports corrected
+proc worst {side} {
+  set scene [expr {$side eq "max" ? "slow" : "fast"}]
+  set worst 1e30
+  foreach path_end [find_timing_paths -path_delay $side -scenes $scene -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+    set worst [expr {min($worst, [path_slack $path_end $side])}]
+  }
+  return $worst
+}
+
+# a delay cell taken out: its loads go back to its input net
+proc remove_delay_cell {inst} {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+
+# delay cells, with about what they add at FF and the setup room they ask for at SS
 # An endpoint short by more than the smallest cell gives takes the largest that its setup slack allows, else a
 # smaller one, else nothing; the rounds that follow can add another. The SLVT buffer serves the register port's
 # short branches, whose setup slack above the port's reserve is small.
@@ -66,9 +162,7 @@ foreach entry $delay_cells {
   }
 }
 
-set start_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
-set start_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
-puts "hold eco: worst hold slack [format %.1f $start_hold] ps and setup slack [format %.1f $start_setup] ps at the start, target $::env(NVC_HOLD_TARGET) ps"
+puts "hold eco: worst hold slack [format %.1f [worst min]] ps and setup slack [format %.1f [worst max]] ps at the start, target $::env(NVC_HOLD_TARGET) ps"
 
 # edits under the incremental global route, so that only the nets that they touch are routed again
 set_routing_layers -signal M2-M7
@@ -86,56 +180,87 @@ foreach inst [$block getInsts] {
   if {![string match hold* [$inst getName]]} {
     continue
   }
-  set input_net [[$inst findITerm A] getNet]
   set output_net [[$inst findITerm Y] getNet]
-  if {$input_net eq "NULL" || $output_net eq "NULL" || [llength [$output_net getBTerms]] > 0} {
+  if {[[$inst findITerm A] getNet] eq "NULL" || $output_net eq "NULL" || [llength [$output_net getBTerms]] > 0} {
     continue
   }
-  set loads {}
-  set port_loads 1
+  set port_loads 0
+  set other_loads 0
   foreach iterm [$output_net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
+    if {[$iterm isInputSignal]} {
+      if {[lindex [setup_room [sta::db_to_sta_pin $iterm]] 1]} {
+        incr port_loads
+      } else {
+        incr other_loads
+      }
     }
-    set pin [sta::db_to_sta_pin $iterm]
-    if {[setup_room $pin] >= [get_property $pin slack_max]} {
-      set port_loads 0
-      break
-    }
-    lappend loads $iterm
   }
-  if {!$port_loads || ![llength $loads]} {
+  if {$port_loads == 0 || $other_loads > 0} {
     continue
   }
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $input_net
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output_net
+  remove_delay_cell $inst
   incr removed
 }
 puts "hold eco: $removed hold cells on the register port's paths removed"
 
+# The nets that the removed cells joined are routed and extracted before the rounds, since their parasitics
+# would otherwise end where the removed cell stood, and the port's paths would read faster than they route.
+global_route -end_incremental
+detailed_route -verbose 0
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(NVC_RCX_RULES)
+write_spef $::env(NVC_OUT).joined.spef
+read_spef -corner slow $::env(NVC_OUT).joined.spef
+read_spef -corner fast $::env(NVC_OUT).joined.spef
+global_route -start_incremental
+puts "hold eco: worst hold slack [format %.1f [worst min]] ps and setup slack [format %.1f [worst max]] ps with the joined nets routed"
+
+# register port inputs whose logic alone misses the reserve
+# With the hold cells off, a port input path under the reserve is slow in its logic, and no delay cell will go on
+# it. The repair takes these paths on the extracted wires, with the inputs' delays longer by the reserve less the
+# correction to the mean arrival, and a margin of 0 for every other path, which all keep their slack: at the
+# placement's estimate the post-CTS repair left the square's address decode into cfg_error at +25.7 ps, behind an
+# AO331 of 47 ps (run r46b), and a pass that only sized that path's cells left it at +26.7 ps (run r47c). The
+# delays are set back to the constraints' 480 ps after it.
+set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+proc register_input_setup {} {
+  set path_end [lindex [find_timing_paths -path_delay max -scenes slow -from $::register_inputs -group_path_count 1] 0]
+  return [format "%.1f ps (%s)" [path_slack $path_end max] [get_full_name [get_property $path_end endpoint]]]
+}
+puts "hold eco: register port inputs at [register_input_setup] before their repair"
+set_input_delay {*}$::outside -max [expr {480 + $::env(NVC_REGISTER_PORT_RESERVE) - [dict get $correction input_max]}] $register_inputs
+repair_timing -setup -setup_margin 0 -skip_gate_cloning -verbose
+set_input_delay {*}$::outside -max 480 $register_inputs
+puts "hold eco: register port inputs at [register_input_setup] after their repair, worst setup slack [format %.1f [worst max]] ps"
+
+# Each delay cell is judged once it stands: where the setup slack through it falls under the register port's
+# reserve, or under zero, it goes again and the next choice is tried. A cell that asked for 15 ps of room took
+# 20 ps from the square's address decode (run r46b). The wires and legal places that the cells get later cost
+# about 3 ps a cell at SS more than this session sees (on run r46b's recovered database, three cells on one path
+# of the address decode read 10 ps under the reserve once routed), so each of this ECO's cells on the path keeps
+# that much room too.
+set cell_wires 4.0
 set inserted 0
+set undone 0
 set skipped {}
-for {set round 0} {$round < 5} {incr round} {
-  set paths [find_timing_paths -path_delay min -slack_max $target -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack]
-  if {[llength $paths] == 0} {
-    break
-  }
+for {set round 0} {$round < 8} {incr round} {
+  set paths [find_timing_paths -path_delay min -scenes fast -slack_max [expr {$target + 10.0}] -group_path_count 5000 \
+    -endpoint_path_count 1 -sort_by_slack]
   set round_inserted 0
+  set short 0
   foreach path_end $paths {
     set endpoint [get_full_name [get_property $path_end endpoint]]
-    set need [expr {$target - [get_property $path_end slack]}]
-    # The register port's inputs earn no reconvergence credit, so the flow's reading of their hold agrees with
-    # sign-off's to about 1 ps and their target stays near the goal: each ps of delay costs about 2 ps of setup.
+    set slack [path_slack $path_end min]
+    set need [expr {$target - $slack}]
+    # The register port's inputs earn no reconvergence credit, so their corrected hold agrees with sign-off's to
+    # about 1 ps and their target stays near the goal: each ps of delay costs about 2 ps of setup.
     if {[get_full_name [get_property $path_end startpoint]] in $register_port_names} {
-      set need [expr {$port_target - [get_property $path_end slack]}]
-      if {$need <= 0} {
-        continue
-      }
+      set need [expr {$port_target - $slack}]
     }
+    if {$need <= 0} {
+      continue
+    }
+    incr short
 
     # the load pin nearest the endpoint whose worst setup path has room for the cell: on a path that joins a
     # longer one only at its last gate, the delay then goes in front of that gate on the short branch alone
@@ -151,32 +276,40 @@ for {set round 0} {$round < 5} {incr round} {
       }
       lappend pins $pin
     }
-    set choice ""
+    set placed 0
     foreach pin $pins {
-      set room [setup_room $pin]
+      lassign [setup_room $pin] room port_path
       foreach entry $delay_cells {
-        lassign $entry name adds costs
-        if {$room >= $costs && ($need > [lindex $delay_cells end 1] || $name eq [lindex $delay_cells end 0])} {
-          set choice [list $pin $name]
-          break
+        lassign $entry name adds asks
+        if {$room < $asks || ($need <= [lindex $delay_cells end 1] && $name ne [lindex $delay_cells end 0])} {
+          continue
         }
+        set iterm [sta::sta_to_db_pin $pin]
+        insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell [lindex [get_lib_cells */$name] 0] \
+          -buffer_name hold_eco -net_name hold_eco
+        set cell [[[$iterm getNet] getFirstOutput] getInst]
+        lassign [setup_room $pin] room_after port_after cells_after
+        if {$room_after < $cell_wires * $cells_after} {
+          remove_delay_cell $cell
+          incr undone
+          continue
+        }
+        set placed 1
+        break
       }
-      if {$choice ne ""} {
+      if {$placed} {
         break
       }
     }
-    if {$choice eq ""} {
+    if {!$placed} {
       dict set skipped $endpoint "no pin of its path has the setup slack"
       continue
     }
-    lassign $choice pin cell
-    insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell [lindex [get_lib_cells */$cell] 0] \
-      -buffer_name hold_eco -net_name hold_eco
     dict unset skipped $endpoint
     incr round_inserted
   }
   incr inserted $round_inserted
-  puts "hold eco: round $round, [llength $paths] endpoints under the target, $round_inserted delay cells"
+  puts "hold eco: round $round, $short endpoints under the target, $round_inserted delay cells"
   if {$round_inserted == 0} {
     break
   }
@@ -204,7 +337,7 @@ if {![file exists $::env(NVC_OUT).drc.rpt]} {
 set report [open $::env(NVC_OUT).drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $report]]
 close $report
-puts "hold eco: $inserted delay cells, [dict size $skipped] endpoints left, worst hold slack [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps and setup slack [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps before the new wires, routing violations $violations"
+puts "hold eco: $inserted delay cells, $undone taken out again, [dict size $skipped] endpoints left, worst hold slack [format %.1f [worst min]] ps and setup slack [format %.1f [worst max]] ps before the new wires, routing violations $violations"
 if {$violations != 0} {
   fail "$violations routing violations after the hold ECO"
 }
