@@ -17,10 +17,30 @@ source $::env(NVC_CLOCK_EDGES_TCL)
 register_port_tune
 
 # constraints against the built tree
-# The port budgets count from the mean clock arrival at the registers, which exists only once the tree is built.
+# The port budgets count from the register nearest the mean clock arrival, which exists only once the tree is
+# built. The wires are estimated first, since that register is picked by its arrival when the constraints are read.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $::env(NVC_SDC_FILE)
 estimate_parasitics -placement
+
+# register port inputs
+# The register port's inputs keep +35 ps at sign-off for a register-map change in metal, 38 ps by the flow's
+# reading, 18 ps over this repair's margin. The registers that they reach take 18 ps more setup uncertainty for the
+# repair, and the clock's own figure again after it: the command decode's logic alone sets its setup, and the
+# square's decode into cfg_error came to +25.7 ps (run r46b). read_select keeps the clock's figure, since the
+# short and long paths of the address decode into it share their gates, so that a faster decode needs more hold
+# delay: with every input's delay 18 ps longer, the repair rebuilt that decode and left it at +16.3 ps (run r47b).
+set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set decode_clock_pins {}
+foreach path_end [find_timing_paths -path_delay max -from $register_inputs -group_path_count 1000 -endpoint_path_count 1] {
+  set register [get_cells -of_objects [get_property $path_end endpoint]]
+  if {![string match u_regs.read_select* [get_full_name $register]]} {
+    lappend decode_clock_pins {*}[get_pins -of_objects $register -filter "direction==input && is_clock"]
+  }
+}
+puts "register port inputs: [llength $decode_clock_pins] registers take 48 ps of setup uncertainty for the repair"
+set_clock_uncertainty -setup 48 $decode_clock_pins
 
 # repair
 # The hold repair may take the library's delay cells, which give a hold path more delay for less power and area
@@ -47,6 +67,8 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     }
   }
 }
+unset_clock_uncertainty -setup $decode_clock_pins
+
 detailed_placement
 check_placement -verbose
 
