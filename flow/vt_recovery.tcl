@@ -375,12 +375,34 @@ proc report_groups {when} {
 }
 report_groups "at the start"
 
+# The hold ECO takes the flow's hold cells off the register port's input paths and puts back only what each
+# path's hold needs, so such a path is short here by delay that it will not keep. Its cells stay as they are,
+# since a lower threshold voltage there would only take hold slack that the ECO then buys back with setup.
+set register_input_names [lmap port $register_inputs {get_full_name $port}]
+proc hold_cell_port_path {path_end} {
+  if {[get_full_name [$path_end startpoint]] ni $::register_input_names} {
+    return 0
+  }
+  foreach pin [[$path_end path] pins] {
+    set inst [$pin instance]
+    if {$inst ne "NULL" && [string match hold* [get_name $inst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set port_target [floors_of $target]
 set faster 0
+set passed 0
 for {set round 0} {$round < 40 && [short_of $target $port_target]} {incr round} {
   set steps 0
   set names {}
   foreach path_end [missing_paths $target $port_target] {
+    if {[hold_cell_port_path $path_end]} {
+      incr passed
+      continue
+    }
     foreach name [path_cells $path_end] {
       dict set names $name 1
     }
@@ -411,6 +433,7 @@ for {set round 0} {$round < 40 && [short_of $target $port_target]} {incr round} 
     break
   }
 }
+puts "threshold recovery: $passed register port input paths through hold cells left as they are"
 puts "threshold recovery: $faster steps to a lower threshold voltage on paths below the target, worst setup slack [format %.1f [worst_setup]] ps, port groups [format %.1f [worst_port_setup]] ps past their targets"
 
 # Where the layout still starts below the target, the worst slack must not fall further, and only cells whose
