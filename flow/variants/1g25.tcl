@@ -75,8 +75,10 @@ dict set ::variant register_port_clock BUFx16f_ASAP7_75t_L
 dict set ::variant register_port_leaf_sinks 16
 # The aim is the branch's offset at the fast corner by the flow's estimate after the tree, and the floor its offset
 # at the slow corner. At -6 ps the branch arrived 26.6 ps before the mean at SS by sign-off, which took the inputs
-# to +27.5 ps while the read data kept +50.6 ps (run r43).
-dict set ::variant register_port_offset {-4.0 -30.0}
+# to +27.5 ps while the read data kept +50.6 ps (run r43). At -4 ps the read data kept +43.9 ps at SS and +40.2 ps
+# of hold at FF, while the inputs' hold and setup bound each other on the address decode (run r46b), so the
+# branch may arrive 3 ps earlier at FF, which the tree's options give with a later branch at SS.
+dict set ::variant register_port_offset {-7.0 -30.0}
 dict set ::variant register_port_sources {^u_seq\.(running|done|start_pending|feat_wait)\$|^u_rst_sync\.q\$}
 dict set ::variant register_port_paths kept
 
