@@ -163,11 +163,12 @@ $(STAMPS)/route.done: $(STAMPS)/cts.done
 # extraction at the slow corner, which read within about 1.5 ps of sign-off's either way (runs r18 and r19): a
 # few ps over the grade's zero, and 3 ps over the register port's +35 ps.
 # Where the variant judges the ports against the delivered figures, the targets are 15 ps for the other ports,
-# 38 ps for the register port's inputs, and 20 ps for its read data, which sign-off's reference gives some 15 to
-# 18 ps of reconvergence credit (runs r37 and r38).
+# 38 ps for the register port's inputs, and 27 ps for its read data, which sign-off's reference gives
+# reconvergence credit: 15 to 18 ps in runs r37 and r38, but 11.2 ps on the reset synchronizer's path into
+# reg_ack in run r47d, which the target of 20 ps left at +30.5 ps.
 RECOVERY_SETUP_TARGET = 5
 RECOVERY_REGISTER_PORT_TARGET = 38
-RECOVERY_DELIVERED_TARGETS = 15 38 20
+RECOVERY_DELIVERED_TARGETS = 15 38 27
 $(STAMPS)/recovery.sha: FORCE
 	@scripts/stamp.sh $@ flow/vt_recovery.tcl scripts/delivered_arrival.tcl constraints/nvc_func.sdc =$(RECOVERY_SETUP_TARGET) =$(RECOVERY_REGISTER_PORT_TARGET) "=$(RECOVERY_DELIVERED_TARGETS)" $(FLOW_SETTINGS)
 
