@@ -457,3 +457,48 @@ r04 on.
      - not read
      - 0
      - 9,065.2 (square) cells
+   * - r47a hold ECO from the mean arrival, every port delay longer in the post-CTS repair
+     - uncommitted, on d71a253
+     - GDS, both layouts; register port inputs +35.7 (1.5:1) and +26.9 ps (square, cfg_error) by the flow's extraction
+     - +4.8 (flow, both)
+     - 0
+     - +6.8 (1.5:1), +8.3 (square), flow
+     - not read
+     - 0
+     - not read
+   * - r47b only the inputs' delays longer in the repair
+     - uncommitted, on d71a253
+     - GDS, both layouts; the square's read_select decode rebuilt and slower, inputs +16.3 ps, hold +1.3 ps by the flow's extraction
+     - +4.7 (flow, both)
+     - 0
+     - +7.0 (1.5:1), +1.5 (square), flow
+     - not read
+     - 0
+     - not read
+   * - r47c no repair change, sizing in the ECO
+     - uncommitted, on d71a253
+     - GDS, both layouts; inputs +27.5 (1.5:1, stopped) and +26.7 ps (square, cfg_error) by the flow's extraction
+     - +4.7 (flow, both)
+     - 0
+     - +10.1 (1.5:1), +6.4 (square), flow
+     - not read
+     - 0
+     - not read
+   * - r47d command decode's setup uncertainty, inputs repaired on extracted wires
+     - 7cff767
+     - full sign-off of both with --record and own checks; SIGNOFF PASS on the square, the 1.5:1 layout failed only on its stale hold row; own checks pass but the 1.5:1 read data (+30.5 ps, u_rst_sync.q to reg_ack)
+     - +4.0 (1.5:1), +6.1 (square)
+     - 0
+     - +9.6 (1.5:1), +8.3 (square)
+     - 2 (1.5:1), 31 (square)
+     - 0
+     - 9,071.6 (1.5:1), 9,096.5 (square) cells
+   * - r47f read data's recovery target at 27 ps
+     - a78dd3e
+     - full sign-off of both with --record and own checks; SIGNOFF PASS on the square, SIGNOFF FAIL on the 1.5:1 layout at the hold goal (+7.1 ps at TT); every own check passes on both
+     - +4.0 (1.5:1), +6.1 (square)
+     - 0
+     - +7.1 at TT (1.5:1), +8.1 (square)
+     - 2 (1.5:1), 31 (square)
+     - 0
+     - 9,071.4 (1.5:1), 9,097.6 (square) cells
