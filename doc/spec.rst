@@ -1796,7 +1796,8 @@ the 5% derates of both clock paths, about 39 ps at SS. They also carry hold
 delay, since their minimum delay is 0 ps and the capturing clock at FF is
 later than the reference's early arrival by the derates. The read data earn
 the credit of the tree that they share with the reference, 16 to 29 ps at
-SS on the layouts of run r43.
+SS on the layouts of run r43 and down to 11.2 ps (``u_rst_sync.q`` into
+``reg_ack``) in run r47d.
 
 Staged write
 ~~~~~~~~~~~~
@@ -1878,7 +1879,7 @@ the branch is early at every corner by a ratio of about 2 between SS and FF
      - 1.5:1
      - square
    * - aim at the fast corner, by the flow's estimate after the tree
-     - -4 ps
+     - -7 ps
      - -6 ps
    * - floor at the slow corner
      - -30 ps
@@ -1910,7 +1911,7 @@ the flow runs it after the tree as an estimate. A -max input delay and a
    * - output, ``-min``
      - 0 - late mean
 
-A number earns no reconvergence credit, so the read data read 16 to 29 ps
+A number earns no reconvergence credit, so the read data read 11 to 29 ps
 less with the delivered figures than against sign-off's reference, and the
 inputs read the same to about 1 ps. The hand-off's target is 0 ps on every
 port with the delivered figures. The port-group check judges the +35 ps
@@ -1922,20 +1923,47 @@ Recovery and hold ECO
 Both layouts' threshold recovery matches cells by their database names,
 with the side-input and clock-neighbour reverts of the square, and judges
 the port groups against the delivered figures (``recovery_port_view
-delivered``): 38 ps for the register port's inputs, 20 ps for its read data,
-which sign-off's reference gives some 16 to 29 ps of credit, and 15 ps for
-the other ports. Cells on the register port's paths up to 25 ps over their
+delivered``): 38 ps for the register port's inputs, 27 ps for its read data,
+which sign-off's reference gives 11 to 29 ps of credit, and 15 ps for the
+other ports. At 20 ps the reset synchronizer's path into ``reg_ack``, which
+earned 11.2 ps, came to +30.5 ps (run r47d). Cells on the register port's paths up to 25 ps over their
 group's target keep their flavor, since the rounds guard only each group's
 worst path.
 
+The recovery leaves the cells of the register port's input paths that pass
+a hold cell as they are. The hold ECO takes those hold cells off, so such a
+path reads short by delay that it does not keep, and a faster cell there
+would only cost hold.
+
 The hold ECO keeps the register port's reserve: a delay cell goes on a pin
 of a port path only where the path keeps 38 ps of setup by the flow's
-extraction. The flow's hold repair puts its cells where the short hold paths
-of a few loads leave a shared gate, so the long paths behind the same gate
-lose the delay at SS too. The ECO therefore removes every hold cell whose
-loads all lie on the port's paths, and puts the delay back on each short
-path's own branch, in front of the gate where it joins a long one, with an
-SLVT buffer where little setup is left.
+extraction, and 4 ps more for each of the ECO's cells on it, for the wires
+and legal places that they get later. Each cell is timed once it stands and
+taken out again where the path falls under that. The ECO reads its
+parasitics before its constraints, since the register that the port budgets
+count from is picked by its clock arrival, and it corrects every port path
+by the distance between that register and the mean early and late arrival
+at SS and at FF, taken in sessions of one corner each. Read with the
+parasitics after the constraints, the square's address decode came out 13
+ps above sign-off at SS and its hold 6 ps below (run r46b).
+
+The flow's hold repair puts its cells where the short hold paths of a few
+loads leave a shared gate, so the long paths behind the same gate lose the
+delay at SS too. The ECO therefore removes every hold cell whose loads all
+lie on the port's paths, routes and extracts the joined nets, and puts the
+delay back on each short path's own branch, in front of the gate where it
+joins a long one, with an SLVT buffer where little setup is left. Before
+that, a port input path still under 38 ps is slow in its logic alone, and
+the ECO repairs it on the extracted wires, with the inputs' delays longer by
+38 ps and no margin for the other paths.
+
+The post-CTS repair gives the registers that the register port's inputs
+reach 18 ps more setup uncertainty (48 ps), and the clock's 30 ps again
+after it, so that its 20 ps margin holds their paths to 38 ps.
+``read_select`` keeps the clock's figure: the short and long paths of the
+address decode into it share their gates, so a faster decode needs more
+hold delay, and with every input's delay longer the repair rebuilt that
+decode into a slower one after routing (run r47b).
 
 Clock leaves
 ~~~~~~~~~~~~

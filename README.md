@@ -55,70 +55,59 @@ differ (`feat_ready` one cycle earlier after a STOP in a wait). Mode
 and every shift path is timed in that mode, and CI holds mode `shift` to its
 endpoint check.
 
-The figures are run r46b's, the layouts that commit b0d1a0f builds, each
+The figures are run r47f's, the layouts that commit a78dd3e builds, each
 judged by a full `signoff run` with `--record` and by `make own-checks` with
-sign-off's parasitics. The square, whose open hold row was then removed,
-was judged again by `signoff run signoff/nvc_sq.toml --release` (run r46c):
-SIGNOFF PASS, 31 passed, with the frozen check against release 1.5, the
-goals, 15 planted faults and the record judged. Release 1.6 is still not
-signed off: the items below stay open. The hand-off ran on both layouts;
-the DRC draws and the release run (`make signoff` from a clean clone) were
-not run on them. The routed pictures are
+sign-off's parasitics. The square gives SIGNOFF PASS (30 passed; the record
+was written, so it was not compared). The 1.5:1 layout gives SIGNOFF FAIL
+on one goal, hold at TT (+7.1 ps against +8 ps), and passes the rest.
+Release 1.6 is therefore not signed off, and the release bars (`--release`)
+did not run on these layouts. Run r47 also mended the register port's
+reserve: the hold ECO reads the port paths from the mean arrival at each
+corner with its parasitics read first, times each delay cell once it stands
+and repairs the port's input paths on the extracted wires; the post-CTS
+repair holds the command decode to the port's reserve; and the recovery
+keeps the read data's cells fast
+([runs/r47_register_port_readings.rst](runs/r47_register_port_readings.rst)).
+The routed pictures are
 [doc/nvc_1g25_release_1_6_layout.png](doc/nvc_1g25_release_1_6_layout.png)
 and [doc/nvc_sq_release_1_6_layout.png](doc/nvc_sq_release_1_6_layout.png).
 
-| target | limit | 1.5:1 (r46b) | square (r46b) |
+| target | limit | 1.5:1 (r47f) | square (r47f) |
 |---|---|---|---|
-| setup at SS (sign-off) | 0 or more | +5.4 ps | +7.5 ps |
-| hold at FF (sign-off goal) | +8 ps or more | +3.4 ps (open) | +11.0 ps |
-| register port at SS against sign-off's reference, inputs / read data (own check) | +35 ps | +32.1 (open) / +43.9 ps | +22.5 (open) / +38.8 ps |
-| register port hold at FF, inputs / read data (own check) | 0 or more | +3.3 / +40.2 ps | +11.1 / +37.4 ps |
-| port skew at SS | 40 ps (sign-off) | 17.7 ps | 36.7 ps |
+| setup at SS (sign-off) | 0 or more | +4.0 ps | +6.1 ps |
+| hold, worst corner (sign-off goal) | +8 ps or more | +7.1 ps at TT (open); +8.9 ps at FF | +8.1 ps at FF |
+| register port at SS against sign-off's reference, inputs / read data (own check) | +35 ps | +40.4 / +38.0 ps | +38.8 / +38.7 ps |
+| register port hold at FF, inputs / read data (own check) | 0 or more | +8.9 / +28.9 ps | +8.1 / +35.4 ps |
+| port skew at SS | 40 ps (sign-off) | 23.0 ps | 31.5 ps |
 | frozen start | previous release's pins, pin order, outline, ports | PASS against release 1.4 | PASS against release 1.5 |
-| block power, cell area (sign-off goals) | 47.9 mW, 9,300 um2 at most | 46.60 mW, 9,093.2 um2 | 46.28 mW, 9,065.2 um2 |
-| sign-off | SIGNOFF PASS with the release bars | SIGNOFF OPEN, 29 passed, open: goals (hold) | SIGNOFF PASS with the release bars, 31 passed (r46c) |
-| own checks (`make own-checks`) | each check's limit | all pass but port groups | all pass but port groups |
-| hold-fix cells; hold buffers at scan inputs | 2,000; 100 at most | 1,054 (773 buffers, 281 lockup latches); 89 | 1,297 (988 buffers, 309 lockup latches); 83 |
-| leakage at SS, idle; SLVT; idle ratio | 0.753 mW; 28%; 15% at most | 0.527 mW; 5.67%; 9.31% | 0.536 mW; 5.72%; 10.49% |
-| fetch; clock-tree transition; insertion delay SS / TT / FF | 5 edges a bank; 80 ps; measured | 5 edges for all 16 banks, worst stage 14 ps; 73.3 ps; 352.9 / 260.2 / 208.0 ps | 5 edges for all 16 banks, worst stage 11 ps; 71.6 ps; 351.0 / 257.9 / 206.0 ps |
-| scan; spare cells | 700 flops a chain; 40 um, 1.5% | 24 chains of 552 to 555, every chain shifts intact; 714 in 42 groups, 37.4 um, 1.41% | 24 chains of 552 to 554, every chain shifts intact; 624 in 48 groups, 36.2 um, 1.23% |
-| command tests; trace comparison | every check; equal but the listed cycles | 64 checks pass; 11 runs equal but 4 listed cycles | the same RTL |
+| block power, cell area (sign-off goals) | 47.9 mW, 9,300 um2 at most | 46.41 mW, 9,071.4 um2 | 46.39 mW, 9,097.6 um2 |
+| sign-off | SIGNOFF PASS with the release bars | SIGNOFF FAIL, 29 passed, failed: goals (hold at TT) | SIGNOFF PASS, 30 passed (`--record`; the release bars not run) |
+| own checks (`make own-checks`) | each check's limit | all pass | all pass |
+| hold-fix cells; hold buffers at scan inputs | 2,000; 100 at most | 1,069 (788 buffers, 281 lockup latches); 88 | 1,311 (1,002 buffers, 309 lockup latches); 86 |
+| leakage at SS, idle; SLVT; idle ratio | 0.753 mW; 28%; 15% at most | 0.514 mW; 5.56%; 9.03% | 0.566 mW; 6.10%; 10.47% |
+| fetch; clock-tree transition; insertion delay SS / TT / FF | 5 edges a bank; 80 ps; measured | 5 edges for all 16 banks, worst stage 8 ps; 75.5 ps; 352.1 / 259.4 / 207.2 ps | 5 edges for all 16 banks, worst stage 13 ps; 71.5 ps; 352.9 / 259.5 / 207.5 ps |
+| scan; spare cells | 700 flops a chain; 40 um, 1.5% | 24 chains of 552 to 555, every chain shifts intact; 714 in 42 groups, 37.2 um, 1.41% | 24 chains of 552 to 554, every chain shifts intact; 624 in 48 groups, 35.7 um, 1.23% |
+| command tests | every check | 64 checks pass | 64 checks pass |
 
-`make handoff` built both layouts' views. On the 1.5:1 layout every check
-passed and `make handoff-bad-case` failed each bad case as it must. Every
-port of both layouts meets its delivered constraints, setup and hold, in
-both modes at SS, TT and FF (the inputs' hold at FF keeps +3.3 ps on the
-1.5:1 layout and +11.2 ps on the square), and neither mode leaves an
-endpoint unconstrained. On the square the check of the delivered
-constraints against the block's own fails at SS in both modes: the
-inputs' hold slack gains 2.0 ps, at the check's bound, because the block's
-own reference register lies about 2 ps before the mean early arrival there
-(open, below); its hand-off bad cases did not run behind that failure.
+`make handoff` built both layouts' views and passed on both, with the
+check of the delivered constraints against the block's own; `make
+handoff-bad-case` failed each bad case as it must on both. Every port of
+both layouts meets its delivered constraints, setup and hold, in both modes
+at SS, TT and FF: the worst hold is +8.5 ps on the 1.5:1 layout
+(`reg_addr[7]`, TT) and +8.7 ps on the square (`reg_addr[2]`, FF), and
+neither mode leaves an endpoint unconstrained.
 
 Open on release 1.6 (`signoff/pending`):
 
-- Hold at FF on the 1.5:1 layout: +3.4 ps against the +8 ps goal, at the
-  register port's inputs into `read_select`. The hold ECO moves hold cells
-  off the port's paths and puts delay back only where a path keeps the
-  port's 38 ps of setup, and it left five such inputs with no pin of that
-  slack.
-- The register port's inputs at SS against +35 ps: +32.1 ps on the 1.5:1
-  layout and +22.5 ps on the square, where run r45 read +35.6 and +40.9 ps
-  on the layouts before the command decode's repair. The threshold recovery
-  ended them at +23.1 and +20.8 ps by the flow's own reading against its
-  38 ps target.
-- The square's hand-off check at SS: its delivered constraints gain 2.0 ps
-  of input hold slack against the block's own constraints, at the bound
-  that the check sets for the distance of the block's reference register
-  from the mean arrival.
+- Hold at TT on the 1.5:1 layout: +7.1 ps against the +8 ps goal, at
+  `reg_addr[7]` into `read_select[19]`, while FF keeps +8.9 ps. The hold
+  ECO aims at FF only, and sign-off's reference register at TT lies 1.4 ps
+  before the mean early arrival there. Run r47d, before the read data's
+  recovery target went from 20 to 27 ps, held +9.6 ps at FF and +12.6 ps at
+  TT but left the read data at +30.5 ps.
 
-Run r46a, the first build of the repair, also failed the reset crossing in
-mode `shift`, three fault patches, the clock-tree transition of the 1.5:1
-layout (104.3 ps on the branch's tap net) and the square's port buffer on
-`feat_valid`; each was mended at its cause before r46b
-([runs/r46_command_decode_repair.rst](runs/r46_command_decode_repair.rst)).
-
-Not yet run on release 1.6's layouts: the DRC draws and the release run.
+Not yet run on release 1.6's layouts: the release bars (`--release`), the
+DRC draws and the release run.
 
 ## Targets of the released layouts
 
