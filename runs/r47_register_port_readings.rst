@@ -280,5 +280,16 @@ SS. With the delivered constraints every port meets setup and hold in both
 modes at SS, TT and FF; the worst hold is +8.5 ps on the 1.5:1 layout
 (``reg_addr[7]``, TT) and +8.7 ps on the square (``reg_addr[2]``, FF).
 
-Not run on these layouts: the release bars (``--release``), the DRC draws,
-``make handoff-compare`` and the release run.
+The square, judged again with the release bars (``signoff run
+signoff/nvc_sq.toml --release``, its own output folder):
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed
+   PASS  goals        6 of 6 items passed
+   PASS  faults       15 of 15 items passed
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS nvc_sq: 31 passed; not applicable: antenna, rebuilt, levels
+
+Not run on these layouts: the release bars on the 1.5:1 layout, the DRC
+draws, ``make handoff-compare`` and the release run.

@@ -502,3 +502,12 @@ r04 on.
      - 2 (1.5:1), 31 (square)
      - 0
      - 9,071.4 (1.5:1), 9,097.6 (square) cells
+   * - r47g square with the release bars
+     - a78dd3e
+     - r47f's square judged by signoff run --release: SIGNOFF PASS, 31 passed, frozen, goals, 15 faults and the record judged
+     - +6.1 (square)
+     - 0
+     - +8.1 (square)
+     - 31 (square)
+     - 0
+     - 9,097.6 (square) cells

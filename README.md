@@ -57,11 +57,15 @@ endpoint check.
 
 The figures are run r47f's, the layouts that commit a78dd3e builds, each
 judged by a full `signoff run` with `--record` and by `make own-checks` with
-sign-off's parasitics. The square gives SIGNOFF PASS (30 passed; the record
-was written, so it was not compared). The 1.5:1 layout gives SIGNOFF FAIL
-on one goal, hold at TT (+7.1 ps against +8 ps), and passes the rest.
-Release 1.6 is therefore not signed off, and the release bars (`--release`)
-did not run on these layouts. Run r47 also mended the register port's
+sign-off's parasitics. The square gives SIGNOFF PASS (30 passed), and
+judged again by `signoff run signoff/nvc_sq.toml --release` it gives
+SIGNOFF PASS, 31 passed, with the frozen check against release 1.5, the
+goals, 15 planted faults and the record judged. The 1.5:1 layout gives
+SIGNOFF FAIL on one goal, hold at TT (+7.1 ps against +8 ps), and passes the
+rest; the release bars did not run on it. Release 1.6 is therefore not
+signed off. CI (`.ci/run`) ran green from a clean clone of a78dd3e with an
+empty HOME: 22 passed, 0 failed, in 28 minutes; the later commits are
+documents, records and `tools/README.rst`. Run r47 also mended the register port's
 reserve: the hold ECO reads the port paths from the mean arrival at each
 corner with its parasitics read first, times each delay cell once it stands
 and repairs the port's input paths on the extracted wires; the post-CTS
@@ -81,7 +85,7 @@ and [doc/nvc_sq_release_1_6_layout.png](doc/nvc_sq_release_1_6_layout.png).
 | port skew at SS | 40 ps (sign-off) | 23.0 ps | 31.5 ps |
 | frozen start | previous release's pins, pin order, outline, ports | PASS against release 1.4 | PASS against release 1.5 |
 | block power, cell area (sign-off goals) | 47.9 mW, 9,300 um2 at most | 46.41 mW, 9,071.4 um2 | 46.39 mW, 9,097.6 um2 |
-| sign-off | SIGNOFF PASS with the release bars | SIGNOFF FAIL, 29 passed, failed: goals (hold at TT) | SIGNOFF PASS, 30 passed (`--record`; the release bars not run) |
+| sign-off | SIGNOFF PASS with the release bars | SIGNOFF FAIL, 29 passed, failed: goals (hold at TT) | SIGNOFF PASS with the release bars, 31 passed |
 | own checks (`make own-checks`) | each check's limit | all pass | all pass |
 | hold-fix cells; hold buffers at scan inputs | 2,000; 100 at most | 1,069 (788 buffers, 281 lockup latches); 88 | 1,311 (1,002 buffers, 309 lockup latches); 86 |
 | leakage at SS, idle; SLVT; idle ratio | 0.753 mW; 28%; 15% at most | 0.514 mW; 5.56%; 9.03% | 0.566 mW; 6.10%; 10.47% |
@@ -106,8 +110,9 @@ Open on release 1.6 (`signoff/pending`):
   recovery target went from 20 to 27 ps, held +9.6 ps at FF and +12.6 ps at
   TT but left the read data at +30.5 ps.
 
-Not yet run on release 1.6's layouts: the release bars (`--release`), the
-DRC draws and the release run.
+Not yet run on release 1.6's layouts: the release bars on the 1.5:1
+layout, the DRC draws, `make handoff-compare` and the release run (`make
+signoff` from a clean clone).
 
 ## Targets of the released layouts
 
