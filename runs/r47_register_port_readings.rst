@@ -280,7 +280,7 @@ SS. With the delivered constraints every port meets setup and hold in both
 modes at SS, TT and FF; the worst hold is +8.5 ps on the 1.5:1 layout
 (``reg_addr[7]``, TT) and +8.7 ps on the square (``reg_addr[2]``, FF).
 
-The square, judged again with the release bars (``signoff run
+The square, judged again with the release bars (run r47g, ``signoff run
 signoff/nvc_sq.toml --release``, its own output folder):
 
 .. code-block:: text
