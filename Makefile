@@ -183,30 +183,41 @@ $(STAMPS)/recovery.done: $(STAMPS)/route.done $(STAMPS)/recovery.sha
 
 # hold ECO on the recovered database
 # Cells that the recovery made faster take hold slack from the paths that they start, and the flow's repair
-# aims at its own estimate, so endpoints under the target at FF by this extraction get a delay cell at their pin,
-# in front of the last gate on their path whose setup slack at SS allows it. Only the touched nets are routed again.
-# Paths from the register port's inputs aim at 10 ps: counted from the mean arrival at each corner, as sign-off
-# counts them, they earn no reconvergence credit and read within about 1 ps of sign-off, and each ps of hold
-# delay there costs about 2 ps of the port's setup.
+# aims at its own estimate, so endpoints under the target at FF or TT by this extraction get a delay cell at their
+# pin, in front of the last gate on their path whose setup slack at SS allows it. Only the touched nets are routed
+# again. Paths from the register port's inputs aim at 10 ps: they earn no reconvergence credit, and each ps of hold
+# delay there costs about 2 ps of the port's setup. Their hold counts from the earliest register that sign-off may
+# take as the ports' reference, any within 0.25 ps of the mean midpoint.
 HOLD_ECO_TARGET = 14
 HOLD_ECO_PORT_TARGET = 10
+HOLD_ECO_REFERENCE_WINDOW = 0.25
 HOLD_ECO = $(BUILD_DIR)/hold_eco
 $(STAMPS)/hold_eco.sha: FORCE
-	@scripts/stamp.sh $@ flow/hold_eco.tcl scripts/delivered_arrival.tcl constraints/nvc_func.sdc =$(HOLD_ECO_TARGET) =$(HOLD_ECO_PORT_TARGET) =$(RECOVERY_REGISTER_PORT_TARGET) $(FLOW_SETTINGS)
+	@scripts/stamp.sh $@ flow/hold_eco.tcl flow/port_reference.tcl scripts/delivered_arrival.tcl constraints/nvc_func.sdc =$(HOLD_ECO_TARGET) =$(HOLD_ECO_PORT_TARGET) =$(HOLD_ECO_REFERENCE_WINDOW) =$(RECOVERY_REGISTER_PORT_TARGET) $(FLOW_SETTINGS)
 
-# the mean early and late arrival at SS and FF, one corner a session, which the ECO counts the ports from
+# the mean early and late arrival at SS, one corner a session, which the ECO counts setup at the ports from
 hold_eco_delivered = NVC_ODB=$(RESULTS)/5_4_recovery.odb NVC_SPEF=$(RESULTS)/5_4_recovery.odb.spef NVC_SDC=constraints/nvc_func.sdc \
   NVC_LIBS="$(2) $(MACRO_LIBS)" NVC_CORNER=$(1) NVC_OUT=$(HOLD_ECO)/delivered_$(1).txt \
   $(call layout_script,scripts/delivered_arrival.tcl,$(HOLD_ECO)/delivered_$(1).log) || { tail -20 $(HOLD_ECO)/delivered_$(1).log; exit 1; }
+
+# the earliest and latest arrival among the registers that sign-off may count the ports from, at TT and FF, one
+# corner a session, which the ECO counts hold at the ports from
+hold_eco_reference = NVC_ODB=$(RESULTS)/5_4_recovery.odb NVC_SPEF=$(RESULTS)/5_4_recovery.odb.spef NVC_SDC=constraints/nvc_func.sdc \
+  NVC_LIBS="$(2) $(MACRO_LIBS)" NVC_CORNER=$(1) NVC_REFERENCE_WINDOW=$(HOLD_ECO_REFERENCE_WINDOW) NVC_OUT=$(HOLD_ECO)/reference_$(1).txt \
+  $(call layout_script,flow/port_reference.tcl,$(HOLD_ECO)/reference_$(1).log) || { tail -20 $(HOLD_ECO)/reference_$(1).log; exit 1; }
 
 $(STAMPS)/hold_eco.done: $(STAMPS)/recovery.done $(STAMPS)/hold_eco.sha
 	rm -rf $(HOLD_ECO)
 	mkdir -p $(HOLD_ECO)
 	$(call hold_eco_delivered,SS,$(SLOW_CELL_LIBS))
-	$(call hold_eco_delivered,FF,$(FAST_CELL_LIBS))
+	$(call hold_eco_reference,TT,$(TYPICAL_CELL_LIBS))
+	$(call hold_eco_reference,FF,$(FAST_CELL_LIBS))
+	@cat $(HOLD_ECO)/delivered_SS.txt $(HOLD_ECO)/reference_TT.txt $(HOLD_ECO)/reference_FF.txt
 	NVC_ODB=$(RESULTS)/5_4_recovery.odb NVC_OUT=$(RESULTS)/5_route.odb NVC_SLOW_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" \
+	  NVC_TYPICAL_LIBS="$(TYPICAL_CELL_LIBS) $(MACRO_LIBS)" \
 	  NVC_FAST_LIBS="$(FAST_CELL_LIBS) $(MACRO_LIBS)" NVC_SDC=constraints/nvc_func.sdc NVC_SPEF=$(RESULTS)/5_4_recovery.odb.spef \
-	  NVC_DELIVERED_SLOW=$(HOLD_ECO)/delivered_SS.txt NVC_DELIVERED_FAST=$(HOLD_ECO)/delivered_FF.txt \
+	  NVC_DELIVERED_SLOW=$(HOLD_ECO)/delivered_SS.txt NVC_REFERENCE_TYPICAL=$(HOLD_ECO)/reference_TT.txt \
+	  NVC_REFERENCE_FAST=$(HOLD_ECO)/reference_FF.txt \
 	  NVC_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	  NVC_HOLD_TARGET=$(HOLD_ECO_TARGET) NVC_HOLD_PORT_TARGET=$(HOLD_ECO_PORT_TARGET) NVC_REGISTER_PORT_RESERVE=$(RECOVERY_REGISTER_PORT_TARGET) $(call layout_script,flow/hold_eco.tcl,$(HOLD_ECO)/hold_eco.log) || \
 	  { tail -30 $(HOLD_ECO)/hold_eco.log; exit 1; }

@@ -1,4 +1,4 @@
-foreach variable {NVC_ODB NVC_OUT NVC_SLOW_LIBS NVC_FAST_LIBS NVC_SDC NVC_SPEF NVC_RCX_RULES NVC_DELIVERED_SLOW NVC_DELIVERED_FAST NVC_HOLD_TARGET NVC_HOLD_PORT_TARGET NVC_REGISTER_PORT_RESERVE} {
+foreach variable {NVC_ODB NVC_OUT NVC_SLOW_LIBS NVC_TYPICAL_LIBS NVC_FAST_LIBS NVC_SDC NVC_SPEF NVC_RCX_RULES NVC_DELIVERED_SLOW NVC_REFERENCE_TYPICAL NVC_REFERENCE_FAST NVC_HOLD_TARGET NVC_HOLD_PORT_TARGET NVC_REGISTER_PORT_RESERVE} {
   if {![info exists ::env($variable)]} {
     puts "FAIL hold eco: $variable is not set"
     exit 1
@@ -10,12 +10,17 @@ proc fail {message} {
   exit 1
 }
 
-# slow and fast corner, both modes' paths
-# The design has one clock and no generated clock, so one session holds both corners: setup is read at SS and
-# hold at FF. Functional mode holds scan_en low, which still times the hold of every scan input.
-define_corners slow fast
+# slow, typical and fast corner, both modes' paths
+# The design has one clock and no generated clock, so one session holds the corners: setup is read at SS and
+# hold at FF and TT, where the register port's branch of RVT buffers arrives later against the tree of LVT
+# buffers than at FF (run r47f: read_select[19] held +8.9 ps at FF and +7.1 ps at TT). Functional mode holds
+# scan_en low, which still times the hold of every scan input.
+define_corners slow typical fast
 foreach lib $::env(NVC_SLOW_LIBS) {
   read_liberty -corner slow $lib
+}
+foreach lib $::env(NVC_TYPICAL_LIBS) {
+  read_liberty -corner typical $lib
 }
 foreach lib $::env(NVC_FAST_LIBS) {
   read_liberty -corner fast $lib
@@ -27,18 +32,25 @@ unset -nocomplain ::env(NVC_SCAN_EN_FREE)
 # The parasitics come before the constraints, since the register that the port budgets count from is picked by
 # its clock arrival when they are read: picked without wires, it read the square's address decode 13 ps above
 # sign-off at SS and its hold 6 ps below at FF (run r46b). They are read again for the ports' loads.
-read_spef -corner slow $::env(NVC_SPEF)
-read_spef -corner fast $::env(NVC_SPEF)
+foreach scene {slow typical fast} {
+  read_spef -corner $scene $::env(NVC_SPEF)
+}
 set ::clock_tree_built 1
 read_sdc $::env(NVC_SDC)
-read_spef -corner slow $::env(NVC_SPEF)
-read_spef -corner fast $::env(NVC_SPEF)
+foreach scene {slow typical fast} {
+  read_spef -corner $scene $::env(NVC_SPEF)
+}
 set target $::env(NVC_HOLD_TARGET)
 
-# port paths against the delivered figures
-# One register serves both corners here, while sign-off and the hand-off count each corner from its own mean
-# arrival, early and late, as the sessions of one corner give them (NVC_DELIVERED_SLOW and NVC_DELIVERED_FAST).
-# A path from or to a port takes the distance between the two as a correction of its slack.
+# port paths against the delivered figures and sign-off's reference
+# One register serves every corner here, while the hand-off counts each corner from its own mean arrival, early
+# and late, and sign-off from the register nearest that mean, as the sessions of one corner give them. Setup at SS
+# counts from the mean (NVC_DELIVERED_SLOW), against which the register port's target keeps 3 ps over its
+# reserve. Hold at TT and FF counts from the earliest early and the latest late arrival among the registers that
+# sign-off may pick (NVC_REFERENCE_TYPICAL and NVC_REFERENCE_FAST), or the mean where that is worse: with the
+# mean alone, the ECO read the 1.5:1 layout's read_select[19] at 10 ps or more at TT, where sign-off read +7.1 ps
+# from a pick 1.4 ps before the mean early arrival (run r47f). A path from or to a port takes the distance between
+# the session's register and the figure as a correction of its slack.
 proc delivered {file corner} {
   set stream [open $file]
   set text [read $stream]
@@ -47,6 +59,16 @@ proc delivered {file corner} {
     fail "$file gives no figures of clk at $corner"
   }
   return [list $early $late]
+}
+proc reference {file corner} {
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  if {![regexp "^reference $corner clk early (\\S+) late (\\S+) ps over \\d+ registers within \\S+ ps of the mean, mean early (\\S+) late (\\S+) ps over \\d+\n?$" \
+    $text -> early late mean_early mean_late]} {
+    fail "$file gives no reference of clk at $corner"
+  }
+  return [list [expr {min($early, $mean_early)}] [expr {max($late, $mean_late)}]]
 }
 proc clock_arrival {pin scene} {
   with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
@@ -63,16 +85,18 @@ if {$at < 0} {
 }
 set reference [lindex $::outside $at+1]
 lassign [delivered $::env(NVC_DELIVERED_SLOW) SS] slow_early slow_late
-lassign [delivered $::env(NVC_DELIVERED_FAST) FF] fast_early fast_late
-lassign [clock_arrival $reference slow] reference_slow_early reference_slow_late
-lassign [clock_arrival $reference fast] reference_fast_early reference_fast_late
-set correction [dict create \
-  input_max [expr {$reference_slow_late - $slow_late}] \
-  input_min [expr {$fast_early - $reference_fast_early}] \
-  output_max [expr {$slow_early - $reference_slow_early}] \
-  output_min [expr {$reference_fast_late - $fast_late}]]
-puts [format "hold eco: ports from %s, corrections inputs %+.1f ps at SS, %+.1f ps at FF, outputs %+.1f ps at SS, %+.1f ps at FF" \
-  [get_full_name $reference] {*}[dict values $correction]]
+lassign [reference $::env(NVC_REFERENCE_TYPICAL) TT] typical_early typical_late
+lassign [reference $::env(NVC_REFERENCE_FAST) FF] fast_early fast_late
+set correction {}
+foreach scene {slow typical fast} {
+  lassign [clock_arrival $reference $scene] early late
+  dict set correction input_max_$scene [expr {$late - [set ${scene}_late]}]
+  dict set correction input_min_$scene [expr {[set ${scene}_early] - $early}]
+  dict set correction output_max_$scene [expr {[set ${scene}_early] - $early}]
+  dict set correction output_min_$scene [expr {$late - [set ${scene}_late]}]
+}
+puts [format "hold eco: ports from %s, corrections inputs %+.1f ps at SS, %+.1f ps at TT and %+.1f ps at FF, outputs %+.1f ps at SS, %+.1f ps at TT and %+.1f ps at FF" \
+  [get_full_name $reference] {*}[lmap key {input_max_slow input_min_typical input_min_fast output_max_slow output_min_typical output_min_fast} {dict get $correction $key}]]
 set input_names {}
 foreach port [all_inputs] {
   dict set input_names [get_full_name $port] 1
@@ -81,13 +105,13 @@ set output_names {}
 foreach port [all_outputs] {
   dict set output_names [get_full_name $port] 1
 }
-proc path_slack {path_end side} {
+proc path_slack {path_end side {scene slow}} {
   set slack [get_property $path_end slack]
   if {[dict exists $::input_names [get_full_name [get_property $path_end startpoint]]]} {
-    set slack [expr {$slack + [dict get $::correction input_$side]}]
+    set slack [expr {$slack + [dict get $::correction input_${side}_$scene]}]
   }
   if {[dict exists $::output_names [get_full_name [get_property $path_end endpoint]]]} {
-    set slack [expr {$slack + [dict get $::correction output_$side]}]
+    set slack [expr {$slack + [dict get $::correction output_${side}_$scene]}]
   }
   return $slack
 }
@@ -123,12 +147,13 @@ proc setup_room {pin} {
   return [list $slack 0 [dict size $cells]]
 }
 
-# worst slack of a check at its corner, ports corrected
+# worst slack of a check at its corners, ports corrected
 proc worst {side} {
-  set scene [expr {$side eq "max" ? "slow" : "fast"}]
   set worst 1e30
-  foreach path_end [find_timing_paths -path_delay $side -scenes $scene -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
-    set worst [expr {min($worst, [path_slack $path_end $side])}]
+  foreach scene [expr {$side eq "max" ? "slow" : "typical fast"}] {
+    foreach path_end [find_timing_paths -path_delay $side -scenes $scene -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+      set worst [expr {min($worst, [path_slack $path_end $side $scene])}]
+    }
   }
   return $worst
 }
@@ -210,8 +235,9 @@ detailed_route -verbose 0
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(NVC_RCX_RULES)
 write_spef $::env(NVC_OUT).joined.spef
-read_spef -corner slow $::env(NVC_OUT).joined.spef
-read_spef -corner fast $::env(NVC_OUT).joined.spef
+foreach scene {slow typical fast} {
+  read_spef -corner $scene $::env(NVC_OUT).joined.spef
+}
 global_route -start_incremental
 puts "hold eco: worst hold slack [format %.1f [worst min]] ps and setup slack [format %.1f [worst max]] ps with the joined nets routed"
 
@@ -228,7 +254,7 @@ proc register_input_setup {} {
   return [format "%.1f ps (%s)" [path_slack $path_end max] [get_full_name [get_property $path_end endpoint]]]
 }
 puts "hold eco: register port inputs at [register_input_setup] before their repair"
-set_input_delay {*}$::outside -max [expr {480 + $::env(NVC_REGISTER_PORT_RESERVE) - [dict get $correction input_max]}] $register_inputs
+set_input_delay {*}$::outside -max [expr {480 + $::env(NVC_REGISTER_PORT_RESERVE) - [dict get $correction input_max_slow]}] $register_inputs
 repair_timing -setup -setup_margin 0 -skip_gate_cloning -verbose
 set_input_delay {*}$::outside -max 480 $register_inputs
 puts "hold eco: register port inputs at [register_input_setup] after their repair, worst setup slack [format %.1f [worst max]] ps"
@@ -241,25 +267,36 @@ puts "hold eco: register port inputs at [register_input_setup] after their repai
 # that much room too.
 set cell_wires 4.0
 set inserted 0
+set swapped 0
 set undone 0
 set skipped {}
+# At TT every endpoint aims at the port's target: the flow's reading there is no worse than at FF.
 for {set round 0} {$round < 8} {incr round} {
-  set paths [find_timing_paths -path_delay min -scenes fast -slack_max [expr {$target + 10.0}] -group_path_count 5000 \
-    -endpoint_path_count 1 -sort_by_slack]
+  set paths {}
+  foreach scene {fast typical} {
+    foreach path_end [find_timing_paths -path_delay min -scenes $scene -slack_max [expr {$target + 10.0}] \
+      -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
+      lappend paths [list $path_end $scene]
+    }
+  }
   set round_inserted 0
   set short 0
-  foreach path_end $paths {
+  set served {}
+  foreach entry $paths {
+    lassign $entry path_end scene
     set endpoint [get_full_name [get_property $path_end endpoint]]
-    set slack [path_slack $path_end min]
-    set need [expr {$target - $slack}]
-    # The register port's inputs earn no reconvergence credit, so their corrected hold agrees with sign-off's to
-    # about 1 ps and their target stays near the goal: each ps of delay costs about 2 ps of setup.
+    set slack [path_slack $path_end min $scene]
+    set need [expr {($scene eq "fast" ? $target : $port_target) - $slack}]
+    # The register port's inputs earn no reconvergence credit, and counted from the earliest register that sign-off
+    # may pick, their corrected hold lies at or under sign-off's, so their target stays near the goal: each ps of
+    # delay costs about 2 ps of setup.
     if {[get_full_name [get_property $path_end startpoint]] in $register_port_names} {
       set need [expr {$port_target - $slack}]
     }
-    if {$need <= 0} {
+    if {$need <= 0 || [dict exists $served $endpoint]} {
       continue
     }
+    dict set served $endpoint 1
     incr short
 
     # the load pin nearest the endpoint whose worst setup path has room for the cell: on a path that joins a
@@ -301,6 +338,47 @@ for {set round 0} {$round < 8} {incr round} {
         break
       }
     }
+    # Where no delay cell fits, a gate of the path moves to a higher threshold voltage, which adds a few ps and
+    # keeps its footprint, pins and wires. The gate nearest the endpoint whose every setup path keeps its room
+    # after the move, the port's reserve included, takes it; a move that gives the endpoint no hold comes back.
+    # On run r47f's 1.5:1 layout, read_select[19] held +7.1 ps at TT by sign-off, its setup at SS stood 8 ps over
+    # the port's target, and the smallest delay cell asks for more.
+    if {!$placed} {
+      foreach pin $pins {
+        set inst [$pin instance]
+        set master [get_property $inst ref_name]
+        if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem flavor]} {
+          continue
+        }
+        set output [lindex [get_pins -of_objects $inst -filter "direction == output"] 0]
+        if {$output eq ""} {
+          continue
+        }
+        foreach slower [expr {$flavor eq "SL" ? {L R} : {R}}] {
+          set lib_cell [lindex [get_lib_cells -quiet */$stem$slower] 0]
+          if {$lib_cell eq ""} {
+            continue
+          }
+          set before [path_slack [lindex [find_timing_paths -to [get_property $path_end endpoint] -path_delay min -scenes $scene -group_path_count 1] 0] min $scene]
+          replace_cell [get_full_name $inst] $lib_cell
+          lassign [setup_room $output] room_after port_after cells_after
+          set after [path_slack [lindex [find_timing_paths -to [get_property $path_end endpoint] -path_delay min -scenes $scene -group_path_count 1] 0] min $scene]
+          if {$room_after < $cell_wires * $cells_after || $after <= $before} {
+            replace_cell [get_full_name $inst] [lindex [get_lib_cells */$master] 0]
+            incr undone
+            continue
+          }
+          puts [format "hold eco: %s from %s to %s for %s at %s, %+.1f ps of hold" [get_full_name $inst] $master $stem$slower \
+            $endpoint $scene [expr {$after - $before}]]
+          incr swapped
+          set placed 1
+          break
+        }
+        if {$placed} {
+          break
+        }
+      }
+    }
     if {!$placed} {
       dict set skipped $endpoint "no pin of its path has the setup slack"
       continue
@@ -309,7 +387,7 @@ for {set round 0} {$round < 8} {incr round} {
     incr round_inserted
   }
   incr inserted $round_inserted
-  puts "hold eco: round $round, $short endpoints under the target, $round_inserted delay cells"
+  puts "hold eco: round $round, $short endpoints under the target, $round_inserted delay cells or moves"
   if {$round_inserted == 0} {
     break
   }
@@ -337,7 +415,7 @@ if {![file exists $::env(NVC_OUT).drc.rpt]} {
 set report [open $::env(NVC_OUT).drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $report]]
 close $report
-puts "hold eco: $inserted delay cells, $undone taken out again, [dict size $skipped] endpoints left, worst hold slack [format %.1f [worst min]] ps and setup slack [format %.1f [worst max]] ps before the new wires, routing violations $violations"
+puts "hold eco: [expr {$inserted - $swapped}] delay cells, $swapped gates moved to a higher threshold voltage, $undone taken out or moved back again, [dict size $skipped] endpoints left, worst hold slack [format %.1f [worst min]] ps and setup slack [format %.1f [worst max]] ps before the new wires, routing violations $violations"
 if {$violations != 0} {
   fail "$violations routing violations after the hold ECO"
 }
