@@ -1941,11 +1941,26 @@ extraction, and 4 ps more for each of the ECO's cells on it, for the wires
 and legal places that they get later. Each cell is timed once it stands and
 taken out again where the path falls under that. The ECO reads its
 parasitics before its constraints, since the register that the port budgets
-count from is picked by its clock arrival, and it corrects every port path
-by the distance between that register and the mean early and late arrival
-at SS and at FF, taken in sessions of one corner each. Read with the
-parasitics after the constraints, the square's address decode came out 13
-ps above sign-off at SS and its hold 6 ps below (run r46b).
+count from is picked by its clock arrival. Read with the parasitics after
+the constraints, the square's address decode came out 13 ps above sign-off
+at SS and its hold 6 ps below (run r46b).
+
+The ECO reads setup at SS and hold at TT and at FF, and corrects every port
+path by the distance between its session's register and a figure taken in
+a session of that corner alone: at SS the mean late and early arrival over
+the flops, and at TT and FF the earliest early and the latest late arrival
+among the registers within 0.25 ps of the mean midpoint, or the mean where
+that is worse. Sign-off's reference register is the one nearest that
+midpoint, and 475 to 800 registers lie within 0.25 ps of it, with
+early arrivals up to 2.2 ps before the mean's; on run r47f's 1.5:1 layout
+sign-off's pick at TT lay 1.4 ps before the mean early arrival and read
+``read_select[19]`` at +7.1 ps while the mean gave 10 ps or more. Hold
+counts 10 ps as the target of the port's paths at both corners, and of
+every other path at TT; 14 ps at FF. Where no delay cell leaves a path its
+setup room, the gate on the path nearest the endpoint whose every setup
+path keeps its room, the port's reserve included, moves from SLVT to LVT
+or from LVT to RVT; a move that gives the endpoint no hold comes back. The
+footprint, pins and wires stay as they are.
 
 The flow's hold repair puts its cells where the short hold paths of a few
 loads leave a shared gate, so the long paths behind the same gate lose the
