@@ -511,3 +511,30 @@ r04 on.
      - 31 (square)
      - 0
      - 9,097.6 (square) cells
+   * - r48a hold ECO at TT and FF from the earliest register that sign-off may pick
+     - uncommitted, on 8ea86c1
+     - GDS of both from r47f's recovered databases, judged by signoff run --only timing; six read_select inputs left without delay for want of setup room
+     - not read
+     - 0
+     - +7.1 at TT (1.5:1), +9.0 (square)
+     - 2 (1.5:1), 31 (square)
+     - 0
+     - not read
+   * - r48b gates moved to a higher threshold voltage where no delay cell fits
+     - a09523f
+     - GDS of both from r47f's recovered databases; full sign-off of both with --record and own checks: SIGNOFF PASS on both, every own check passes, signoff/pending empty
+     - +4.0 (1.5:1), +6.1 (square)
+     - 0
+     - +9.4 (1.5:1), +9.0 (square)
+     - 2 (1.5:1), 31 (square)
+     - 0
+     - 9,071.9 (1.5:1), 9,098.3 (square) cells
+   * - r48c both layouts with the release bars
+     - d3d92b2
+     - r48b's layouts judged by signoff run --release: SIGNOFF PASS on both, 31 passed each, frozen, goals, 14 (1.5:1) and 15 (square) faults and the record judged; make handoff and handoff-bad-case pass on both
+     - +4.0 (1.5:1), +6.1 (square)
+     - 0
+     - +9.4 (1.5:1), +9.0 (square)
+     - 2 (1.5:1), 31 (square)
+     - 0
+     - 9,071.9 (1.5:1), 9,098.3 (square) cells

@@ -20,7 +20,7 @@ Release 1.6, on this branch and not yet released, lays out both again to
 close the register port's +35 ps reserve for register-map changes in metal,
 with each layout's pins, pin order and outline kept, and repairs two
 windows of the command decode and the shift-mode constraints. Its state is
-below (runs r39 to r46); the released layouts' figures follow it.
+below (runs r39 to r48); the released layouts' figures follow it.
 
 | 1.5:1 layout (release 1.4, run r29) | square derivative (release 1.5, run r37) |
 |---|---|
@@ -35,7 +35,7 @@ the west edge to the front end at the east edge. The routed layouts are in
 [doc/nvc_layout.png](doc/nvc_layout.png) and
 [doc/nvc_sq_layout.png](doc/nvc_sq_layout.png).
 
-## Release 1.6 (in progress)
+## Release 1.6 (signed off, not yet released)
 
 This tree builds both layouts of release 1.6: the staged configuration
 write of the register file (proved against release 1.5's by `make
@@ -55,64 +55,57 @@ differ (`feat_ready` one cycle earlier after a STOP in a wait). Mode
 and every shift path is timed in that mode, and CI holds mode `shift` to its
 endpoint check.
 
-The figures are run r47f's, the layouts that commit a78dd3e builds, each
+The figures are run r48b's, the layouts that commit a09523f builds, each
 judged by a full `signoff run` with `--record` and by `make own-checks` with
-sign-off's parasitics. The square gives SIGNOFF PASS (30 passed), and
-judged again by `signoff run signoff/nvc_sq.toml --release` it gives
-SIGNOFF PASS, 31 passed, with the frozen check against release 1.5, the
-goals, 15 planted faults and the record judged. The 1.5:1 layout gives
-SIGNOFF FAIL on one goal, hold at TT (+7.1 ps against +8 ps), and passes the
-rest; the release bars did not run on it. Release 1.6 is therefore not
-signed off. CI (`.ci/run`) ran green from a clean clone of a78dd3e with an
-empty HOME: 22 passed, 0 failed, in 28 minutes; the later commits are
-documents, records and `tools/README.rst`. Run r47 also mended the register port's
-reserve: the hold ECO reads the port paths from the mean arrival at each
-corner with its parasitics read first, times each delay cell once it stands
-and repairs the port's input paths on the extracted wires; the post-CTS
-repair holds the command decode to the port's reserve; and the recovery
-keeps the read data's cells fast
+sign-off's parasitics: SIGNOFF PASS on both (30 passed each), every own
+check passes on both, and `signoff/pending` is empty. Judged again by `signoff run
+signoff/nvc_VARIANT.toml --release`, each in an output folder of its own
+(run r48c), both give SIGNOFF PASS, 31 passed, with the frozen check
+against the previous release, the goals, the planted faults (14 on the
+1.5:1 layout, 15 on the square) and the record judged: both layouts of
+release 1.6 are signed off.
+CI (`.ci/run`) ran green from a clean clone of d3d92b2 with an empty HOME:
+22 passed, 0 failed, in 28 minutes; the later commits are documents and
+records. The hold ECO reads hold at TT as
+well as at FF, counts the port paths from the earliest register that
+sign-off may pick as its reference, and where no delay cell leaves a path
+its setup room, moves a gate of the path to a higher threshold voltage
+([runs/r48_hold_at_tt.rst](runs/r48_hold_at_tt.rst)); run r47 mended the
+register port's reserve
 ([runs/r47_register_port_readings.rst](runs/r47_register_port_readings.rst)).
 The routed pictures are
 [doc/nvc_1g25_release_1_6_layout.png](doc/nvc_1g25_release_1_6_layout.png)
 and [doc/nvc_sq_release_1_6_layout.png](doc/nvc_sq_release_1_6_layout.png).
 
-| target | limit | 1.5:1 (r47f) | square (r47f) |
+| target | limit | 1.5:1 (r48b) | square (r48b) |
 |---|---|---|---|
 | setup at SS (sign-off) | 0 or more | +4.0 ps | +6.1 ps |
-| hold, worst corner (sign-off goal) | +8 ps or more | +7.1 ps at TT (open); +8.9 ps at FF | +8.1 ps at FF |
-| register port at SS against sign-off's reference, inputs / read data (own check) | +35 ps | +40.4 / +38.0 ps | +38.8 / +38.7 ps |
-| register port hold at FF, inputs / read data (own check) | 0 or more | +8.9 / +28.9 ps | +8.1 / +35.4 ps |
+| hold, worst corner (sign-off goal) | +8 ps or more | +9.4 ps at FF; +10.7 ps at TT | +9.0 ps at FF |
+| register port at SS against sign-off's reference, inputs / read data (own check) | +35 ps | +38.6 / +38.0 ps | +38.7 / +38.7 ps |
+| register port hold at FF, inputs / read data (own check) | 0 or more | +9.4 / +36.6 ps | +8.7 / +35.2 ps |
 | port skew at SS | 40 ps (sign-off) | 23.0 ps | 31.5 ps |
 | frozen start | previous release's pins, pin order, outline, ports | PASS against release 1.4 | PASS against release 1.5 |
-| block power, cell area (sign-off goals) | 47.9 mW, 9,300 um2 at most | 46.41 mW, 9,071.4 um2 | 46.39 mW, 9,097.6 um2 |
-| sign-off | SIGNOFF PASS with the release bars | SIGNOFF FAIL, 29 passed, failed: goals (hold at TT) | SIGNOFF PASS with the release bars, 31 passed |
+| block power, cell area (sign-off goals) | 47.9 mW, 9,300 um2 at most | 46.41 mW, 9,071.9 um2 | 46.39 mW, 9,098.3 um2 |
+| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars, 31 passed | SIGNOFF PASS with the release bars, 31 passed |
 | own checks (`make own-checks`) | each check's limit | all pass | all pass |
 | hold-fix cells; hold buffers at scan inputs | 2,000; 100 at most | 1,069 (788 buffers, 281 lockup latches); 88 | 1,311 (1,002 buffers, 309 lockup latches); 86 |
-| leakage at SS, idle; SLVT; idle ratio | 0.753 mW; 28%; 15% at most | 0.514 mW; 5.56%; 9.03% | 0.566 mW; 6.10%; 10.47% |
+| leakage at SS, idle; SLVT; idle ratio | 0.753 mW; 28%; 15% at most | 0.513 mW; 5.54%; 9.03% | 0.567 mW; 6.11%; 10.47% |
 | fetch; clock-tree transition; insertion delay SS / TT / FF | 5 edges a bank; 80 ps; measured | 5 edges for all 16 banks, worst stage 8 ps; 75.5 ps; 352.1 / 259.4 / 207.2 ps | 5 edges for all 16 banks, worst stage 13 ps; 71.5 ps; 352.9 / 259.5 / 207.5 ps |
 | scan; spare cells | 700 flops a chain; 40 um, 1.5% | 24 chains of 552 to 555, every chain shifts intact; 714 in 42 groups, 37.2 um, 1.41% | 24 chains of 552 to 554, every chain shifts intact; 624 in 48 groups, 35.7 um, 1.23% |
 | command tests | every check | 64 checks pass | 64 checks pass |
 
-`make handoff` built both layouts' views and passed on both, with the
-check of the delivered constraints against the block's own; `make
+`make handoff` built both layouts' views of run r48b and passed on both,
+with the check of the delivered constraints against the block's own; `make
 handoff-bad-case` failed each bad case as it must on both. Every port of
 both layouts meets its delivered constraints, setup and hold, in both modes
-at SS, TT and FF: the worst hold is +8.5 ps on the 1.5:1 layout
-(`reg_addr[7]`, TT) and +8.7 ps on the square (`reg_addr[2]`, FF), and
+at SS, TT and FF: the worst hold is +9.3 ps on the 1.5:1 layout
+(`reg_addr[4]`, FF) and +9.4 ps on the square (`reg_wdata[1]`, FF), the
+worst setup +20.0 ps (`wld_ready`, SS) and +16.0 ps (`feat_valid`, SS), and
 neither mode leaves an endpoint unconstrained.
 
-Open on release 1.6 (`signoff/pending`):
-
-- Hold at TT on the 1.5:1 layout: +7.1 ps against the +8 ps goal, at
-  `reg_addr[7]` into `read_select[19]`, while FF keeps +8.9 ps. The hold
-  ECO aims at FF only, and sign-off's reference register at TT lies 1.4 ps
-  before the mean early arrival there. Run r47d, before the read data's
-  recovery target went from 20 to 27 ps, held +9.6 ps at FF and +12.6 ps at
-  TT but left the read data at +30.5 ps.
-
-Not yet run on release 1.6's layouts: the release bars on the 1.5:1
-layout, the DRC draws, `make handoff-compare` and the release run (`make
-signoff` from a clean clone).
+Open on release 1.6: nothing is listed in `signoff/pending`. Not yet run
+on run r48b's layouts: the DRC draws, `make handoff-compare` and the
+release run (`make signoff` from a clean clone).
 
 ## Targets of the released layouts
 
@@ -255,8 +248,11 @@ Other limits of what was checked, none of which fails a check:
   ports' paths against its own pick of the reference register; the own
   check reads them at +20.2 ps or more against sign-off's pick (run r37).
   The fetch path's least stage slack fell from 30 to 9 ps with the recovery.
-- The ECO scripts of release 1.3's metal change stay for the next change;
-  they were not run on either layout.
+- The ECO scripts of release 1.3's metal change (`flow/eco_*.tcl`,
+  `scripts/eco_*.py`, `eco/`) stay for the next change. Release 1.6's
+  layouts do not need them, and neither this tree's flow nor CI runs them;
+  they run at release 1.3's commit a5722c7, whose `make eco-layout` applies
+  them (`make release RELEASE=1.3`).
 - The port-group check, the hand-off check and the flow's own timing each
   pick the register nearest the mean arrival afresh, and the port slacks
   move with it by 5 to 15 ps between runs of the square (runs r32 and r35),
