@@ -12,9 +12,9 @@ proc fail {message} {
 
 # slow, typical and fast corner, both modes' paths
 # The design has one clock and no generated clock, so one session holds the corners: setup is read at SS and
-# hold at FF and TT, where the register port's branch of RVT buffers arrives later against the tree of LVT
-# buffers than at FF (run r47f: read_select[19] held +8.9 ps at FF and +7.1 ps at TT). Functional mode holds
-# scan_en low, which still times the hold of every scan input.
+# hold at FF and TT. The register port's branch of RVT buffers arrives later against the tree of LVT buffers at
+# TT than at FF, so TT can bind on the port's inputs. Functional mode holds scan_en low, which still times the
+# hold of every scan input.
 define_corners slow typical fast
 foreach lib $::env(NVC_SLOW_LIBS) {
   read_liberty -corner slow $lib
@@ -47,10 +47,9 @@ set target $::env(NVC_HOLD_TARGET)
 # and late, and sign-off from the register nearest that mean, as the sessions of one corner give them. Setup at SS
 # counts from the mean (NVC_DELIVERED_SLOW), against which the register port's target keeps 3 ps over its
 # reserve. Hold at TT and FF counts from the earliest early and the latest late arrival among the registers that
-# sign-off may pick (NVC_REFERENCE_TYPICAL and NVC_REFERENCE_FAST), or the mean where that is worse: with the
-# mean alone, the ECO read the 1.5:1 layout's read_select[19] at 10 ps or more at TT, where sign-off read +7.1 ps
-# from a pick 1.4 ps before the mean early arrival (run r47f). A path from or to a port takes the distance between
-# the session's register and the figure as a correction of its slack.
+# sign-off may pick (NVC_REFERENCE_TYPICAL and NVC_REFERENCE_FAST), or the mean where that is worse, since
+# sign-off's pick can arrive about 2 ps before the mean early arrival. A path from or to a port takes the
+# distance between the session's register and the figure as a correction of its slack.
 proc delivered {file corner} {
   set stream [open $file]
   set text [read $stream]
@@ -341,8 +340,8 @@ for {set round 0} {$round < 8} {incr round} {
     # Where no delay cell fits, a gate of the path moves to a higher threshold voltage, which adds a few ps and
     # keeps its footprint, pins and wires. The gate nearest the endpoint whose every setup path keeps its room
     # after the move, the port's reserve included, takes it; a move that gives the endpoint no hold comes back.
-    # On run r47f's 1.5:1 layout, read_select[19] held +7.1 ps at TT by sign-off, its setup at SS stood 8 ps over
-    # the port's target, and the smallest delay cell asks for more.
+    # This serves the read_select inputs, whose setup at SS stands a few ps over the port's target, less than the
+    # smallest delay cell asks for.
     if {!$placed} {
       foreach pin $pins {
         set inst [$pin instance]

@@ -1,12 +1,11 @@
 # the registers that sign-off may count the port budgets from, at one corner, and their clock arrivals
 # Sign-off reads the constraints in a session of one corner and takes, as the ports' reference, the register
 # whose clock arrival midway between early and late lies nearest the mean of those midpoints. Hundreds of
-# registers lie within a quarter of a ps of it (680 at TT on run r47f's 1.5:1 layout), so the pick moves with
-# every change of the layout, while their early arrivals spread over about 4 ps: sign-off's pick at TT on that
-# layout arrived 1.4 ps before the mean early arrival, and took that much from the hold of every input path.
-# This session writes the earliest early and the latest late arrival among the registers within
-# NVC_REFERENCE_WINDOW ps of the mean midpoint, against the mean early and late arrival. Memories do not count,
-# as in sign-off's pick.
+# registers lie within a quarter of a ps of it, so the pick moves with every change of the layout, while their
+# early arrivals reach about 2 ps before the mean early arrival, and a pick that early takes that much from the
+# hold of every input path. This session writes the earliest early and the latest late arrival among the
+# registers within NVC_REFERENCE_WINDOW ps of the mean midpoint, against the mean early and late arrival.
+# Memories do not count, as in sign-off's pick.
 foreach variable {NVC_LIBS NVC_ODB NVC_SPEF NVC_SDC NVC_CORNER NVC_REFERENCE_WINDOW NVC_OUT} {
   if {![info exists ::env($variable)]} {
     puts "FAIL port reference: $variable is not set"
