@@ -178,3 +178,7 @@ release run from a clean clone.
 
 CI (``.ci/run``) ran from a clean clone of d3d92b2 with an empty HOME: 22
 passed, 0 failed, in 28 minutes.
+
+Rebuilt from the hold ECO at 3732cb3, whose change to the ECO's scripts is
+in comments only, both final DEFs equal r48b's (SHA-1 1aafa67b... and
+edcb2db0...).

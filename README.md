@@ -55,7 +55,8 @@ differ (`feat_ready` one cycle earlier after a STOP in a wait). Mode
 and every shift path is timed in that mode, and CI holds mode `shift` to its
 endpoint check.
 
-The figures are run r48b's, the layouts that commit a09523f builds, each
+The figures are run r48b's, the layouts that commit a09523f builds (3732cb3
+rebuilds the same final DEFs), each
 judged by a full `signoff run` with `--record` and by `make own-checks` with
 sign-off's parasitics: SIGNOFF PASS on both (30 passed each), every own
 check passes on both, and `signoff/pending` is empty. Judged again by `signoff run
